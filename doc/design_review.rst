@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and
+got only the requirements and the plan. They worked concrete cases through it and reported only
+faults that they could show. The table keeps each failing case, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``); run records are in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Loading the hold bank on the next group's first write made egress trail ingress by a group
+       and six clocks, with egress valid and frame one clock early.
+     - The hold bank loads on the t = 11 write and takes slot 11 from I2. Latency is a group and
+       five clocks; egress valid is ``sys_valid`` delayed by five.
+     - every bench run measures each egress slot's delay (``FIGURE latency_extra_cycles``)
+   * - R2
+     - serious
+     - A commit request or standby write after the generator walk swapped pages with no NDF
+       prepared.
+     - A request locks the standby page until the commit is taken, and only a walk that saw the
+       request can take it.
+     - ``test=commit``
+   * - R3
+     - serious
+     - NDF was sent with an unaccepted pointer after a core reset or onto a source in AIS or LOP.
+     - NDF only onto NORM; AIS passes; LOP becomes path AIS; no commit before four walks.
+     - ``test=commit``, ``test=reset_core``
+   * - R4
+     - serious
+     - A toggle handshake with one reset per side replayed, lost or misreported a transfer.
+     - Return-to-zero handshake, each reset held on both sides, bounded wait with an error.
+     - ``test=reset_core``, ``test=reset_apb``
+   * - R5
+     - serious
+     - Shifting through the reset synchronizers reset the domain.
+     - The reset synchronizers pass the pin through in ``test_mode``.
+     - scan shift simulation on the placed netlist (comes with the first full pass)
+   * - R6
+     - moderate
+     - The map RAMs were never initialized, so unprovisioned slots carried random sources.
+     - The reset sweep writes code 255 into both pages.
+     - ``test=reset_core``; gate-level runs from random and all-ones starts (sign-off gatesim,
+       with the first full pass)
+   * - R7
+     - moderate
+     - Insert enables stayed set in their half and sent a stale NDF two frames later.
+     - Every walk writes the enables of all 144 egress slots.
+     - ``test=commit`` (two commits of the same parity)
+   * - R8
+     - moderate
+     - About 800 RAM inputs miss hold and need delay cells that nobody had counted.
+     - Delay cells counted and room left in the channels.
+     - routed hold at both corners (comes with the first full pass)
+   * - R9
+     - moderate
+     - The planned cell area could not hold the units.
+     - Core derived again from kit areas; the first synthesis sets it.
+     - first synthesis and the placed utilization (runs/)
+   * - R10
+     - moderate
+     - An early clock branch to the pin strips would break the port-register skew bound.
+     - Balanced tree, port registers near the mean arrival.
+     - sign-off ``clocks`` and ``slack`` (comes with the first full pass)
+   * - R11
+     - minor
+     - With a pointer below about 13 a frame counted on the last frame's pointer.
+     - A frame counts only if its capture used the pointer of that frame's walk.
+     - ``test=regroom`` (sessions at pointers 0 and 4)
+   * - R12
+     - minor
+     - The select path is 1.8 mm long, not 800 um.
+     - Figure corrected.
+     - placed timing report of the select path (runs/)
+   * - R13
+     - minor
+     - Sessions with mismatched or equal copies became ready at once, and one stuck session held
+       back the rest.
+     - Copies come from the page entries and must differ; at the timeout the ready sessions move.
+     - ``test=regroom``, ``test=timeout``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The new source justifies in the NDF frame, so the NDF with the prepared pointer misaligns
+       the downstream.
+     - Moves between equal pointers send no NDF, so every session move stays hitless. For other
+       moves the egress in that frame is stated in the interface note; no second NDF follows.
+     - ``test=ndf_justify``
+   * - S2
+     - serious
+     - A timed-out commit swapped the page for every slot, so an unready slot moved anyway.
+     - Before the swap the block writes the active entry of each slot that will not move back into
+       the standby page; readiness is evaluated once a frame, so it cannot change between the walk
+       and the boundary.
+     - ``test=timeout``
+   * - S3
+     - serious
+     - With small pointers J1 passed before the walk, so a session never became ready.
+     - J1 is captured at the last latched pointer, and the frame counts when the walk confirms it.
+     - ``test=regroom`` (pointers 0 and 4)
+   * - S4
+     - serious
+     - An APB reset while a map write waited let the core write a cleared address or data.
+     - The core registers address and data when it first sees the request and acts only if the
+       request and the synchronized ``presetn`` still hold three clocks later.
+     - ``test=reset_apb``
+   * - S5
+     - moderate
+     - After a swap the standby page held the map of two commits ago, so writing only the moves
+       dropped the other connections.
+     - After each swap the active page is copied into the standby page.
+     - ``test=commit``
+   * - S6
+     - moderate
+     - A standby write after arming made a session approve a source it never compared.
+     - Such a write reloads copy B and clears the session's count.
+     - ``test=rearm``

@@ -1,0 +1,362 @@
+Hanau-XC specification
+======================
+
+Hanau-XC is the STS-1 time-slot interchange of an STM-16 ring add-drop multiplexer. Three STS-48
+ports (east line, west line and add/drop) enter and leave as 32-bit telecom buses of four STS-12
+byte lanes each. In every valid cycle the block stores 12 ingress bytes and sends 12 egress
+bytes, each taken from any of the 144 ingress STS-1s of the previous 12-slot group. Connection
+maps are double-buffered pages that swap on a frame boundary, and regrooming sessions let a
+connection move to a second copy of its path without a hit.
+
+The block is one flat level, ``xc``, built for IHP SG13G2 at 136.08 MHz. The same RTL is
+synthesized for sky130 at 77.76 MHz as a reference, and only the RAM and clock-gate wrappers
+differ between the two kits. Ports and registers are in the Hanau-XC interface note.
+
+Frame and slot numbering
+------------------------
+
+- Lane ``l = 4*p + b``, with port ``p`` (0 east line, 1 west line, 2 add/drop) and byte lane
+  ``b`` (0 is bits 31:24).
+- A group is 12 valid cycles. Slot ``s = 12*l + t``, where ``t`` is the valid cycle within the
+  group, so slots run from 0 to 143.
+- A frame is 810 groups, 9 rows of 90 columns, group ``g = 90*row + column``. H1, H2 and H3 are
+  in row 3, columns 0, 1 and 2 (groups 270, 271 and 272).
+- ``sys_frame`` marks the valid cycle that carries row 0, column 0, t = 0 on all three ports.
+  ``sys_valid`` has four valid cycles in every seven clocks, so a group takes 21 clocks and a
+  frame 17,010.
+- A pointer ``P`` (0 to 782) places J1 at row ``3 + P div 87`` and column ``3 + P mod 87``. Rows
+  above 8 lie in rows 0 to 2 of the next frame.
+- A connection-map entry holds the 8-bit source slot of one egress slot. Codes 144 to 255 send
+  path AIS (every byte 0xFF).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Port registers
+     - ``xc_port_rx``, ``xc_port_tx``
+     - input register (I1) and retiming register (I2), insert register (E1) and output register (E2)
+   * - Timing generator
+     - ``xc_timing``
+     - slot, group and frame counters from ``sys_frame`` and ``sys_valid``, egress valid and frame
+   * - Slot store
+     - ``xc_slot_store``
+     - fill bank and hold bank of 144 bytes each, one clock gate per fill byte
+   * - Slot crossbar
+     - ``xc_crossbar``
+     - 12 selectors of 144:1 for each of the 8 bit planes, registered (X)
+   * - Map control
+     - ``xc_map_ctrl``
+     - map RAMs, page read ahead of the crossbar, reset sweep, standby writes, page swap and copy
+   * - Pointer engine
+     - ``xc_ptr_engine``
+     - capture, insert and state RAMs, interpreter and generator walks, commit decision
+   * - Regrooming sessions
+     - ``xc_session`` (SESSIONS copies)
+     - copy A and copy B pointer and J1 checks, three-frame readiness
+   * - APB slave and crossing
+     - ``xc_apb``, ``xc_cdc_*``
+     - APB3 slave in ``pclk``, return-to-zero handshake into ``clk``, register file
+   * - Wrappers
+     - ``xc_ram_64x64``, ``xc_ram_256x32``, ``xc_clock_gate``, ``xc_sync``, ``xc_reset_sync``
+     - the RAM and clock-gate wrappers are the only kit-specific files
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Action
+   * - I1
+     - port strips
+     - input registers of the 12 lanes, ``sys_frame`` and ``sys_valid``
+   * - I2
+     - array edge
+     - ingress retiming register
+   * - F
+     - bit planes
+     - fill-bank write of slot ``s`` in its valid cycle
+   * - H
+     - bit planes
+     - the hold bank loads the whole group on the t = 11 write, slot 11 straight from I2
+   * - X
+     - bit planes
+     - 144:1 selection for each egress lane, registered
+   * - E1
+     - array edge
+     - H1 and H2 insert multiplexer, registered
+   * - E2
+     - port strips
+     - output registers at the pins
+
+The fill stage costs no clock, because the hold bank takes slot 11 from I2 in the same edge that
+would write it into the fill bank. Latency is therefore one group plus the five register stages
+I1, I2, X, E1 and E2, against the limit of six. We keep the sixth clock in reserve for the
+crossbar, and no stage may be added without removing another. Egress runs in the ingress valid
+cycles of the next group: the X stage selects egress slot ``t`` of group ``g`` while I2 holds
+ingress slot ``t`` of group ``g + 1``. Egress valid is ``sys_valid`` delayed by five clocks and
+the egress frame pulse follows ``sys_frame`` by one group and five clocks (26 clocks with the
+regular cadence). Every connection has the same delay, so a move never shifts a pointer.
+
+X, E1 and E2 load only in valid cycles, so the egress data hold their value between valid cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words used
+     - Word layout
+   * - ``u_map0``, ``u_map1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``16*page + t``, t = 0 to 11
+     - byte ``i`` (bits ``8i+7:8i``) is the entry of lane ``6r + i`` for RAM ``r``
+   * - ``u_cap0``, ``u_cap1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``16*h + t``, h = 0 for H1, 1 for H2
+     - byte ``i`` is the captured byte of lane ``6r + i``
+   * - ``u_ins0``, ``u_ins1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``32*parity + 16*h + t``
+     - bytes 0 to 5 the insert byte of lane ``6r + i``, byte 6 bits 5:0 the insert enables
+   * - ``u_istate``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ingress slot ``s``
+     - [1:0] state, [11:2] pointer, [21:12] candidate, [23:22] candidate count,
+       [26:24] invalid count, [28:27] AIS count, [30:29] event age
+   * - ``u_gstate``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - egress slot ``s``
+     - [7:0] source at the last walk, [17:8] pointer last sent with NDF, [19:18] NDF age
+
+Writes use byte enables only, so the sky130 wrapper maps each 64x64 RAM onto two
+sky130_sram_1kbyte_1rw1r_32x256_8 macros and each 256x32 RAM onto one. The IHP read data appear
+5.15 to 5.4 ns after the clock at the slow corner, so every RAM output is registered next to its
+pins with no logic in between.
+
+The map RAMs are read in every valid cycle for the crossbar, one slot ahead: while I1 holds slot
+``t``, the RAM reads the selects of egress slot ``t + 1`` (slot 0 of the next egress group when
+``t`` is 11), and the select register at the RAM pins loads in the next valid cycle. The select
+register holds through idle cycles. All other map accesses (reset sweep, APB, generator reads,
+write-back and copy) use the idle cycles, in that order of priority. The RAM contents are not
+reset. After every core reset a sweep writes code 255 into both pages of both map RAMs, clears all
+insert enables and writes the reset state into both state RAMs. Until the sweep ends the select
+registers, whose reset value is 255, send path AIS.
+
+Pointer interpreter
+-------------------
+
+The interpreter walks the 144 ingress slots once a frame, after the H2 group, reading the captured
+H1 and H2 (H1 = NNNN SS I D, H2 = I D I D I D I D) and the slot's state, and writing the state
+back. A pointer value is in range when it is at most 782. NDF is enabled when at least three of
+the four N bits match 1001 and normal when at least three match 0110. In NORM, a received value
+with normal NDF is an increment when at least three of its five I bits differ from the active
+pointer and fewer than three D bits do, and a decrement the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Received
+     - Action
+   * - any
+     - H1 = H2 = 0xFF
+     - AIS count + 1; at 3 the state becomes AIS. Other counts clear
+   * - NORM
+     - normal NDF, equal to the active pointer
+     - counts clear
+   * - NORM
+     - NDF enabled, in range
+     - active pointer = P, event
+   * - NORM
+     - increment or decrement
+     - active pointer + 1 or - 1, modulo 783, event
+   * - NORM
+     - normal NDF, in range, other value
+     - candidate logic (below), invalid count + 1
+   * - AIS, LOP
+     - NDF enabled or normal, in range
+     - candidate logic
+   * - NORM, AIS
+     - anything else
+     - invalid count + 1; at 8 the state becomes LOP
+   * - LOP
+     - anything else
+     - no change
+
+Candidate logic: a value equal to the candidate adds one to the candidate count, and any other
+value becomes the candidate with a count of 1. At a count of 3 the state becomes NORM with that
+pointer, which is an event. Every change of state clears all counts. An event sets the event age
+to 0, and every other walk adds one to it up to 3, so an age of 3 means three frames without a
+pointer event. After the sweep every slot is in LOP with pointer 0 and age 0.
+
+The interpreter also gives each session the state, pointer and J1 group of the slots that it
+watches, as the walk passes them.
+
+Generator and commit
+--------------------
+
+After the interpreter, the generator walks the 144 egress slots. For each it reads the active and
+standby entries, the interpreter state of both sources and its own generator state, and it writes
+the insert words of both H groups into the half of the insert RAMs that the next frame reads
+(parity of the next frame). Every walk writes the enables of all 144 egress slots, so no enable
+survives from an earlier walk. The commit rules, the eligibility of a changed slot and the H1 and
+H2 carried after a move are given in the interface note, section Commit. The walk decides:
+
+- whether the commit is taken at the next frame boundary;
+- for each changed slot that will not move, the write-back of its active entry into the standby
+  page, and for each move onto a source in LOP, the write of code 255;
+- the insert words and enables, and the new generator state (NDF age 0 where an NDF is inserted,
+  otherwise one more, up to 3).
+
+Insertion is enabled for the next frame only if the commit is taken. The page bit in the map read
+address changes for egress slot 0 of egress group 0 of that frame, which is read while I1 holds
+slot 11 of ingress group 0, so every lane's selects and the H-byte insertion switch in one valid
+cycle. After the swap the standby page is loaded with a copy of the active page in idle cycles
+(24 reads and 24 writes on each map RAM) and the sessions are disarmed.
+
+The insert words are prepared one frame ahead, so a justification by the new source in the NDF
+frame itself cannot be foreseen. The egress then carries the NDF with the prepared pointer, and
+the source's own pointer from the next frame on, as the interface note says. Moves between equal
+pointers send no NDF at all, which keeps every session move hitless.
+
+Regrooming sessions
+-------------------
+
+``SESSIONS`` copies of ``xc_session`` follow the rules in the interface note, section Regrooming
+sessions. A session keeps its egress slot, copy A and copy B sources, the latched state, pointer
+and J1 group of each copy, the captured J1 bytes with the pointers used, and a two-bit count. The
+J1 capture uses two 12:1 byte selectors on the I2 lanes. The count is evaluated once a frame at
+ingress group 270, so readiness cannot change between a generator walk and the frame boundary
+that it decides.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Figure
+   * - ``clk``
+     - core clock, port ``clk``
+     - 7.3486 ns (136.08 MHz) in ``func``, 40 ns in ``shift``
+   * - ``pclk``
+     - APB clock, port ``pclk``, asynchronous to ``clk``
+     - 20 ns in ``func``, 40 ns in ``shift``
+   * - ``rst_n``
+     - core reset, active low
+     - asserted asynchronously, released through ``xc_reset_sync`` in ``clk``
+   * - ``presetn``
+     - APB reset, active low
+     - the same scheme in ``pclk``
+   * - ``func``
+     - functional mode
+     - ``scan_en = 0``, ``test_mode = 0``
+   * - ``shift``
+     - scan shift mode
+     - ``scan_en = 1``, ``test_mode = 1``
+
+Each reset acts alone. The crossings are the APB request and acknowledge handshake (return to
+zero, with the held address, data and read data qualified by the synchronized request or
+acknowledge), the interrupt level, and each reset synchronized into the other domain. Each reset
+holds both sides of the handshake in reset. The core takes an APB request only if the
+synchronized request is still high, and the APB reset synchronized into ``clk`` still inactive,
+three clocks after it first saw the request. It registers the address and data in ``clk`` at the
+first of those clocks, so a request cut short by ``presetn`` is either made as issued or not made.
+A started map access completes. The core bounds its wait for an idle map cycle at 1024 clocks and
+then acknowledges with an error.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of 1.5:1. Utilization (synthesized standard-cell area plus
+macro area, over the core) is 46% at the floorplan. The six 64x64 macros measure 784.48 by
+64.36 um and the two 256x32 macros 416.64 by 118.78 um, 0.40 mm2 together. With about 0.75 mm2
+of cells with buffers the core is about 2.5 mm2, near 1,940 by 1,290 um. The first synthesis sets
+the final figure, which the run records give.
+
+- West of centre, the store and crossbar form one array of eight bit planes side by side. A plane
+  holds bit ``k`` of all 144 slots (fill and hold) and the 12 selectors for bit ``k``. Line lanes
+  enter and leave at each plane's north end and add/drop lanes at its south end. The 96 select
+  bits run east to west across the planes.
+- A strip along the north edge holds the line I1 and E2 registers, and one along the south edge
+  the add/drop ones. I2 and E1 sit at the array's ends.
+- The west strip holds the APB slave, the crossing, the timing generator and the session
+  registers, beside the west pins.
+- The macros form a column along the east edge, where there are no pins, in facing pairs with
+  their interface registers in the channel between them. A pair is one macro in R0 (pins down)
+  above one in MX (pins up). From north to south: insert pair, map pair (level with the middle of
+  the array), capture pair, then the two state RAMs. The pointer engine fills the space between
+  the column and the array.
+- Pins of each interface stay on their edge, line pins over the array and not over the macro
+  column.
+
+Timing budgets
+--------------
+
+The period is 7.349 ns. Setup uncertainty (0.22 ns) and a 5% derate on the slowest paths leave
+about 6.8 ns of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Consequence
+   * - RAM read to register
+     - 5.4 ns at slow, about 5.7 ns derated
+     - capture register within 50 um of the RAM pins
+   * - RAM input hold
+     - 1.0 ns at slow, 0.39 ns at fast
+     - delay cells on about 800 inputs, room for them in the channels
+   * - Add/drop input or output
+     - 7.35 - 4.8 - 0.22 = 2.33 ns
+     - I1 and E2 of lanes 8 to 11 within 150 um of the south pins
+   * - Line input or output
+     - 7.35 - 3.3 - 0.22 = 3.83 ns
+     - I1 and E2 of lanes 0 to 7 near the north pins
+   * - ``sys_frame``, ``sys_valid``
+     - 7.35 - 3.7 - 0.22 = 3.43 ns
+     - registered at the west pins, then fanned out a full cycle
+   * - Select register to X
+     - one cycle
+     - up to 1.8 mm of wire, the select tree and four levels of mux4, about 4.3 ns derated
+   * - APB
+     - 20 - 8 - 0.4 = 11.6 ns
+     - no constraint on placement
+
+Port budgets count from the mean clock arrival at the registers, so clock insertion does not come
+out of them. The port registers' clock arrival is kept near that mean, so the tree gives the pin
+strips no early branch.
+
+Power and layers
+----------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps, with
+the block's supply pins on TopMetal1. TopMetal2 belongs to the chip and is not used by the block.
+Each macro gets Metal5 straps across its Metal4 supply pins. Static IR drop is at most 3% on each
+rail at the workload's power.
+
+Test
+----
+
+Every flop is a scan flop with a reset. Chains are split by clock domain, about 500 flops each
+(chains 0 to 10 in ``clk``, chain 11 in ``pclk``), and no chain ends on a synchronizer's first
+stage. The reset synchronizers pass the reset pin straight through while ``test_mode`` is set, so
+shifting data through their flops never resets a domain. The clock gates are the kit's gate with
+a test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1), driven by ``scan_en``. Flops are
+swapped after the floorplan and stitched by location after the first global placement, and a
+shift simulation flushes every chain.
