@@ -1,0 +1,799 @@
+// COMMON STEPS
+
+localparam logic [11:0] A_ID = 12'h000;
+localparam logic [11:0] A_CONFIG = 12'h004;
+localparam logic [11:0] A_COMMIT = 12'h008;
+localparam logic [11:0] A_TIMEOUT = 12'h00C;
+localparam logic [11:0] A_STATUS = 12'h010;
+localparam logic [11:0] A_IRQ = 12'h014;
+localparam logic [11:0] A_LAST = 12'h018;
+
+function automatic logic [11:0] a_session(int n);
+  return 12'h100 + 12'(4 * n);
+endfunction
+
+function automatic logic [11:0] a_standby(int s);
+  return 12'h400 + 12'(4 * s);
+endfunction
+
+function automatic logic [11:0] a_active(int s);
+  return 12'h800 + 12'(4 * s);
+endfunction
+
+function automatic logic [11:0] a_pointer(int s);
+  return 12'hC00 + 12'(4 * s);
+endfunction
+
+int plan [SLOTS];
+int zero;                             // run-time bound offset: keeps the APB loops from being unrolled
+
+function automatic int default_pointer(int s);
+  return (s * 53 + 17) % 760;
+endfunction
+
+function automatic void paths_default();
+  for (int s = 0; s < SLOTS + zero; s++)
+    path_set(s, MODE_NORM, 100 + s, default_pointer(s));
+endfunction
+
+function automatic void plan_default();
+  for (int e = 0; e < SLOTS + zero; e++)
+    plan[e] = (e * 7 + 3) % SLOTS;
+endfunction
+
+function automatic void plan_clear();
+  for (int e = 0; e < SLOTS + zero; e++)
+    plan[e] = -1;
+endfunction
+
+function automatic logic [7:0] toh_byte(int slot, int frame);
+  int unsigned hashed;
+  hashed = mix32(32'h5000 + slot, frame, 0);
+  return hashed[23:16];
+endfunction
+
+task automatic write_plan();
+  for (int e = 0; e < SLOTS + zero; e++)
+    if (plan[e] >= 0)
+      wr(a_standby(e), plan[e]);
+endtask
+
+task automatic init_bench();
+  rst_n = 1'b0;
+  presetn = 1'b0;
+  sys_valid = 1'b0;
+  sys_frame = 1'b0;
+  ln_e_rx_data = 32'h0;
+  ln_w_rx_data = 32'h0;
+  ad_rx_data = 32'h0;
+  apb_sel = 1'b0;
+  apb_enable = 1'b0;
+  apb_write = 1'b0;
+  apb_addr = 12'h0;
+  apb_wdata = 32'h0;
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  scan_in = 12'h0;
+  st_frame = 0;
+  st_group = 700;
+  st_t = 0;
+  latency_min = 1000;
+  latency_max = 0;
+  sb_sessions = MAX_SESSIONS;
+  sb_reset();
+  for (int s = 0; s < SLOTS + zero; s++) begin
+    path_set(s, MODE_GARBAGE, 1000 + s, 0);
+    fill[s] = 8'h00;
+    hold[s] = 8'h00;
+  end
+  for (int i = 0; i < RING + zero; i++)
+    exp_stamp[i] = -100;
+  last_tx = 96'h0;
+endtask
+
+// Release both resets, check ID and read CONFIG.
+task automatic bring_up();
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  wait_clocks(20);
+  core_reset(1);
+  @(negedge pclk);
+  presetn = 1'b1;
+  wait_clocks(30);
+  apb_xfer(0, A_ID, 32'h0, 0, rdata, err, aborted);
+  if (err || rdata !== ID_VALUE)
+    fail($sformatf("ID read %h slverr %b", rdata, err));
+  apb_xfer(0, A_CONFIG, 32'h0, 0, rdata, err, aborted);
+  if (err || rdata[31:8] !== 24'h0 || rdata[7:0] < 8 || rdata[7:0] > 32)
+    fail($sformatf("CONFIG read %h slverr %b", rdata, err));
+  sb_sessions = rdata[7:0] > 32 ? 32 : rdata[7:0];
+  $display("SESSIONS %0d", sb_sessions);
+endtask
+
+// First connections: written in frame 1, taken at the boundary of frame 7.
+task automatic first_commit();
+  wait_at(1, 20);
+  write_plan();
+  wr(A_COMMIT, 1);
+  wait_at(3, 20);
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  wait_at(7, 20);
+  if (last_taken_frame != 7)
+    fail($sformatf("model took the first commit at frame %0d, not 7", last_taken_frame));
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  rd(A_LAST);
+endtask
+
+function automatic void check_downstream(int s, int from_frame, int to_frame, int reference);
+  for (int f = from_frame; f <= to_frame + zero; f++)
+    if (ds_state[s][f % 64] != ST_NORM || ds_event[s][f % 64])
+      fail($sformatf("downstream of egress slot %0d in frame %0d: state %0d event %b pointer %0d",
+                     s, f, ds_state[s][f % 64], ds_event[s][f % 64], ds_ptr[s][f % 64]));
+endfunction
+
+// WORKLOAD: full map with multicast, throughput and activity
+
+task automatic test_workload();
+  real ratio;
+  real from_ns;
+  paths_default();
+  plan_default();
+  for (int e = 0; e < SLOTS + zero; e++)
+    if (e % 6 == 5)
+      plan[e] = plan[e - 1];
+  for (int e = 140; e < SLOTS + zero; e++)
+    plan[e] = 10;
+  bring_up();
+  wait_at(1, 10);
+  wr(A_IRQ, 1);
+  first_commit();
+  wr(A_STATUS, 1);
+  wait_at(8, 0);
+  measure_on = 1;
+  from_ns = $realtime;
+  wait_at(8, 20);
+  for (int s = 0; s < SLOTS + zero; s += 11)
+    rd(a_pointer(s));
+  wait_at(8, 300);
+  for (int s = 0; s < SLOTS + zero; s++)
+    rd(a_active(s));
+  wait_at(9, 400);
+  measure_on = 0;
+  ratio = valid_cycles > 0 ? real'(connected_bytes) / real'(valid_cycles) : 0.0;
+  if (connected_bytes == 12 * valid_cycles)
+    $display("FIGURE bytes_per_valid_cycle %0d", 12);
+  else
+    $display("FIGURE bytes_per_valid_cycle %0.3f", ratio);
+  if (ratio < 12.0)
+    fail($sformatf("throughput %0.3f bytes per valid cycle", ratio));
+  $display("FIGURE workload_from_ns %0.1f", from_ns);
+  $display("FIGURE workload_to_ns %0.1f", $realtime);
+  $display("FIGURE cycles %0d", cyc);
+
+  // core reset with the full map in traffic
+  core_reset_steps(9);
+endtask
+
+// REGROOM: 16 aligned sessions committed at one boundary
+
+int copy_a [MAX_SESSIONS];
+int copy_b [MAX_SESSIONS];
+int egress_of [MAX_SESSIONS];
+
+task automatic test_regroom();
+  int switched;
+  logic [31:0] word;
+  int moved_bits;
+  paths_default();
+  for (int i = 0; i < 16 + zero; i++) begin
+    int pointer;
+    copy_a[i] = 9 * i;
+    copy_b[i] = 9 * i + 4;
+    egress_of[i] = 9 * i;
+    pointer = i == 0 ? 4 : i == 1 ? 0 : i == 2 ? 600 : i == 3 ? 700 : (137 * i) % 520 + 10;
+    path_set(copy_a[i], MODE_NORM, 300 + i, pointer);
+    path_copy(copy_b[i], copy_a[i]);
+  end
+  plan_default();
+  for (int i = 0; i < 16 + zero; i++)
+    plan[egress_of[i]] = copy_a[i];
+  bring_up();
+  if (sb_sessions < 16)
+    fail("fewer than 16 sessions");
+  first_commit();
+
+  for (int i = 0; i < 16 + zero; i++)
+    wr(a_standby(egress_of[i]), copy_b[i]);
+  for (int i = 0; i < 16 + zero; i++)
+    wr(a_session(i), 32'h100 | egress_of[i]);
+  for (int i = 0; i < 16 + zero; i++)
+    rd(a_session(i));
+  for (int i = 0; i < 16 + zero; i++)
+    watch(egress_of[i], copy_a[i], 8);
+  for (int i = 0; i < 16 + zero; i++) begin
+    ds_state_i[egress_of[i]] = ST_NORM;
+    ds_ptr_i[egress_of[i]] = path_ptr[copy_a[i]];
+    ds_age_i[egress_of[i]] = 3;
+  end
+
+  wait_at(11, 20);
+  wr(A_COMMIT, 1);
+  wait_at(11, 600);
+  for (int i = 0; i < 16 + zero; i++)
+    rd(a_session(i));
+  wait_at(12, 20);
+  if (last_taken_frame != 12)
+    fail($sformatf("model took the session commit at frame %0d, not 12", last_taken_frame));
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  rd_value(A_LAST, word);
+  moved_bits = 0;
+  for (int i = 0; i < 16 + zero; i++) begin
+    logic [31:0] session;
+    rd_value(a_session(i), session);
+    moved_bits += int'(session[12]);
+    rd(a_active(egress_of[i]));
+  end
+  wait_at(13, 10);
+
+  // a session counts as moved when its egress slot leaves copy A for copy B at that boundary
+  switched = 0;
+  for (int i = 0; i < 16 + zero; i++)
+    if (tx_toh[egress_of[i]][11] == toh_byte(copy_a[i], 11) && tx_toh[egress_of[i]][12] == toh_byte(copy_b[i], 12)
+        && tx_toh[egress_of[i]][13] == toh_byte(copy_b[i], 13))
+      switched += 1;
+    else
+      fail($sformatf("session %0d egress slot %0d did not switch at frame 12", i, egress_of[i]));
+  if (switched != int'(word[7:0]) || switched != moved_bits)
+    fail($sformatf("sessions moved: egress %0d, LAST_COMMIT %0d, moved bits %0d", switched, word[7:0], moved_bits));
+  $display("FIGURE sessions_per_commit %0d", switched);
+  for (int i = 0; i < 16 + zero; i++)
+    check_downstream(egress_of[i], 8, 12, copy_a[i]);
+  if (errored_bytes != 0)
+    fail($sformatf("%0d errored bytes on moved paths", errored_bytes));
+  else
+    $display("no errored byte on %0d moved paths", switched);
+endtask
+
+// COMMIT RULES
+
+task automatic test_commit_rules();
+  paths_default();
+  path_set(50, MODE_AIS, 150, 0);
+  path_set(51, MODE_GARBAGE, 151, 0);
+  path_set(60, MODE_NORM, 160, 100);
+  path_set(61, MODE_NORM, 161, 430);
+  path_set(64, MODE_NORM, 164, 222);
+  path_copy(65, 64);
+  path_set(63, MODE_NORM, 163, 333);
+  path_action(63, 10, ACT_INC, 0);
+  plan_default();
+  plan[20] = 60;
+  plan[21] = -1;
+  plan[22] = -1;
+  plan[25] = 64;
+  bring_up();
+  wait_at(1, 10);
+  wr(A_IRQ, 1);
+  rd(A_IRQ);
+  wr(A_TIMEOUT, 40);
+  rd(A_TIMEOUT);
+  wait_at(1, 20);
+  write_plan();
+  wr(A_COMMIT, 1);
+
+  // refused and unlisted accesses while the first commit is pending
+  wait_at(2, 20);
+  rd(A_COMMIT);
+  wr(a_standby(30), 5);
+  wr(a_session(0), 32'h100 | 30);
+  wr(A_COMMIT, 1);
+  rd(a_standby(30));
+  xfer_expect(0, 12'h01C, 32'h0, 1);
+  xfer_expect(0, 12'h0FC, 32'h0, 1);
+  xfer_expect(1, A_ID, 32'h1234, 1);
+  xfer_expect(1, A_LAST, 32'h1, 1);
+  xfer_expect(1, a_active(3), 32'h1, 1);
+  xfer_expect(1, a_pointer(3), 32'h1, 1);
+  xfer_expect(0, a_session(sb_sessions), 32'h0, 1);
+  xfer_expect(0, 12'h640, 32'h0, 1);
+  xfer_expect(0, 12'hE40, 32'h0, 1);
+  rd(A_ID);
+  rd(A_CONFIG);
+  rd(A_LAST);
+  wait_at(6, 20);
+  rd(A_STATUS);
+  wait_at(7, 20);
+  if (last_taken_frame != 7)
+    fail("model did not take the first commit at frame 7");
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  rd(A_LAST);
+  wr(A_STATUS, 1);
+  rd(A_STATUS);
+  for (int s = 18; s < 28 + zero; s++)
+    rd(a_standby(s));
+  wr(a_session(0), 32'h100 | 144);
+  wr(a_session(0), 32'h0FF);
+  rd(a_session(0));
+
+  // AIS source, LOP source and a disconnect, taken at frame 8
+  wait_at(7, 60);
+  wr(a_standby(21), 50);
+  wr(a_standby(22), 51);
+  wr(a_standby(23), 200);
+  wr(A_COMMIT, 1);
+  wr(a_standby(30), 5);
+  wr(a_session(1), 32'h100 | 31);
+  wr(A_COMMIT, 1);
+  rd(A_COMMIT);
+  rd(a_standby(30));
+  wait_at(8, 20);
+  if (last_taken_frame != 8)
+    fail("model did not take the second commit at frame 8");
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  rd(A_LAST);
+  for (int s = 20; s < 24 + zero; s++) begin
+    rd(a_active(s));
+    rd(a_standby(s));
+  end
+  wr(A_STATUS, 1);
+
+  // late request after the walk: not taken at frame 10, taken at frame 11
+  wait_at(9, 650);
+  wr(a_standby(20), 61);
+  wr(a_standby(25), 65);
+  wr(A_COMMIT, 1);
+  wait_at(10, 20);
+  rd(A_COMMIT);
+  rd(a_active(20));
+  wait_at(11, 20);
+  if (last_taken_frame != 11)
+    fail("model did not take the late commit at frame 11");
+  rd(A_COMMIT);
+  rd(A_LAST);
+  rd(a_active(20));
+  rd(a_active(25));
+  rd(a_standby(24));
+  wr(A_STATUS, 1);
+  for (int s = 60; s < 66 + zero; s++)
+    rd(a_pointer(s));
+
+  // new source justified in frame 10: taken three frames after the event
+  wait_at(11, 40);
+  wr(a_standby(24), 63);
+  wr(A_COMMIT, 1);
+  wait_at(12, 20);
+  rd(a_pointer(63));
+  wait_at(13, 20);
+  rd(A_COMMIT);
+  rd(a_active(24));
+  wait_at(14, 20);
+  if (last_taken_frame != 14)
+    fail($sformatf("model took the commit after the justification at frame %0d, not 14", last_taken_frame));
+  rd(A_COMMIT);
+  rd(A_LAST);
+  rd(a_active(24));
+  wait_at(14, 300);
+endtask
+
+// JUSTIFICATION IN THE NDF FRAME
+
+task automatic test_ndf_justify();
+  paths_default();
+  path_set(70, MODE_NORM, 170, 100);
+  path_set(71, MODE_NORM, 171, 200);
+  path_set(72, MODE_NORM, 172, 300);
+  path_copy(73, 72);
+  path_set(74, MODE_NORM, 174, 50);
+  path_set(75, MODE_NORM, 175, 700);
+  plan_default();
+  plan[30] = 70;
+  plan[31] = 72;
+  plan[32] = 74;
+  plan[10] = -1;
+  bring_up();
+  first_commit();
+  watch(30, 70, 8);
+  watch(31, 72, 8);
+  watch(32, 74, 8);
+  ds_state_i[30] = ST_NORM;
+  ds_ptr_i[30] = 100;
+  ds_state_i[31] = ST_NORM;
+  ds_ptr_i[31] = 300;
+  ds_state_i[32] = ST_NORM;
+  ds_ptr_i[32] = 50;
+  apb_reset_steps();
+
+  // moves taken at frame 11, new sources justify in frame 11
+  path_action(71, 11, ACT_INC, 0);
+  path_action(72, 11, ACT_DEC, 0);
+  path_action(73, 11, ACT_DEC, 0);
+  path_action(75, 11, ACT_DEC, 0);
+  wait_at(10, 20);
+  wr(a_standby(30), 71);
+  wr(a_standby(31), 73);
+  wr(a_standby(32), 75);
+  wr(A_COMMIT, 1);
+  wait_at(11, 20);
+  if (last_taken_frame != 11)
+    fail("model did not take the moves at frame 11");
+  rd(A_LAST);
+  for (int s = 70; s < 76 + zero; s++)
+    rd(a_pointer(s));
+  wait_at(12, 20);
+  for (int s = 70; s < 76 + zero; s++)
+    rd(a_pointer(s));
+  wait_at(14, 300);
+
+  // unequal moves: NDF with the prepared pointer, then the justified pointer after three frames
+  for (int f = 11; f <= 14 + zero; f++) begin
+    int expected_30;
+    int expected_32;
+    expected_30 = f < 14 ? 200 : 201;
+    expected_32 = f < 14 ? 700 : 699;
+    if (ds_ptr[30][f] != expected_30 || ds_state[30][f] != ST_NORM)
+      fail($sformatf("downstream of slot 30 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[30][f], expected_30));
+    if (ds_ptr[32][f] != expected_32 || ds_state[32][f] != ST_NORM)
+      fail($sformatf("downstream of slot 32 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[32][f], expected_32));
+  end
+
+  // equal move: the justification passes through
+  for (int f = 9; f <= 14 + zero; f++)
+    if (ds_state[31][f] != ST_NORM || ds_ptr[31][f] != (f < 11 ? 300 : 299) || ds_event[31][f] != (f == 11))
+      fail($sformatf("downstream of slot 31 in frame %0d: state %0d pointer %0d event %b",
+                     f, ds_state[31][f], ds_ptr[31][f], ds_event[31][f]));
+  if (slot_errors[31] != 0)
+    fail($sformatf("%0d errored bytes on the equal move", slot_errors[31]));
+  else
+    $display("no errored byte on the equal move with a justification in the swap frame");
+endtask
+
+// SESSIONS: re-arm by a standby write, and the commit timeout with one copy in AIS
+
+task automatic test_sessions();
+  logic [31:0] word;
+  paths_default();
+  path_set(80, MODE_NORM, 180, 250);
+  path_copy(81, 80);
+  path_set(82, MODE_NORM, 182, 400);
+  path_copy(83, 82);
+  path_set(84, MODE_NORM, 184, 650);
+  path_copy(85, 84);
+  path_set(86, MODE_NORM, 186, 300);
+  path_set(87, MODE_AIS, 187, 300);
+  path_set(90, MODE_NORM, 190, 350);
+  path_copy(91, 90);
+  path_copy(92, 90);
+  // Copies of the timeout moves share their overhead bytes, so the egress does not depend on
+  // the frame that the timeout picks. Copy 92 also shares them, so a move to 91 would show.
+  path_toh[81] = path_toh[80];
+  path_toh[83] = path_toh[82];
+  path_toh[85] = path_toh[84];
+  path_toh[92] = path_toh[90];
+  plan_default();
+  plan[80] = 80;
+  plan[82] = 82;
+  plan[84] = 84;
+  plan[86] = 86;
+  plan[90] = 90;
+  bring_up();
+  first_commit();
+
+  wait_at(7, 40);
+  wr(a_standby(80), 81);
+  wr(a_standby(82), 83);
+  wr(a_standby(84), 85);
+  wr(a_standby(86), 87);
+  wr(a_standby(90), 91);
+  for (int n = 0; n < 4 + zero; n++)
+    wr(a_session(n), 32'h100 | (80 + 2 * n));
+  wr(a_session(4), 32'h100 | 90);
+  for (int n = 0; n < 5 + zero; n++)
+    rd(a_session(n));
+  watch(80, 80, 8);
+  watch(82, 82, 8);
+  watch(84, 84, 8);
+  watch(90, 90, 8);
+
+  // re-arm: copy B reloaded after one counted frame
+  wait_at(9, 40);
+  rd(a_session(4));
+  wr(a_standby(90), 92);
+  rd(a_session(4));
+  wr(A_TIMEOUT, 4);
+  wr(A_COMMIT, 1);
+  wait_at(9, 600);
+  rd(a_session(4));
+  wait_at(10, 600);
+  rd(a_session(4));
+  for (int n = 0; n < 4 + zero; n++)
+    rd(a_session(n));
+  wait_at(11, 600);
+  rd(a_session(4));
+  wait_at(12, 20);
+  rd(A_COMMIT);
+  rd(a_session(3));
+  wait_at(12, 600);
+  rd(a_session(4));
+  wait_at(13, 20);
+  rd(A_COMMIT);
+
+  // timeout: the ready sessions moved, the AIS copy left behind
+  wait_at(14, 20);
+  rd_mask(A_COMMIT, 32'h0000_0003, word);
+  rd(A_STATUS);
+  rd(A_LAST);
+  for (int n = 0; n < 5 + zero; n++)
+    rd_mask(a_session(n), 32'hFFFF_F1FF, word);
+  rd(a_active(86));
+  rd(a_standby(86));
+  rd(a_active(90));
+  rd(a_standby(90));
+  wr(A_IRQ, 2);
+  wait_clocks(100);
+  if (apb_irq !== 1'b1)
+    fail("no interrupt for the commit taken at the timeout");
+  wr(A_STATUS, 2);
+  rd(A_STATUS);
+  wait_at(14, 150);
+  if (errored_bytes != 0)
+    fail($sformatf("%0d errored bytes on moved paths", errored_bytes));
+endtask
+
+// CORE RESET
+
+// Core reset in frame base, aligned again in base + 1, four walks done in base + 4.
+task automatic core_reset_steps(input int base);
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  // reset in mid-traffic while a map write is in flight
+  wait_at(base, 300);
+  fork
+    begin
+      apb_xfer(1, a_standby(5), 32'd77, 0, rdata, err, aborted);
+      if (aborted || !err)
+        fail($sformatf("write cut by the core reset: slverr %b", err));
+    end
+    begin
+      repeat (3) @(negedge pclk);
+      core_reset(0);
+      path_set(120, MODE_AIS, 220, 0);
+    end
+  join
+  wait_clocks(60);
+  apb_xfer(0, A_ID, 32'h0, 0, rdata, err, aborted);
+  if (!err || rdata !== 32'h0)
+    fail($sformatf("read during core reset: slverr %b data %h", err, rdata));
+  wait_clocks(60);
+
+  // access in the first pclk cycle after the release
+  @(negedge pclk);
+  rst_n = 1'b1;
+  core_up = 1;
+  release_cyc = cyc;
+  apb_xfer(1, A_IRQ, 32'h3, 1, rdata, err, aborted);
+  if (!err)
+    void'(sb_write(A_IRQ, 32'h3));
+  $display("write in the first pclk cycle after the core reset: slverr %b", err);
+  irq_quiet_until = pcyc + 6;
+  rd(A_IRQ);
+  wr(A_IRQ, 0);
+  wait_clocks(300);
+  rd(a_standby(5));
+  rd(a_active(5));
+  rd(a_pointer(5));
+  rd(A_STATUS);
+  rd(A_COMMIT);
+  rd(A_TIMEOUT);
+
+  // commit right after the reset: AIS source and a disconnect, taken after four walks
+  wr(a_standby(40), 120);
+  wr(a_standby(41), 200);
+  wr(A_COMMIT, 1);
+  wait_at(base + 2, 20);
+  rd(A_STATUS);
+  rd(A_COMMIT);
+  wait_at(base + 4, 20);
+  rd(A_STATUS);
+  rd(A_COMMIT);
+  rd(a_active(40));
+  wait_at(base + 5, 20);
+  if (last_taken_frame != base + 5)
+    fail("model did not take the commit after the reset in time");
+  rd(A_STATUS);
+  rd(A_COMMIT);
+  rd(a_active(40));
+  rd(a_active(41));
+  rd(A_LAST);
+
+  // partial provisioning: six slots, the rest stays path AIS
+  wait_at(base + 5, 40);
+  for (int e = 0; e < 6 + zero; e++)
+    wr(a_standby(e), (e * 7 + 3) % SLOTS);
+  wr(A_COMMIT, 1);
+  wait_at(base + 7, 20);
+  if (last_taken_frame != base + 7)
+    fail("model did not take the provisioning commit in time");
+  rd(A_LAST);
+  for (int e = 0; e < 8 + zero; e++)
+    rd(a_active(e));
+  wait_at(base + 7, 300);
+endtask
+
+// APB RESET
+
+task automatic apb_reset_pulse(input int cycles);
+  @(negedge pclk);
+  presetn = 1'b0;
+  repeat (cycles) @(negedge pclk);
+  presetn = 1'b1;
+  irq_quiet_until = pcyc + 6;
+endtask
+
+// Read ID in the first pclk cycle after the APB reset ends.
+task automatic apb_reset_then_read(input int cycles);
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  @(negedge pclk);
+  presetn = 1'b0;
+  repeat (cycles) @(negedge pclk);
+  presetn = 1'b1;
+  irq_quiet_until = pcyc + 6;
+  apb_xfer(0, A_ID, 32'h0, 1, rdata, err, aborted);
+  if (aborted || err || rdata !== ID_VALUE)
+    fail($sformatf("read in the first cycle after the APB reset: %h slverr %b", rdata, err));
+endtask
+
+// Runs in frames 7 to 9 with egress slot 10 left unconnected by the first commit.
+task automatic apb_reset_steps();
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  logic [31:0] old_entry;
+
+  // APB reset with a commit pending: the commit is still taken
+  wait_at(7, 40);
+  wr(a_standby(10), 99);
+  wr(A_COMMIT, 1);
+  wait_at(7, 80);
+  apb_reset_then_read(8);
+  rd(A_COMMIT);
+  wait_at(8, 20);
+  if (last_taken_frame != 8)
+    fail("model did not take the commit at frame 8");
+  rd(A_COMMIT);
+  rd(a_active(10));
+
+  // APB reset while a map write waits for an idle cycle
+  wait_at(8, 600);
+  rd_value(a_standby(53), old_entry);
+  force_valid = 1;
+  fork
+    begin
+      apb_xfer(1, a_standby(53), 32'h5A, 0, rdata, err, aborted);
+      if (!aborted)
+        fail("map write completed although the APB reset cut it");
+    end
+    begin
+      repeat (14) @(negedge pclk);
+      apb_reset_then_read(6);
+    end
+  join
+  wait_clocks(400);
+  force_valid = 0;
+  wait_clocks(100);
+  rd_mask(a_standby(53), 32'h0, rdata);
+  if (rdata !== old_entry && rdata !== 32'h5A)
+    fail($sformatf("map write cut by the APB reset left %h (before %h, written 5A)", rdata, old_entry));
+  if (rdata === 32'h5A)
+    void'(sb_write(a_standby(53), 32'h5A));
+  $display("map write cut by the APB reset: %s", rdata === 32'h5A ? "made" : "not made");
+  wait_at(9, 20);
+  for (int s = 0; s < SLOTS + zero; s++)
+    rd(a_standby(s));
+
+  // no idle cycle for more than 1024 clocks: the write ends with slverr and no effect
+  wait_at(9, 560);
+  force_valid = 1;
+  xfer_expect(1, a_standby(54), 32'h33, 1);
+  force_valid = 0;
+  wait_clocks(50);
+  rd(a_standby(54));
+  rd(A_STATUS);
+endtask
+
+// MODEL AGREEMENT: egress signatures against the file that the Python model wrote
+
+logic [31:0] sig_file [2 * SIG_FRAMES * SIG_SLOTS + 1];
+
+task automatic test_model();
+  int mismatches;
+  paths_default();
+  path_set(140, MODE_GARBAGE, 240, 0);
+  path_set(141, MODE_AIS, 241, 0);
+  path_copy(21, 20);
+  path_set(31, MODE_NORM, 131, 300);
+  plan_default();
+  for (int e = 100; e < 104 + zero; e++)
+    plan[e] = 10;
+  plan[110] = 140;
+  plan[111] = 141;
+  plan[12] = 20;
+  plan[5] = 30;
+  path_action(31, 11, ACT_INC, 0);
+  for (int i = 0; i < 2 * SIG_FRAMES * SIG_SLOTS + 1 + zero; i++)
+    sig_file[i] = 32'hDEAD_BEEF;
+  $readmemh("tests/cases/xc_signature.hex", sig_file);
+  if (sig_file[0] !== 32'(2 * SIG_FRAMES * SIG_SLOTS))
+    fail($sformatf("signature file header %h", sig_file[0]));
+  sig_on = 1;
+  bring_up();
+  if (sb_sessions != 16)
+    $display("note: the signature file was made for 16 sessions, the block has %0d", sb_sessions);
+  first_commit();
+  rd(a_active(110));
+  wait_at(7, 40);
+  wr(a_standby(5), 31);
+  wr(a_standby(9), 200);
+  wr(a_standby(12), 21);
+  wr(a_session(0), 32'h100 | 12);
+  wr(A_COMMIT, 1);
+  wait_at(11, 20);
+  if (last_taken_frame != 11)
+    fail("model did not take the commit at frame 11");
+  rd(A_LAST);
+  rd(a_active(5));
+  rd(a_active(12));
+  wait_at(SIG_FIRST + SIG_FRAMES, 5);
+
+  mismatches = 0;
+  for (int f = 0; f < SIG_FRAMES + zero; f++)
+    for (int k = 0; k < SIG_SLOTS + zero; k++) begin
+      logic [31:0] file_sig;
+      logic [31:0] file_h;
+      file_sig = sig_file[1 + 2 * (f * SIG_SLOTS + k)];
+      file_h = sig_file[2 + 2 * (f * SIG_SLOTS + k)];
+      if (sig_model[f][k] !== file_sig || {16'h0, sig_hmodel[f][k]} !== file_h) begin
+        mismatches += 1;
+        fail($sformatf("bench model and Python model differ: frame %0d slot %0d: %h %h, file %h %h",
+                       SIG_FIRST + f, sig_slot[k], sig_model[f][k], sig_hmodel[f][k], file_sig, file_h));
+      end
+      if (sig_dut[f][k] !== file_sig || {16'h0, sig_hdut[f][k]} !== file_h)
+        fail($sformatf("egress and Python model differ: frame %0d slot %0d: %h %h, file %h %h",
+                       SIG_FIRST + f, sig_slot[k], sig_dut[f][k], sig_hdut[f][k], file_sig, file_h));
+    end
+  $display("signatures compared: %0d frames of %0d egress slots, %0d model mismatches",
+           SIG_FRAMES, SIG_SLOTS, mismatches);
+endtask
+
+// RUN SELECTION
+
+initial begin : run
+  init_bench();
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "workload";
+  $display("test %s, clk period %0.4f ns", test_name, clk_period);
+  case (test_name)
+    "model": frames_limit = 13;
+    "workload": frames_limit = 19;
+    default: frames_limit = 16;
+  endcase
+  void'($value$plusargs("frames=%d", frames_limit));
+  case (test_name)
+    "workload": test_workload();
+    "regroom": test_regroom();
+    "commit_rules": test_commit_rules();
+    "justify_apb_reset": test_ndf_justify();
+    "sessions": test_sessions();
+    "model": test_model();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+  finish_run();
+end

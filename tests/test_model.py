@@ -1,0 +1,244 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import xc_model as xm  # noqa: E402
+from make_signature import run as signature_run  # noqa: E402
+
+
+def h_normal(pointer, flag=0b0110):
+    return (flag << 4) | (pointer >> 8), pointer & 0xFF
+
+
+def warm_norm(pointer):
+    state = xm.Interpreter()
+    for _ in range(3):
+        state.walk(*h_normal(pointer))
+    return state
+
+
+# INTERPRETER RULES
+
+def test_reset_state_is_lop():
+    state = xm.Interpreter()
+    assert (state.state, state.pointer, state.age) == (xm.LOP, 0, 0)
+    assert state.word() == 0x2
+
+
+def test_three_equal_pointers_give_norm_with_event():
+    state = xm.Interpreter()
+    assert not state.walk(*h_normal(500))
+    assert not state.walk(*h_normal(500))
+    assert state.walk(*h_normal(500))
+    assert (state.state, state.pointer, state.age) == (xm.NORM, 500, 0)
+
+
+def test_candidate_restarts_on_other_value():
+    state = xm.Interpreter()
+    state.walk(*h_normal(10))
+    state.walk(*h_normal(10))
+    state.walk(*h_normal(11))
+    assert state.state == xm.LOP
+    state.walk(*h_normal(11))
+    assert state.walk(*h_normal(11))
+    assert state.pointer == 11
+
+
+def test_increment_and_decrement():
+    state = warm_norm(100)
+    assert state.walk(*h_normal(100 ^ xm.I_BITS))
+    assert state.pointer == 101
+    assert state.walk(*h_normal(101 ^ xm.D_BITS))
+    assert state.pointer == 100
+
+
+def test_increment_wraps_at_782():
+    state = warm_norm(782)
+    assert state.walk(*h_normal(782 ^ xm.I_BITS))
+    assert state.pointer == 0
+
+
+def test_ndf_enabled_takes_new_pointer_at_once():
+    state = warm_norm(100)
+    assert state.walk(*h_normal(321, flag=0b1001))
+    assert state.pointer == 321
+    # one bit error in the NDF field still counts as enabled
+    assert state.walk(*h_normal(322, flag=0b1011))
+    assert state.pointer == 322
+
+
+def test_ais_after_three_frames():
+    state = warm_norm(100)
+    state.walk(0xFF, 0xFF)
+    state.walk(0xFF, 0xFF)
+    assert state.state == xm.NORM
+    state.walk(0xFF, 0xFF)
+    assert state.state == xm.AIS
+
+
+def test_lop_after_eight_invalid_frames():
+    state = warm_norm(100)
+    for _ in range(7):
+        state.walk(0x00, 0x00)
+    assert state.state == xm.NORM
+    state.walk(0x00, 0x00)
+    assert state.state == xm.LOP
+    state.walk(0x00, 0x00)
+    assert state.state == xm.LOP
+
+
+def test_out_of_range_value_is_invalid():
+    state = warm_norm(100)
+    state.walk(*h_normal(100 ^ 0x300))
+    assert state.invalid_count == 1
+    assert state.pointer == 100
+
+
+def test_event_age_saturates_at_three():
+    state = warm_norm(100)
+    ages = []
+    for _ in range(5):
+        state.walk(*h_normal(100))
+        ages.append(state.age)
+    assert ages == [1, 2, 3, 3, 3]
+
+
+# J1 POSITION
+
+@pytest.mark.parametrize("pointer, group", [(0, 273), (4, 277), (86, 359), (87, 363), (782, 810 + 269)])
+def test_j1_group(pointer, group):
+    assert xm.j1_group(pointer) == group
+
+
+def test_j1_in_next_frame_is_placed_in_rows_0_to_2():
+    path = xm.Path("norm", key=7, pointer=700)
+    group = xm.j1_group(700) - xm.GROUPS
+    assert 0 <= group < 270
+    assert xm.ingress_byte(path, 5, group) == xm.j1_byte(7, 4)
+
+
+def test_increment_frame_carries_stuff_byte_and_moves_j1():
+    path = xm.Path("norm", key=9, pointer=100)
+    path.actions[3] = ("inc", 0)
+    assert xm.h_bytes(path, 3) == h_normal(100 ^ xm.I_BITS)
+    assert xm.ingress_byte(path, 3, 273) == 0x00
+    assert xm.ingress_byte(path, 3, xm.j1_group(101)) == xm.j1_byte(9, 3)
+    assert xm.h_bytes(path, 4) == h_normal(101)
+
+
+# COMMIT ELIGIBILITY
+
+def connected_model(pointers):
+    stimulus = xm.Stimulus()
+    for slot, pointer in pointers.items():
+        stimulus.set(slot, "norm", 100 + slot, pointer)
+    model = xm.XcModel(sessions=4, stimulus=stimulus)
+    return model
+
+
+def run_frames(model, first, last, ops_by_frame=None):
+    for frame in range(first, last + 1):
+        ops = (ops_by_frame or {}).get(frame, [])
+        model.run_frame(frame, ops)
+
+
+def test_commit_waits_for_four_walks_and_source_age():
+    model = connected_model({3: 200})
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 7, ops)
+    assert [outcome["frame"] for outcome in model.outcomes] == [6]
+    assert model.active[0] == 3
+    assert model.read(0x018)[0] == (1 << 8) | (1 << 16)
+
+
+def test_disconnect_only_waits_for_warm_interpreter():
+    model = connected_model({})
+    ops = {1: [(20, "write", 0x400, 200), (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 5, ops)
+    assert [outcome["frame"] for outcome in model.outcomes] == [4]
+
+
+def test_lop_source_becomes_code_255():
+    model = connected_model({})
+    ops = {1: [(20, "write", 0x400, 7), (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 6, ops)
+    assert model.active[0] == 255
+    assert model.read(0x800)[0] == 255
+
+
+def test_refused_writes_while_pending():
+    model = connected_model({})
+    assert model.write(0x008, 1) is False
+    assert model.write(0x400, 5) is True
+    assert model.write(0x100, 0x105) is True
+    assert model.write(0x008, 1) is True
+    assert model.write(0x014, 1) is False
+
+
+def test_session_arm_rejects_slot_144():
+    model = connected_model({})
+    assert model.write(0x100, 0x100 | 144) is True
+    assert model.write(0x100, 144) is False
+
+
+def test_justified_source_is_not_eligible_for_three_frames():
+    model = connected_model({3: 200, 4: 300})
+    model.stimulus.paths[4].actions[8] = ("inc", 0)
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)],
+           8: [(20, "write", 0x400, 4), (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 12, ops)
+    assert [outcome["frame"] for outcome in model.outcomes] == [6, 11]
+    assert model.outcomes[1]["insert"][0] == (0x90 | (301 >> 8), 301 & 0xFF)
+
+
+def test_equal_pointer_move_sends_no_ndf():
+    model = connected_model({3: 200, 4: 200})
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)],
+           10: [(20, "write", 0x400, 4), (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 11, ops)
+    assert model.outcomes[1]["frame"] == 10
+    assert model.outcomes[1]["insert"] == {}
+
+
+def test_session_ready_after_three_counted_frames():
+    model = connected_model({3: 400})
+    model.stimulus.paths[4] = xm.Path("norm", key=103, pointer=400, toh=0x5004)
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)],
+           7: [(20, "write", 0x400, 4), (21, "write", 0x100, 0x100)]}
+    run_frames(model, 1, 7, ops)
+    counts = []
+    for frame in range(8, 12):
+        model.run_frame(frame)
+        counts.append(model.sessions[0].count)
+    assert counts == [1, 2, 3, 3]
+    assert model.read(0x100)[0] & 0x3FFF == 0x0 | (1 << 8) | (1 << 9) | (3 << 10) | (1 << 13)
+
+
+def test_session_with_different_j1_never_ready():
+    model = connected_model({3: 400, 4: 400})
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)],
+           7: [(20, "write", 0x400, 4), (21, "write", 0x100, 0x100)]}
+    run_frames(model, 1, 11, ops)
+    assert model.sessions[0].count == 0
+
+
+def test_signature_scenario_commits_at_frames_7_and_11():
+    model, signatures, _ = signature_run()
+    assert [outcome["frame"] for outcome in model.outcomes] == [6, 10]
+    assert model.outcomes[1]["moved"] == {5, 9, 12}
+    assert set(model.outcomes[1]["insert"]) == {5}
+    assert signatures[11][5][1:] == (0x90 | (300 >> 8), 300 & 0xFF)
+    assert signatures[11][110][0] == signatures[6][110][0]
+
+
+def test_signature_file_matches_model(tmp_path):
+    import make_signature
+
+    written = tmp_path / "signature.hex"
+    sys.argv = ["make_signature.py", str(written)]
+    make_signature.main()
+    committed = Path(__file__).resolve().parent / "cases" / "xc_signature.hex"
+    assert written.read_text() == committed.read_text()
