@@ -1,0 +1,21 @@
+# SYNTHESIS, LAYOUT AND PICTURES
+# Every tool is pinned to its thread count. Placement may take more than the other steps.
+THREADS ?= 4
+PLACE_THREADS ?= 8
+BACKEND_THREADS ?= 8
+
+SYNTHESIS = gatesyn
+SYNTHESIS_SCRIPT = tools/synth.tcl
+synthesize = THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+
+LAYOUT = laypnr
+layout = $(LAYOUT) -no_init -no_splash -exit -threads
+
+# The router writes no picture, so the open timer's session draws it. Fewer colours keep the
+# PNG small.
+VIEWER = openroad
+view = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+IMAGE = convert
+shrink_image = $(IMAGE) $(1) -colors 32 -define png:exclude-chunks=date,time -set comment "$(3)" $(2)
+
+SIGNOFF = signoff
