@@ -1,0 +1,100 @@
+source flow/settings.tcl
+set ::clock_tree_built 0
+open_stage 5_place 1 {slow fast}
+file delete $build/6_cts.settings
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# CLOCK TREES
+# The cells' fanout limit of 8 binds the tree too, so no leaf buffer drives more than 8 sinks,
+# and long root wires are buffered every 160 um. The skew bound keeps the port registers near
+# the mean arrival, which the port budgets count from. The RAMs' clock pins are sinks of the
+# register tree like any flop.
+set tree_fanout 8
+set tree_distance 160
+set tree_skew 0.12
+set tree_slew 0.15
+clock_tree_synthesis -sink_clustering_size $tree_fanout -distance_between_buffers $tree_distance \
+    -max_skew $tree_skew -max_slew $tree_slew
+report_cts -out_file $build/6_cts_tree.rpt
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+set ram_clock_pins [set_ram_hold_margin]
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+set hold_cells [expr {[llength [[block] getInsts]] - [dict size $before_hold]}]
+set ram_cells [llength [ram_hold_cells $before_hold]]
+
+# TREE FIGURES
+# Each register's latency against the mean of its clock at each corner. Registers on port paths
+# must stay near the mean; the RAMs' clock pins are listed beside them.
+set report $build/6_cts_clocks.rpt
+set file [open $report w]
+foreach clock {clk pclk} {
+    set sinks [::clock_arrival::sinks $clock]
+    dict for {corner pins} $sinks {
+        set values [dict values $pins]
+        set mean [::clock_arrival::mean $pins]
+        puts $file [format "%s %s: %d registers, latency mean %.3f, least %.3f, most %.3f ns" $clock $corner \
+            [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set worst 0.0
+        set worst_pin ""
+        foreach port [[block] getBTerms] {
+            foreach flop [port_flops $port] {
+                set pin [get_pins [$flop getName]/CLK]
+                if {![dict exists $pins $pin]} continue
+                set offset [expr {[dict get $pins $pin] - $mean}]
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+        puts $file [format "%s %s: port registers at most %+.3f ns from the mean (%s)" $clock $corner $worst $worst_pin]
+        dict set tree_figures ${clock}_${corner}_mean $mean
+        dict set tree_figures ${clock}_${corner}_port_offset $worst
+        if {$clock ne "clk"} continue
+        foreach pin $ram_clock_pins {
+            with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts $file [format "%s %s: %s at %.3f ns, %+.3f from the mean" $clock $corner \
+                    [get_full_name $pin] [expr {($early + $late) / 2}] [expr {($early + $late) / 2 - $mean}]]
+            }
+        }
+    }
+}
+close $file
+report_clock_skew -digits 3 >> $report
+report_clock_skew -hold -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+
+# TIMING AFTER THE TREE
+report_stage_timing $build/6_cts_timing.rpt
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "Clock tree: setup %.3f ns, hold %.3f ns, total negative slack %.2f ns, %d cells added by hold repair, %d of them on RAM inputs" \
+    $setup $hold $tns $hold_cells $ram_cells]
+record_setting 6_cts setup_ns [format %.3f $setup]
+record_setting 6_cts hold_ns [format %.3f $hold]
+record_setting 6_cts tns_ns [format %.3f $tns]
+record_setting 6_cts hold_cells $hold_cells
+record_setting 6_cts ram_hold_cells $ram_cells
+dict for {name value} $tree_figures {
+    record_setting 6_cts $name [format %.3f $value]
+}
+
+save_stage 6_cts

@@ -1,0 +1,205 @@
+source flow/settings.tcl
+file delete $build/1_floorplan.settings
+
+read_views
+read_verilog $::env(NETLIST)
+link_design xc
+read_sdc $func_sdc
+
+# CORE SIZE
+# Utilization counts the synthesized standard cells and the macros over the core.
+set target_utilization 0.46
+set aspect_ratio 1.5
+set site_width 0.48
+set row_height 3.78
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+
+# The margin leaves room for the pins and their access on every edge.
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+# Nets between the channels of different pairs cannot cross the RAMs, which block the upright
+# layers, so a corridor east of the column carries them.
+set east_corridor 30.0
+set die_width [expr {$core_width + 2 * $margin_x + $east_corridor}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# TRACKS AND LAYERS
+# Metal1 to Metal5 get the cells' own grid (0.48 um across, 0.42 um up), which the platform's
+# tracks miss. TopMetal2 belongs to the chip and gets no tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+# RAM CHANNELS
+# Each RAM pair faces its pins across a channel that holds the RAMs' interface registers (one for
+# each input net and output pin) and the hold delay cells on their inputs (up to two for each
+# input pin that is not tied, since the inputs need 1.0 ns of hold at the slow corner). The
+# channel is sized for that at half density.
+#
+# Every interface register also has a net to the array that leaves the channel at its west end.
+# The RAMs block Metal1 to Metal4, so these nets cross the channel's mouth on Metal3 and Metal5
+# alone, at the capacity that global routing leaves on them. The channel is at least as tall as
+# those tracks need.
+set channel_tracks [expr {(1.0 - [dict get $route_adjustments Metal3]) / 0.42 + (1.0 - [dict get $route_adjustments Metal5]) / 0.42}]
+set scan_flop_area 63.5
+set delay_cell_area 16.33
+set channel_fill 0.5
+proc ram_nets {inst} {
+    set inputs {}
+    set input_pins 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            continue
+        }
+        set constant 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set constant 1 }
+        }
+        if {$constant} continue
+        incr input_pins
+        if {[$net getName] ni $inputs} { lappend inputs [$net getName] }
+    }
+    list [llength $inputs] $input_pins $outputs
+}
+
+# MACRO COLUMN
+# North to south: insert pair, map pair, capture pair, state pair. The upper RAM of a pair is R0
+# (pins down) and the lower one MX (pins up). The column is flush with the east edge of the core,
+# and shifted so that the map pair lies level with the middle of the core where it fits.
+set pairs {
+    insert {*u_ins0*   *u_ins1*}
+    map    {*u_map0*   *u_map1*}
+    capture {*u_cap0*  *u_cap1*}
+    state  {*u_istate* *u_gstate*}
+}
+set pair_gap [expr {4 * $row_height}]
+set west_halo 10.0
+set stack {}
+set column_height 0.0
+set map_middle 0.0
+set all_inputs 0
+set all_input_pins 0
+foreach {pair patterns} $pairs {
+    set members {}
+    foreach pattern $patterns {
+        set matched [lsearch -all -inline -glob [lmap inst [ram_instances] {$inst getName}] $pattern]
+        if {[llength $matched] != 1} { error "Floorplan: RAM pattern $pattern matches [llength $matched] instances" }
+        lappend members [[block] findInst [lindex $matched 0]]
+    }
+    lassign $members upper lower
+    set width [microns [[$upper getMaster] getWidth]]
+    set load 0.0
+    foreach inst $members {
+        lassign [ram_nets $inst] inputs input_pins outputs
+        incr all_inputs $inputs
+        incr all_input_pins $input_pins
+        set load [expr {$load + ($inputs + $outputs) * $scan_flop_area + 2 * $input_pins * $delay_cell_area}]
+    }
+    set crossing 0
+    foreach inst $members {
+        lassign [ram_nets $inst] inputs input_pins outputs
+        incr crossing [expr {$inputs + $outputs}]
+    }
+    set cell_channel [expr {$load / $channel_fill / $width}]
+    set route_channel [expr {$crossing / $channel_tracks}]
+    set channel [expr {ceil(max($cell_channel, $route_channel) / $row_height) * $row_height}]
+    set pair_height [expr {[microns [[$upper getMaster] getHeight]] + $channel + [microns [[$lower getMaster] getHeight]]}]
+    if {$pair eq "map"} { set map_middle [expr {$column_height + $pair_height / 2}] }
+    lappend stack [list $pair $upper $lower $channel $column_height]
+
+    # A row more for each pair, as the channels are set on row boundaries.
+    set column_height [expr {$column_height + $pair_height + $pair_gap + $row_height}]
+    record_setting 1_floorplan channel_$pair [format %.2f $channel]
+}
+set column_height [expr {$column_height - $pair_gap}]
+
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set top [expr {$core_bottom + $core_height / 2 + $map_middle}]
+set top [expr {min($core_top, max($core_bottom + $column_height, $top))}]
+set top [expr {$core_bottom + ceil(($top - $core_bottom) / $row_height - 1e-9) * $row_height}]
+if {$top - $column_height < $core_bottom - 1e-6} { error "Floorplan: the macro column ($column_height um) is taller than the core" }
+
+# The pins' edges of the RAMs lie on row boundaries, so the channels hold whole rows.
+set column_left $core_right
+set y $top
+foreach entry $stack {
+    lassign $entry pair upper lower channel offset
+    foreach {inst orient} [list $upper R0 $lower MX] {
+        set master [$inst getMaster]
+        set width [microns [$master getWidth]]
+        set height [microns [$master getHeight]]
+        set x [expr {$core_left + floor(($core_right - $width - $core_left) / $site_width) * $site_width}]
+        if {$orient eq "R0"} {
+            set y [expr {$core_bottom + floor(($y - $height - $core_bottom) / $row_height + 1e-9) * $row_height}]
+        } else {
+            set y [expr {$y - $height}]
+        }
+        $inst setOrient $orient
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        set column_left [expr {min($column_left, $x)}]
+        record_setting 1_floorplan macro_[$inst getName] [format "%s %.3f %.3f" $orient $x $y]
+
+        # Keep-out west of the RAM, which has no pins on that side.
+        create_blockage -region [list [expr {$x - $west_halo}] $y $x [expr {$y + $height}]]
+        if {$orient eq "R0"} {
+            set y [expr {$y - $channel}]
+        } else {
+            set y [expr {$y - $pair_gap}]
+        }
+    }
+}
+if {$y + $pair_gap < $core_bottom - 1e-6} { error "Floorplan: the macro column does not fit the core" }
+cut_rows
+
+# Keep-outs between the pairs, whose pinless edges face each other.
+foreach entry [lrange $stack 0 end-1] {
+    lassign $entry pair upper lower channel offset
+    set gap_top [expr {[microns [lindex [$lower getLocation] 1]]}]
+    create_blockage -region [list [expr {$column_left - $west_halo}] [expr {$gap_top - $pair_gap}] $core_right $gap_top]
+}
+
+record_setting 1_floorplan target_utilization $target_utilization
+record_setting 1_floorplan aspect_ratio $aspect_ratio
+record_setting 1_floorplan cell_area_um2 [format %.1f $cell_area]
+record_setting 1_floorplan macro_area_um2 [format %.1f $macro_area]
+record_setting 1_floorplan core [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
+record_setting 1_floorplan column_left [format %.2f $column_left]
+record_setting 1_floorplan west_halo $west_halo
+record_setting 1_floorplan pair_gap [format %.2f $pair_gap]
+record_setting 1_floorplan east_corridor $east_corridor
+record_setting 1_floorplan ram_input_nets $all_inputs
+record_setting 1_floorplan ram_input_pins $all_input_pins
+record_setting 1_floorplan routing_layers Metal1-Metal5
+puts [format "Floorplan: macro column from x %.2f, map pair middle %.1f um from the core middle, %d RAM input nets on %d pins" \
+    $column_left [expr {$top - $map_middle - $core_bottom - $core_height / 2}] $all_inputs $all_input_pins]
+
+save_stage 1_floorplan

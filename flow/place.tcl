@@ -1,0 +1,135 @@
+source flow/settings.tcl
+open_stage 4_pins
+file delete $build/5_place.settings
+
+set_dont_use $dont_use_cells
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. scan_en and test_mode are under case analysis,
+# which buffer_ports passes over: scan_en gets its tree with the chains, test_mode a buffer here.
+buffer_ports -buffer_cell sg13g2_buf_4
+set test_net [[[block] findBTerm test_mode] getNet]
+insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# PORT STRIPS
+# The input and output registers of the line and add/drop ports stay in a strip along their edge,
+# cut by bit plane: the registers of bit k of every lane stay over the stretch of the edge that
+# holds those pins. The frame timing registers stay at the west pins. Other cells may share the
+# strips.
+set strip_depth 50.0
+set strip_margin 20.0
+set core [[block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set strips {}
+foreach port [[block] getBTerms] {
+    set name [$port getName]
+    set flops [port_flops $port]
+    if {![llength $flops]} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(ln|ad)_.*\[([0-9]+)\]$} $name -> edge bit]} {
+        set key ${edge}_plane[expr {$bit % 8}]
+    } elseif {[regexp {^(ln|ad)_} $name -> edge]} {
+        set key ${edge}_timing
+    } elseif {[string match sys_* $name]} {
+        set key sys
+    } else {
+        continue
+    }
+    dict lappend strips $key [list $x $y $flops]
+}
+dict for {key members} $strips {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    if {$key eq "sys"} {
+        set box [list $core_left [expr {[tcl::mathfunc::min {*}$ys] - $strip_depth}] \
+            [expr {$core_left + $strip_depth}] [expr {[tcl::mathfunc::max {*}$ys] + $strip_depth}]]
+    } else {
+        set left [expr {max($core_left, [tcl::mathfunc::min {*}$xs] - $strip_margin)}]
+        set right [expr {min($core_right, [tcl::mathfunc::max {*}$xs] + $strip_margin)}]
+        if {[string match ln_* $key]} {
+            set box [list $left [expr {$core_top - $strip_depth}] $right $core_top]
+        } else {
+            set box [list $left $core_bottom $right [expr {$core_bottom + $strip_depth}]]
+        }
+    }
+    set region [odb::dbRegion_create [block] ${key}_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    set group [odb::dbGroup_create $region ${key}_registers]
+    set count 0
+    foreach member $members {
+        foreach inst [lindex $member 2] {
+            if {[$inst getGroup] ne "NULL"} continue
+            $group addInst $inst
+            incr count
+        }
+    }
+    record_setting 5_place strip_$key [format "%d %.3f %.3f %.3f %.3f" $count {*}$box]
+}
+
+# GLOBAL PLACEMENT
+# Utilization is near 50% after the scan swap, so a target density a little above it keeps the
+# array compact and leaves the channels room.
+set density 0.60
+global_placement -timing_driven -density $density
+record_setting 5_place density $density
+
+# SCAN
+source flow/scan_stitch.tcl
+global_placement -incremental -density $density
+
+# REPAIR AND LEGAL PLACES
+# Timing is repaired on legal places, and the few cells that repair adds are then legalized.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# SUPPLIES OF THE NEW CELLS
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# CONSTRAINED ENDPOINTS
+# With the chains stitched, every endpoint must be timed.
+set unconstrained $build/5_place_unconstrained.rpt
+check_setup -unconstrained_endpoints > $unconstrained
+set file [open $unconstrained]
+set text [read $file]
+close $file
+if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
+    error "Placement: $count unconstrained endpoints, listed in $unconstrained"
+}
+
+# PLACED TIMING
+# Slow corner, func constraints, 5% derates and the 0.22 ns setup uncertainty of clk.
+estimate_parasitics -placement
+set report $build/5_place_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_checks -path_delay max -group_path_count 200 -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+set area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "Placed: worst slack %.3f ns, total negative slack %.2f ns, area %.0f um2 with the RAMs" $wns $tns $area]
+record_setting 5_place wns_ns [format %.3f $wns]
+record_setting 5_place tns_ns [format %.3f $tns]
+record_setting 5_place area_um2 [format %.0f $area]
+
+save_stage 5_place

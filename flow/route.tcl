@@ -1,0 +1,59 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+open_stage 6_cts 1 {slow fast}
+file delete $build/7_route.settings
+set_dont_use $dont_use_cells
+set_ram_hold_margin
+
+# LAYERS
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/7_route_congestion.rpt
+estimate_parasitics -global_routing
+set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Global route: setup %.3f ns before repair" $routed_setup]
+record_setting 7_route setup_before_repair_ns [format %.3f $routed_setup]
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+set ram_cells [llength [ram_hold_cells $before_hold]]
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+global_connect
+
+# ROUTED TIMING
+estimate_parasitics -global_routing
+report_stage_timing $build/7_route_timing.rpt
+report_clock_skew -digits 3 >> $build/7_route_timing.rpt
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [[block] getCoreArea]
+set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+puts [format "Global route: setup %.3f ns, hold %.3f ns, total negative slack %.2f ns, %d more hold cells on RAM inputs, utilization %.1f%%" \
+    $setup $hold $tns $ram_cells $utilization]
+record_setting 7_route setup_ns [format %.3f $setup]
+record_setting 7_route hold_ns [format %.3f $hold]
+record_setting 7_route tns_ns [format %.3f $tns]
+record_setting 7_route ram_hold_cells $ram_cells
+record_setting 7_route area_um2 [format %.0f $area]
+record_setting 7_route utilization_pct [format %.1f $utilization]
+
+save_stage 7_route

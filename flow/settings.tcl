@@ -1,0 +1,189 @@
+# VIEWS
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set build $::env(BUILD_DIR)
+set func_sdc $::env(FUNC_SDC)
+
+# Liberty corners: the slow one times setup, the fast one hold. The RAMs' fast view is at -55 C.
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set ram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+proc read_views {{corners slow}} {
+    global platform sram ram_masters cell_corners ram_corners
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $ram_masters {
+        read_lef $sram/lef/$master.lef
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$scene $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+        foreach master $ram_masters {
+            read_liberty {*}$scene $sram/lib/${master}_[dict get $ram_corners $corner].lib
+        }
+    }
+}
+
+# Share of each layer's tracks that global routing leaves to detailed routing. Crowding Metal2
+# slows detailed routing most.
+set route_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Each stage starts from the database of the one before it. Behind the clock tree the SDC
+# propagates the clocks and takes the port budgets from the mean arrival.
+proc open_stage {name {timing 1} {corners slow}} {
+    global build platform func_sdc
+    read_views $corners
+    read_db $build/$name.odb
+    if {$timing} {
+        read_sdc $func_sdc
+        source $platform/setRC.tcl
+    }
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+# Writes one line "name value" into the stage's settings file, which the floorplan check reads.
+proc record_setting {stage name value} {
+    global build
+    set file [open $build/$stage.settings a]
+    puts $file "$name $value"
+    close $file
+}
+
+proc block {} { ord::get_db_block }
+proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
+
+proc ram_instances {} {
+    global ram_masters
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] in $ram_masters} { lappend found $inst }
+    }
+    return $found
+}
+
+# NETS
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { return $port }
+    }
+    return ""
+}
+
+# The driver behind any buffers and inverters that repair put on the net.
+proc source_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} { return $driver }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} { return $driver }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# The flops behind a port, through the buffers that repair and buffer_ports put on its net.
+proc port_flops {port} {
+    set net [$port getNet]
+    if {$net eq "NULL"} { return {} }
+    if {[$port getIoType] eq "OUTPUT"} {
+        set driver [source_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} { return {} }
+        set inst [$driver getInst]
+        return [expr {[$inst findITerm SCD] ne "NULL" || [string match sg13g2_df* [[$inst getMaster] getName]] ? [list $inst] : {}}]
+    }
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# HOLD MARGINS
+# Hold repair keeps 0.03 ns in hand everywhere. The RAMs' inputs get 0.07 ns of clock
+# uncertainty on top of the clocks' 0.05 ns, because hold into the RAMs reads worse at sign-off
+# than in the flow. Only the repair sees this; the SDC keeps 0.05 ns.
+set hold_margin 0.03
+proc set_ram_hold_margin {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold [expr {0.05 + 0.07}] $pins
+    return $pins
+}
+
+# The cells between a RAM input and its driver that are not in the dictionary before (the instance
+# names from before hold repair), each counted once.
+proc ram_hold_cells {before} {
+    set found {}
+    foreach inst [ram_instances] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [driver_of $net]
+                if {$driver eq "" || [string match *dbBTerm* $driver]} break
+                set cell [$driver getInst]
+                if {[dict exists $before [$cell getName]]} break
+                dict set found [$cell getName] 1
+                set net NULL
+                foreach term [$cell getITerms] {
+                    if {[$term isInputSignal]} { set net [$term getNet]; break }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc instance_names {} {
+    set names {}
+    foreach inst [[block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+# Setup at the slow corner, hold at the fast one, and the limits.
+proc report_stage_timing {report} {
+    report_worst_slack -max -digits 3 > $report
+    report_worst_slack -min -digits 3 >> $report
+    report_tns -digits 3 >> $report
+    report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Repair may size and buffer, but never with the cells that synthesis left out.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+
+# SCAN
+# Plain flops and their scan twins. The twin adds SCD (scan data) and SCE (scan enable).
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}

@@ -1,0 +1,88 @@
+include = "signoff/xc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xc/synth.v"
+def = "build/xc/final.def"
+gds = "build/xc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each clock domain"
+
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ln_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ad_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "sys_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
