@@ -156,12 +156,13 @@ interpreted, no commit is taken and every egress slot sends path AIS.
 
 Egress slot ``s = 12*l + t`` of egress group ``g`` carries the byte of ingress slot
 ``map[s]`` of ingress group ``g``, where ``map`` is the active connection page. Codes 144 to 255
-send path AIS (0xFF). The byte appears on the egress lane ``l`` at the valid cycle ``t`` of the
-next group, delayed by five clocks: with the regular cadence an egress byte leaves 26 clocks after
-its ingress byte entered, whichever slot it came from. ``ln_tx_valid`` and ``ad_tx_valid`` are
-``sys_valid`` delayed by five clocks, and ``ln_tx_frame`` and ``ad_tx_frame`` are high on the
-egress valid cycle that carries slot 0 of egress group 0. In clocks where the egress valid is low
-the egress data hold their last value.
+send path AIS (0xFF). Egress slot ``t`` of group ``g`` leaves on lane ``l`` five clocks after
+ingress slot ``t`` of group ``g + 1`` entered, so with the regular cadence it leaves 26 clocks
+after ingress slot ``t`` of group ``g``. The delay is the same for every connection.
+``ln_tx_valid`` and ``ad_tx_valid`` are ``sys_valid`` delayed by five clocks, and ``ln_tx_frame``
+and ``ad_tx_frame`` are high on the egress valid cycle that carries slot 0 of egress group 0, once
+the block is aligned. In clocks where the egress valid is low the egress data hold their last
+value.
 
 Multicast is free: any number of egress slots may name the same ingress slot.
 
@@ -199,7 +200,8 @@ ignored on write. Reset values apply after a core reset.
      - RW
      - 0
      - write: [0] = 1 requests a commit. Read: [0] pending, [1] active page,
-       [15:8] frames waited since the request was seen (saturates at 255)
+       [15:8] generator walks that have seen the request and left it pending (saturates
+       at 255)
    * - 0x00C
      - ``COMMIT_TIMEOUT``
      - RW
@@ -247,9 +249,20 @@ ignored on write. Reset values apply after a core reset.
      - interpreter state of ingress slot ``s``: [1:0] state (0 NORM, 1 AIS, 2 LOP),
        [11:2] active pointer, [13:12] frames since the last pointer event (saturates at 3)
 
-``apb_irq`` is high while ``STATUS[1:0] & IRQ_ENABLE[1:0]`` is not zero. It is that level passed
-through a two-stage synchronizer into ``pclk``, so it follows ``STATUS`` by two or three ``pclk``
-cycles.
+``apb_irq`` is high while ``STATUS[1:0] & IRQ_ENABLE[1:0]`` is not zero. It is that level,
+registered in ``clk`` and passed through a two-stage synchronizer into ``pclk``, so it follows
+``STATUS`` by three or four ``pclk`` cycles. When a sticky ``STATUS`` bit is set and cleared in the
+same clock, it stays set.
+
+``LAST_COMMIT[15:8]`` counts the egress slots whose entry changed at the last taken commit,
+including those changed to 255 because their new source was in LOP. ``LAST_COMMIT[7:0]`` counts
+the moved slots that an armed session named, so two sessions on one slot count once.
+``STATUS[9]`` is high when both the map sweep and the state sweep have finished.
+
+A ``SESSION[n]`` write with bit 8 clear disarms the session whatever the slot field holds. It
+loads the slot field and clears the count, and it keeps the copies and the moved bit. The moved
+bit changes only when a commit is taken: it becomes 1 if the session was armed and its slot moved,
+and 0 otherwise.
 
 APB transfers
 -------------
@@ -261,8 +274,8 @@ wait states, and transfers complete in the order they were issued.
 
 Accesses to ``MAP_STANDBY``, ``MAP_ACTIVE`` and ``SESSION`` writes need the map RAMs, which the
 crossbar reads in every valid cycle. They use an idle cycle (one in which ``sys_valid`` was low at
-the input register). If no idle cycle comes within 1024 clocks, the access completes with
-``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks.
+the input register). If no idle cycle comes within 1024 clocks of the core taking the request, the access completes
+with ``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks, up to about 1,200 clocks.
 
 Map accesses also wait while the reset sweep runs and while the standby page is being copied
 after a commit. Neither takes more than 200 clocks with the regular cadence.
@@ -284,8 +297,8 @@ after the H2 group, the interpreter walks the 144 ingress slots and then the gen
 frame boundary:
 
 - the commit is taken when the interpreter has completed four walks since the core reset, and
-  every changed egress slot is eligible, or when the commit has waited ``COMMIT_TIMEOUT`` frames
-  with the interpreter warm;
+  every changed egress slot is eligible, or, with the interpreter warm, at the walk that finds
+  ``COMMIT[15:8]`` equal to ``COMMIT_TIMEOUT`` or above it;
 - a changed egress slot (standby entry differs from the active one) is eligible when its new code
   is 144 or higher, or when its new source, its old source (if below 144) and the egress slot
   itself have had no pointer event in the last three frames, and, if an armed session names the
@@ -335,7 +348,8 @@ loads the new entry into copy B and clears the count.
 
 Each frame the session takes the state and pointer of both copies from the interpreter walk, and
 captures the J1 byte of each copy from the ingress lanes at the position given by the pointer it
-last took. The pointer used for each capture is kept. At ingress group 270 of each frame the
+last took. The pointer used for each capture is kept. After an arm or a reload of copy B, a frame
+counts only when both its walk and its J1 captures came after that write. At ingress group 270 of each frame the
 session counts the frame when both copies are in NORM with equal pointers, both J1 bytes were
 captured with the pointers taken in the last walk, and the two J1 bytes are equal. Otherwise the
 count returns to zero. The session is ready after three counted frames in a row. Because a
@@ -351,8 +365,7 @@ Resets
    * - Event
      - Seen at the ports and registers
    * - ``rst_n`` low
-     - Egress data are zero and egress valid and frame are low from the next ``clk`` edge until
-       reset ends. Every core register returns to its reset value. An APB transfer in progress
+     - Egress data are zero and egress valid and frame are low at once, until reset ends. Every core register returns to its reset value. An APB transfer in progress
        completes with ``apb_slverr``; if its write had already reached the core, the reset undoes it
        (the map is swept). New transfers complete with ``apb_slverr`` while the core is in reset.
    * - ``rst_n`` rises
@@ -360,7 +373,9 @@ Resets
        reset sweep writes code 255 into both pages and clears the pointer state. A transfer that
        starts in the first ``pclk`` cycles after the release either completes with
        ``apb_slverr`` and no effect or completes normally (the order is free, because the release
-       reaches ``pclk`` through a synchronizer). Map accesses wait until the sweep ends.
+       reaches ``pclk`` through a synchronizer). A transfer whose request is raised after the
+       release has reached ``pclk`` completes normally, even if its setup phase began during the
+       reset. Map accesses wait until the sweep ends.
    * - ``presetn`` low
      - ``apb_ready``, ``apb_slverr`` and ``apb_irq`` are low. The core keeps switching with its
        current pages, and a pending commit, armed sessions and the map stay as they are. A write

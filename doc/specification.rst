@@ -46,7 +46,8 @@ Units
      - slot, group and frame counters from ``sys_frame`` and ``sys_valid``, egress valid and frame
    * - Slot store
      - ``xc_slot_store``
-     - fill bank and hold bank of 144 bytes each, one clock gate per fill byte
+     - fill bank of 132 bytes (slot 11 goes straight to the hold bank), hold bank of 144 bytes,
+       one clock gate per fill byte and one per hold-bank bit plane
    * - Slot crossbar
      - ``xc_crossbar``
      - 12 selectors of 144:1 for each of the 8 bit planes, registered (X)
@@ -107,6 +108,8 @@ the egress frame pulse follows ``sys_frame`` by one group and five clocks (26 cl
 regular cadence). Every connection has the same delay, so a move never shifts a pointer.
 
 X, E1 and E2 load only in valid cycles, so the egress data hold their value between valid cycles.
+The counters start at position 0 after a core reset and wrap by themselves at the end of a frame
+when no ``sys_frame`` comes. The egress frame pulse is given only once the block is aligned.
 
 Memories
 --------
@@ -121,7 +124,7 @@ Memories
    * - ``u_map0``, ``u_map1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - ``16*page + t``, t = 0 to 11
-     - byte ``i`` (bits ``8i+7:8i``) is the entry of lane ``6r + i`` for RAM ``r``
+     - byte ``i`` (bits ``8i+7:8i``) holds the inverted entry of lane ``6r + i`` for RAM ``r``
    * - ``u_cap0``, ``u_cap1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - ``16*h + t``, h = 0 for H1, 1 for H2
@@ -138,7 +141,7 @@ Memories
    * - ``u_gstate``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - egress slot ``s``
-     - [7:0] source at the last walk, [17:8] pointer last sent with NDF, [19:18] NDF age
+     - [19:18] frames since the last NDF on the slot (saturates at 3), other bits zero
 
 Writes use byte enables only, so the sky130 wrapper maps each 64x64 RAM onto two
 sky130_sram_1kbyte_1rw1r_32x256_8 macros and each 256x32 RAM onto one. The IHP read data appear
@@ -148,11 +151,17 @@ pins with no logic in between.
 The map RAMs are read in every valid cycle for the crossbar, one slot ahead: while I1 holds slot
 ``t``, the RAM reads the selects of egress slot ``t + 1`` (slot 0 of the next egress group when
 ``t`` is 11), and the select register at the RAM pins loads in the next valid cycle. The select
-register holds through idle cycles. All other map accesses (reset sweep, APB, generator reads,
-write-back and copy) use the idle cycles, in that order of priority. The RAM contents are not
-reset. After every core reset a sweep writes code 255 into both pages of both map RAMs, clears all
-insert enables and writes the reset state into both state RAMs. Until the sweep ends the select
-registers, whose reset value is 255, send path AIS.
+register holds through idle cycles. All other map accesses use the idle cycles, in this order of
+priority: the reset sweep, the copy after a page swap, the generator's reads and write-backs, and
+register accesses. With the regular cadence the generator takes at most one idle cycle in three,
+so register accesses are never held long. The RAM contents are not reset. After every core reset
+a sweep writes code 255 into both pages of both map RAMs, clears all insert enables and writes the
+reset state into both state RAMs. Until the sweep ends the select registers, whose reset value is
+255, send path AIS.
+
+Map entries are stored inverted, so code 255 is the all-zero word. The kit has no flop with a
+set pin, and a select register that resets to 255 would otherwise need an inverter between the
+RAM output and the flop.
 
 Pointer interpreter
 -------------------
@@ -197,9 +206,18 @@ pointer and fewer than three D bits do, and a decrement the other way round.
 
 Candidate logic: a value equal to the candidate adds one to the candidate count, and any other
 value becomes the candidate with a count of 1. At a count of 3 the state becomes NORM with that
-pointer, which is an event. Every change of state clears all counts. An event sets the event age
-to 0, and every other walk adds one to it up to 3, so an age of 3 means three frames without a
-pointer event. After the sweep every slot is in LOP with pointer 0 and age 0.
+pointer, which is an event. The AIS and candidate counts count consecutive frames only, so a frame
+that does not add to a count clears it. The invalid count is cleared by an AIS frame, an accepted
+pointer and a change of state, and is left as it is when the candidate logic runs in AIS or LOP.
+In NORM the eighth invalid frame leads to LOP unless the candidate reaches 3 in that same frame.
+Every change of state clears all counts. An enabled NDF is an event even when it repeats the
+active pointer. An event sets the event age to 0, and every other walk adds one to it up to 3, so
+an age of 3 means three frames without a pointer event. After the sweep every slot is in LOP with
+pointer 0 and age 0.
+
+The walk starts at ingress group 272 and takes two clocks a slot, about 14 groups. A
+``sys_frame`` that comes early, while a walk runs, stops the walks of that frame, and no commit is
+taken in it.
 
 The interpreter also gives each session the state, pointer and J1 group of the slots that it
 watches, as the walk passes them.
@@ -220,11 +238,20 @@ H2 carried after a move are given in the interface note, section Commit. The wal
 - the insert words and enables, and the new generator state (NDF age 0 where an NDF is inserted,
   otherwise one more, up to 3).
 
+The generator walks twice in a frame: a deciding pass, which samples the commit request when it
+starts, and a writing pass. Both end near ingress group 330. An egress slot is eligible only when
+its NDF age, as read before the walk, is 3, so an NDF in frame ``f`` allows the next one in frame
+``f + 4`` at the earliest. The commit timeout counts deciding passes from the first one that saw
+the request, and a commit that reaches the timeout before the interpreter is warm waits until it
+is. An armed session with invalid copies holds back its slot until the timeout, even when the new
+code is 144 or higher. A commit with no changed slot is still taken and swaps the pages. After the
+sweep every egress slot's NDF age is 3.
+
 Insertion is enabled for the next frame only if the commit is taken. The page bit in the map read
 address changes for egress slot 0 of egress group 0 of that frame, which is read while I1 holds
 slot 11 of ingress group 0, so every lane's selects and the H-byte insertion switch in one valid
 cycle. After the swap the standby page is loaded with a copy of the active page in idle cycles
-(24 reads and 24 writes on each map RAM) and the sessions are disarmed.
+(12 reads and 12 writes on each map RAM, both RAMs together) and the sessions are disarmed.
 
 The insert words are prepared one frame ahead, so a justification by the new source in the NDF
 frame itself cannot be foreseen. The egress then carries the NDF with the prepared pointer, and
