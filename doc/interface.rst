@@ -152,7 +152,10 @@ Ingress bytes are sampled on every ``clk`` edge at which ``sys_valid`` is high. 
 sampled only together with ``sys_valid``. The block counts valid cycles from the last
 ``sys_frame``: ``t`` runs from 0 to 11, then the group number advances, and 810 groups make a
 frame. Until the first ``sys_frame`` after a core reset the block is not aligned: no pointer is
-interpreted, no commit is taken and every egress slot sends path AIS.
+interpreted, no commit is taken and every egress slot sends path AIS. Once aligned, the block
+keeps counting when a ``sys_frame`` is missing: the counters wrap after 9,720 valid cycles as if it
+had come, and the egress frame pulse follows. A ``sys_frame`` at any other valid cycle restarts
+the count at row 0, column 0, t = 0.
 
 Egress slot ``s = 12*l + t`` of egress group ``g`` carries the byte of ingress slot
 ``map[s]`` of ingress group ``g``, where ``map`` is the active connection page. Codes 144 to 255
@@ -369,7 +372,9 @@ Resets
        completes with ``apb_slverr``; if its write had already reached the core, the reset undoes it
        (the map is swept). New transfers complete with ``apb_slverr`` while the core is in reset.
    * - ``rst_n`` rises
-     - Egress valid follows ``sys_valid`` again after five clocks, with path AIS on every slot. The
+     - The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
+       samples ``sys_valid`` and the ingress lanes from the third edge on. Egress valid follows
+       ``sys_valid`` again after five clocks, with path AIS on every slot. The
        reset sweep writes code 255 into both pages and clears the pointer state. A transfer that
        starts in the first ``pclk`` cycles after the release either completes with
        ``apb_slverr`` and no effect or completes normally (the order is free, because the release
@@ -386,4 +391,6 @@ Resets
        release is served.
 
 Each reset is synchronized into the other clock domain and holds both sides of the crossing in
-reset, so a transfer is never repeated after either reset ends.
+reset, so a transfer is never repeated after either reset ends. While ``test_mode`` is high the
+reset synchronizers pass ``rst_n`` and ``presetn`` straight through, so each domain enters and
+leaves reset with its pin.

@@ -37,6 +37,8 @@ global_connect
 set hold_cells [expr {[llength [[block] getInsts]] - [dict size $before_hold]}]
 set ram_cells [llength [ram_hold_cells $before_hold]]
 
+clear_ram_hold_margin
+
 # TREE FIGURES
 # Each register's latency against the mean of its clock at each corner. Registers on port paths
 # must stay near the mean; the RAMs' clock pins are listed beside them.

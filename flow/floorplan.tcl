@@ -59,8 +59,8 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 #
 # Every interface register also has a net to the array that leaves the channel at its west end.
 # The RAMs block Metal1 to Metal4, so these nets cross the channel's mouth on Metal3 and Metal5
-# alone, at the capacity that global routing leaves on them. The channel is at least as tall as
-# those tracks need.
+# alone, at the capacity that global routing leaves on them. Nets between the channels of two
+# pairs leave through the mouths too, so the channel takes half as many tracks again.
 set channel_tracks [expr {(1.0 - [dict get $route_adjustments Metal3]) / 0.42 + (1.0 - [dict get $route_adjustments Metal5]) / 0.42}]
 set scan_flop_area 63.5
 set delay_cell_area 16.33
@@ -126,7 +126,7 @@ foreach {pair patterns} $pairs {
         incr crossing [expr {$inputs + $outputs}]
     }
     set cell_channel [expr {$load / $channel_fill / $width}]
-    set route_channel [expr {$crossing / $channel_tracks}]
+    set route_channel [expr {1.5 * $crossing / $channel_tracks}]
     set channel [expr {ceil(max($cell_channel, $route_channel) / $row_height) * $row_height}]
     set pair_height [expr {[microns [[$upper getMaster] getHeight]] + $channel + [microns [[$lower getMaster] getHeight]]}]
     if {$pair eq "map"} { set map_middle [expr {$column_height + $pair_height / 2}] }

@@ -22,12 +22,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset 13.6
 
-# Metal5 runs parallel to the rails, so its straps lie centred between two rails, clear of the
-# rails' via stacks, and join TopMetal1 only. At 1.8 um they still cost the rails beside them
-# their vias (PDN-0179), at 1.0 um none.
+# Metal5 runs parallel to the rails, so its straps lie centred between two rails (the offset is
+# to the strap's centre), clear of the rails' via stacks, and join TopMetal1 only. They carry no
+# rail current, so they are kept narrow to leave Metal5 to the signals.
 set core_strap_width 1.0
 add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $top_pitch \
-    -offset [expr {($row_height - $core_strap_width) / 2}]
+    -offset [expr {$row_height / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -36,8 +36,9 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # straps cross them at a pitch below the height of the shorter supply pin (18.9 um), so each pin
 # gets a strap in both orientations, and the core's TopMetal1 straps take them up.
 set ram_strap_pitch 15.0
+set ram_strap_width 2.0
 define_pdn_grid -name ram -macro -cells $ram_masters -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid ram -layer Metal5 -width 2.0 -pitch $ram_strap_pitch -offset 2.0
+add_pdn_stripe -grid ram -layer Metal5 -width $ram_strap_width -pitch $ram_strap_pitch -offset 2.0
 add_pdn_connect -grid ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
 
@@ -49,5 +50,6 @@ foreach net {VDD VSS} {
 record_setting 3_grid supply_layers "Metal1 Metal5 TopMetal1"
 record_setting 3_grid supply_pins TopMetal1
 record_setting 3_grid ram_strap_pitch $ram_strap_pitch
+record_setting 3_grid ram_strap_width $ram_strap_width
 record_setting 3_grid core_strap_width $core_strap_width
 save_stage 3_grid

@@ -12,6 +12,8 @@ dict for {layer adjustment} $route_adjustments {
 }
 
 # GLOBAL ROUTE
+# Only the first route is made in full. Later changes are routed incrementally, since a full
+# route again takes other ways for clock and late nets, and skew and slack move by tenths of a ns.
 global_route -congestion_report_file $build/7_route_congestion.rpt
 estimate_parasitics -global_routing
 set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -35,6 +37,7 @@ global_connect
 
 # ROUTED TIMING
 estimate_parasitics -global_routing
+clear_ram_hold_margin
 report_stage_timing $build/7_route_timing.rpt
 report_clock_skew -digits 3 >> $build/7_route_timing.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

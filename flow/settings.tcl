@@ -136,6 +136,12 @@ proc set_ram_hold_margin {} {
     return $pins
 }
 
+# Reports show the hold slack that the SDC gives.
+proc clear_ram_hold_margin {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold 0.05 $pins
+}
+
 # The cells between a RAM input and its driver that are not in the dictionary before (the instance
 # names from before hold repair), each counted once.
 proc ram_hold_cells {before} {
@@ -166,6 +172,22 @@ proc instance_names {} {
     return $names
 }
 
+# Markers in a report of the detailed router.
+proc drc_markers {report} {
+    if {![file exists $report]} { error "no report $report from the detailed router" }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Markers that the router's checker finds on the routed design now.
+proc detailed_route_markers {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report -verbose 0
+    drc_markers $report
+}
+
 # Setup at the slow corner, hold at the fast one, and the limits.
 proc report_stage_timing {report} {
     report_worst_slack -max -digits 3 > $report
@@ -175,6 +197,8 @@ proc report_stage_timing {report} {
     report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair may size and buffer, but never with the cells that synthesis left out.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}

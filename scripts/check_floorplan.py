@@ -13,6 +13,7 @@ MAX_FANOUT = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}  # Metal4 in via stacks only
 TRACK_PITCH = {"X": 0.48, "Y": 0.42}
+ROW_HEIGHT = 3.78
 
 # Pairs of the macro column from north to south: upper (R0, pins down) above lower (MX, pins up).
 COLUMN = [
@@ -136,9 +137,14 @@ class Def:
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
 
         self.special_layers = set()
+        self.supply_straps = []
         section = sections(text, "SPECIALNETS")
         if section is not None:
             self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", section))
+            for layer, width, y_start, y_end in re.findall(
+                    r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) \( -?\d+ (-?\d+) \)", section):
+                if y_start == y_end:
+                    self.supply_straps.append((layer, int(width) / self.dbu, int(y_start) / self.dbu))
 
         self.blockages = []
         section = sections(text, "BLOCKAGES")
@@ -362,6 +368,14 @@ def main():
     # Via stacks leave short segments on Metal2 to Metal4 too.
     result.check("TopMetal2" not in layout.special_layers and SUPPLY_LAYERS - {"Metal4"} <= layout.special_layers,
                  f"supply grid on {' '.join(sorted(layout.special_layers))}, without TopMetal2")
+    # Core Metal5 straps lie midway between two rails, clear of the rails' via stacks. The RAM grid's
+    # straps are wider.
+    core_straps = [(width, y) for layer, width, y in layout.supply_straps
+                   if layer == "Metal5" and width < float(settings.get("ram_strap_width", "2.0")) - 1e-6]
+    off_middle = [y for width, y in core_straps
+                  if abs((y - core[1]) % ROW_HEIGHT - ROW_HEIGHT / 2) > 0.01]
+    result.check(core_straps and not off_middle,
+                 f"{len(core_straps)} core Metal5 straps, {len(off_middle)} of them off the middle between two rails")
     wrong_tracks = [f"{layer} {axis} {step}" for axis, start, step, layer in layout.tracks
                     if layer in SIGNAL_LAYERS and abs(step - TRACK_PITCH[axis]) > 1e-6]
     result.check(layout.tracks and not wrong_tracks and not any(layer == "TopMetal2" for *_, layer in layout.tracks),

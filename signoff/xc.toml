@@ -86,3 +86,29 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers pass the reset pins straight through, and the resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request into clk through u_cdc_core.u_req_sync, return to zero"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "held in pclk while the request is high, and captured in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_core.ack", "u_regs.irq"]
+reason = "acknowledge and interrupt level into pclk through u_apb.u_ack_sync and u_apb.u_irq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_error"]
+reason = "held in clk while the acknowledge is high, and taken in pclk only once the synchronized acknowledge is seen"

@@ -15,6 +15,7 @@ layout = $(LAYOUT) -no_init -no_splash -exit -threads
 # PNG small.
 VIEWER = openroad
 view = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+STREAM = klayout
 IMAGE = convert
 shrink_image = $(IMAGE) $(1) -colors 32 -define png:exclude-chunks=date,time -set comment "$(3)" $(2)
 
