@@ -10,6 +10,7 @@ synthesize = THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 
 LAYOUT = laypnr
 layout = $(LAYOUT) -no_init -no_splash -exit -threads
+export LAYOUT_OPTIONS = tools/layout_options.tcl
 
 # The router writes no picture, so the open timer's session draws it. Fewer colours keep the
 # PNG small.
