@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/reference.mk
 
 # Installed process kits and the flow platform.
 PDK_ROOT ?= /opt/pdk
@@ -18,7 +19,7 @@ endif
 
 export BUILD_DIR FUNC_SDC NETLIST
 
-STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_final 10_eco
+STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_fill 10_eco final
 PLACED = $(BUILD_DIR)/5_place.def
 EARLY_DIR ?= build/signoff/xc.early
 
@@ -53,7 +54,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.m
 # Each stage reads the database of the one before and writes its own, so any stage can be rerun.
 # A stage fails on a constraint that matches nothing (STA-0349, STA-0473) or one that loses its
 # objects (STA-3294).
-FLOW_COMMON = flow/settings.tcl $(FUNC_SDC)
+FLOW_COMMON = flow/settings.tcl $(FUNC_SDC) $(LAYOUT_OPTIONS)
 run_stage = $(layout) $(2) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }; \
 	! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/$(1).log
 
@@ -141,4 +142,4 @@ early: $(BUILD_DIR)/5_place.odb
 	$(SIGNOFF) run signoff/xc.toml --early $(PLACED) -j $(THREADS) --out $(EARLY_DIR)
 
 clean-layout:
-	rm -f $(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)))
+	rm -f $(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)) final.gds)

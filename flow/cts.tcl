@@ -7,15 +7,13 @@ estimate_parasitics -placement
 
 # CLOCK TREES
 # The cells' fanout limit of 8 binds the tree too, so no leaf buffer drives more than 8 sinks,
-# and long root wires are buffered every 160 um. The skew bound keeps the port registers near
-# the mean arrival, which the port budgets count from. The RAMs' clock pins are sinks of the
-# register tree like any flop.
+# and long root wires are buffered every 160 um. The RAMs' clock pins are sinks of the register
+# tree like any flop. Bounds on skew and slew, where the tree builder takes them, come from the
+# tools' options.
 set tree_fanout 8
 set tree_distance 160
-set tree_skew 0.12
-set tree_slew 0.15
 clock_tree_synthesis -sink_clustering_size $tree_fanout -distance_between_buffers $tree_distance \
-    -max_skew $tree_skew -max_slew $tree_slew
+    {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $build/6_cts_tree.rpt
 
 # CONSTRAINTS BEHIND THE TREE

@@ -72,6 +72,31 @@ dict for {key members} $strips {
     record_setting 5_place strip_$key [format "%d %.3f %.3f %.3f %.3f" $count {*}$box]
 }
 
+# TIE CELLS
+# Every constant pin gets a tie cell of its own, which the placer puts beside it. Repair had
+# merged the RAMs' constant pins behind buffers that ran across the channels, and sign-off times
+# the slew of such a buffer at the RAM pins (0.86 ns against a limit of 0.60).
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+
+# The ties are kept as they are, but for those behind a port buffer: scan stitching removes the
+# scan outputs' tie-offs.
+set ties 0
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm [expr {[$inst findITerm L_HI] ne "NULL" ? "L_HI" : "L_LO"}]] getNet]
+    if {$net eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr ties
+}
+record_setting 5_place tie_cells $ties
+
 # GLOBAL PLACEMENT
 # Utilization is near 50% after the scan swap, so a target density a little above it keeps the
 # array compact and leaves the channels room.
@@ -81,6 +106,7 @@ record_setting 5_place density $density
 
 # SCAN
 source flow/scan_stitch.tcl
+keep_port_buffers
 global_placement -incremental -density $density
 
 # REPAIR AND LEGAL PLACES

@@ -28,6 +28,17 @@ proc read_views {{corners slow}} {
     }
 }
 
+# Options that only the installed router takes come from the tools' set-up, as a dictionary of
+# extra arguments by command (LAYOUT_OPTIONS names the file).
+set tool_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
+}
+proc tool_options {command} {
+    global tool_options
+    expr {[dict exists $tool_options $command] ? [dict get $tool_options $command] : {}}
+}
+
 # Share of each layer's tracks that global routing leaves to detailed routing. Crowding Metal2
 # slows detailed routing most.
 set route_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -41,6 +52,69 @@ proc open_stage {name {timing 1} {corners slow}} {
     if {$timing} {
         read_sdc $func_sdc
         source $platform/setRC.tcl
+        set_kit_cut_resistances
+        set_corner_rc $corners
+    }
+}
+
+# PARASITICS
+# Sign-off extracts with the platform's rules but the kit's cut resistances (20 ohm on Via1 to
+# Via4, where the platform's RC set-up gives 2), and scales the capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one. The flow does the same, so that its slack is sign-off's.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_kit_cut_resistances {} {
+    global cut_resistances
+    dict for {layer ohms} $cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Estimates take the platform's wire values with the same cut resistances and capacitance scales.
+proc set_corner_rc {corners} {
+    global platform corner_capacitance cut_resistances
+    set file [open $platform/setRC.tcl]
+    set text [read $file]
+    close $file
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set scale [dict get $corner_capacitance $corner]
+        foreach {line layer resistance capacitance} [regexp -all -inline -line \
+                {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$scene
+        }
+        foreach {line kind resistance capacitance} [regexp -all -inline -line \
+                {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$scene
+        }
+        dict for {layer ohms} $cut_resistances {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] {*}$scene
+        }
+    }
+}
+
+# Extracts the routed design into STEM.spef, and reads it back at each corner with its capacitance
+# scale. The database must be written before, since extraction drops the router's patches.
+proc extract_corners {stem} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stem.spef
+    read_corner_parasitics $stem
+}
+
+proc read_corner_parasitics {stem} {
+    global corner_capacitance
+    set file [open $stem.spef]
+    set text [read $file]
+    close $file
+    dict for {corner scale} $corner_capacitance {
+        set at [string first "*C_UNIT 1 PF" $text]
+        if {$at < 0} { error "$stem.spef has no capacitance unit of 1 PF" }
+        set file [open $stem.$corner.spef w]
+        puts -nonewline $file [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $stem.$corner.spef
     }
 }
 
@@ -126,13 +200,14 @@ proc port_flops {port} {
 }
 
 # HOLD MARGINS
-# Hold repair keeps 0.03 ns in hand everywhere. The RAMs' inputs get 0.07 ns of clock
-# uncertainty on top of the clocks' 0.05 ns, because hold into the RAMs reads worse at sign-off
-# than in the flow. Only the repair sees this; the SDC keeps 0.05 ns.
-set hold_margin 0.03
+# Hold repair keeps 0.05 ns in hand everywhere, since 0.03 left 0.2 ps at sign-off on a scan
+# input. The RAMs' inputs get 0.05 ns of clock uncertainty on top of the clocks' 0.05 ns, so
+# their margin is 0.1 ns, because hold into the RAMs reads worse at sign-off than in the flow.
+# Only the repair sees this; the SDC keeps 0.05 ns.
+set hold_margin 0.05
 proc set_ram_hold_margin {} {
     set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-    set_clock_uncertainty -hold [expr {0.05 + 0.07}] $pins
+    set_clock_uncertainty -hold [expr {0.05 + 0.05}] $pins
     return $pins
 }
 
@@ -166,6 +241,27 @@ proc ram_hold_cells {before} {
     dict keys $found
 }
 
+# All hold cells (named hold* by the repair) between the RAM inputs and their drivers in the
+# layout as it stands, walking back through buffers and delay cells.
+proc ram_hold_cells_now {} {
+    set found {}
+    foreach inst [ram_instances] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [driver_of $net]
+                if {$driver eq "" || [string match *dbBTerm* $driver]} break
+                set cell [$driver getInst]
+                if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
+                if {[string match hold* [$cell getName]]} { dict set found [$cell getName] 1 }
+                set net [[$cell findITerm A] getNet]
+            }
+        }
+    }
+    dict size $found
+}
+
 proc instance_names {} {
     set names {}
     foreach inst [[block] getInsts] { dict set names [$inst getName] 1 }
@@ -184,7 +280,7 @@ proc drc_markers {report} {
 # Markers that the router's checker finds on the routed design now.
 proc detailed_route_markers {report} {
     file delete $report
-    detailed_route -check_only -output_drc $report -verbose 0
+    drt::check_drc -output_file $report
     drc_markers $report
 }
 
@@ -202,6 +298,26 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair may size and buffer, but never with the cells that synthesis left out.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+
+# Repair takes out buffers that it finds of no use and may hang loads on a port's own net, but
+# every port that switches needs its buffer. The buffers at the ports and the ports' nets are kept
+# as they are, from the scan stitching on; the clock ports are left to the tree.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach port [[block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getName] in {clk pclk}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+        $net setDoNotTouch 1
+    }
+    return $kept
+}
 
 # SCAN
 # Plain flops and their scan twins. The twin adds SCD (scan data) and SCE (scan enable).

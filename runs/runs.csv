@@ -10,3 +10,14 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,2026-12-20,place,0.735,0.000,,,,1126775,one strip along each edge
 006,2026-12-20,place,0.839,0.000,,,,1123341,strips cut by bit plane; port registers within 105 um
 007,2026-12-20,place,0.901,0.000,,,,1113899,clean copy with empty HOME; RTL to picture in 57 s at 8 threads
+008,2026-12-20,synth,-1.628,-48.996,,,,2996565,sky130 reference at 12.86 ns; estimate with buffering +0.07; 6 of 6 bench runs pass on the netlist
+009,2026-12-20,grid,,,,,,,core Metal5 straps 1.8 um half a row low cut the rail via stacks (PDN-0179)
+009,2026-12-20,grid,,,,,,,core Metal5 straps 1.0 um centred between two rails; grid connected
+010,2026-12-20,route,-1.132,,,150,,,channels sized for cells; 4012 gcell edges over adjusted capacity at channel mouths and east margin
+010,2026-12-20,route,-0.708,,,0,,,channels sized for mouth nets and 30 um east corridor; 4916 edges over adjusted capacity
+010,2026-12-20,route,0.688,0.000,0.060,0,,,channels for 1.5 times the mouth nets; 877 edges over adjusted capacity; setup -0.078 before repair
+011,2026-12-20,route,-1.626,-4.330,-0.097,0,,,full global route after repair moved clock and late nets; repair routes incrementally
+012,2026-12-20,droute,0.509,0.000,0.052,0,0,,flow extraction with platform via resistance; sign-off setup 0.061
+012,2026-12-20,droute,0.072,0.000,0.012,0,0,,kit cut resistances and corner capacitance scales as sign-off; sign-off setup 0.157 hold 0.0002
+013,2026-12-20,final,0.072,0.000,0.012,0,0,,sign-off electrical failed: port buffers on rst_n and scan_in[11]; tie buffer slew at RAM pins
+014,2026-12-20,eco,0.117,0.000,0.103,0,0,1171040,hold margin 0.05 and 0.1 at RAM inputs; ECO repaired a 2 ps routed hold miss; sign-off setup 0.184 hold 0.102
