@@ -143,3 +143,122 @@ early: $(BUILD_DIR)/5_place.odb
 
 clean-layout:
 	rm -f $(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .def,$(STAGES)) final.gds)
+
+# TEST AND SIGN-OFF
+# make check is the test command: every step runs, and the last line counts them.
+CHECK_THREADS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place early \
+	check-cell-table check-cell-table-bad
+
+.PHONY: check model-test function-checks check-floorplan-bad signoff signoff-run
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-test:
+	python3 -m pytest -q tests
+
+function-checks:
+	$(SIGNOFF) run signoff/xc.toml --only $(FUNCTION_CHECKS) -j $(CHECK_THREADS) --out build/signoff/xc.function
+
+# The floorplan check must fail on this case.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad > build/check-floorplan-bad.log 2>&1; then cat build/check-floorplan-bad.log; echo "the floorplan check passed a bad case"; exit 1; else echo "the floorplan check failed on the bad case, as it must"; fi
+
+# The whole sign-off: every stage from a clean build folder to GDS, the command, and the
+# project's own scripts.
+signoff:
+	rm -rf $(BUILD_DIR) $(REF_DIR)
+	$(MAKE) gds
+	$(MAKE) signoff-run
+	$(MAKE) scan-sim xstate-sim check-targets reference
+
+signoff-run:
+	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with its own corner alone, slow first, since that
+# session extracts the parasitics that both read.
+VIEWS_DIR = $(BUILD_DIR)/views
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib
+
+$(VIEWS_DIR)/xc_slow_1p08V_125C.lib: $(BUILD_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow $(call run_stage,views,$(BACKEND_THREADS))
+
+$(VIEWS_DIR)/xc_fast_1p32V_m40C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib $(BUILD_DIR)/final.gds
+	VIEW_CORNER=fast $(call run_stage,views,$(BACKEND_THREADS))
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/xc.gds
+	cp constraints/func.sdc constraints/shift.sdc signoff/cell_table.csv $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# PROJECT CHECKS
+# Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the
+# targets that sign-off does not judge. Each check must also fail on its bad case, for the reason
+# that the case was made for.
+include tools/checks.mk
+
+ROUTED_NETLIST = $(CHECKS_DIR)/final.v
+SIGNOFF_REPORT ?= build/signoff/xc/report.json
+
+.PHONY: project-checks scan-sim scan-sim-bad xstate-sim xstate-sim-bad check-targets check-targets-bad
+
+project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad check-targets check-targets-bad
+
+# final.odb is copied with final.def and has no rule of its own.
+$(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
+	mkdir -p $(@D)
+	$(call write_routed_netlist,$<,$@) > $(CHECKS_DIR)/routed_netlist.log 2>&1 || { rm -f $@; tail -20 $(CHECKS_DIR)/routed_netlist.log; exit 1; }
+
+scan-sim: $(ROUTED_NETLIST)
+	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SIMULATOR)" --netlist $(ROUTED_NETLIST) \
+		--chains $(BUILD_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan --timeout $(CHECKS_TIMEOUT_S)
+
+# Chain 4 of this netlist skips a flop, and a flop of chain 5 takes its reset from its own chain.
+scan-sim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SIMULATOR)" --netlist tests/cases/scan_bad/xc.v \
+		--chains tests/cases/scan_bad/scan_chains.txt --work $(CHECKS_DIR)/scan_bad > $(CHECKS_DIR)/scan_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/scan_bad.log; echo "the scan shift simulation passed a bad case"; exit 1; fi
+	@grep -E "^CHAIN (4|5) " $(CHECKS_DIR)/scan_bad.log
+	@test "$$(grep -cE '^CHAIN (4|5) .*: FAIL' $(CHECKS_DIR)/scan_bad.log)" = 2 && test "$$(grep -c '^CHAIN .*: PASS$$' $(CHECKS_DIR)/scan_bad.log)" = 10 \
+		|| { cat $(CHECKS_DIR)/scan_bad.log; echo "the scan shift simulation failed on the bad case for another reason"; exit 1; }
+	@echo "the scan shift simulation failed on the bad case, as it must"
+
+xstate-sim:
+	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIMULATOR)" --design design.json \
+		--work $(CHECKS_DIR)/xstate --timeout $(CHECKS_TIMEOUT_S)
+
+# The map RAM wrapper of this case masks only the lowest byte, so the reset sweep leaves the upper
+# bytes unknown and they reach the egress data.
+xstate-sim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIMULATOR)" --design design.json \
+		--replace tests/cases/xstate_bad/xc_ram_64x64.sv --work $(CHECKS_DIR)/xstate_bad > $(CHECKS_DIR)/xstate_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/xstate_bad.log; echo "the four-state simulation passed a bad case"; exit 1; fi
+	@grep -m 3 "XSTATE FAIL at" $(CHECKS_DIR)/xstate_bad.log \
+		|| { cat $(CHECKS_DIR)/xstate_bad.log; echo "the four-state simulation failed on the bad case for another reason"; exit 1; }
+	@echo "the four-state simulation failed on the bad case, as it must"
+
+check-targets:
+	python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)
+
+# A floorplan at 52% utilization.
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--floorplan-settings tests/cases/targets_bad/1_floorplan.settings > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/targets_bad.log; echo "the target check passed a bad case"; exit 1; fi
+	@grep "^FAIL floorplan utilization" $(CHECKS_DIR)/targets_bad.log \
+		|| { cat $(CHECKS_DIR)/targets_bad.log; echo "the target check failed on the bad case for another reason"; exit 1; }
+	@echo "the target check failed on the bad case, as it must"

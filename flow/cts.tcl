@@ -3,6 +3,17 @@ set ::clock_tree_built 0
 open_stage 5_place 1 {slow fast}
 file delete $build/6_cts.settings
 set_dont_use $dont_use_cells
+
+# PORT REGISTER REGIONS
+# The regions held the port registers at their pins through global placement. Later stages only
+# legalize in place, and buffers that repair adds behind a grouped register would otherwise be
+# bound to its region.
+foreach group [[block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # CLOCK TREES
@@ -30,8 +41,7 @@ set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_connect
-
+connect_supplies
 set hold_cells [expr {[llength [[block] getInsts]] - [dict size $before_hold]}]
 set ram_cells [llength [ram_hold_cells $before_hold]]
 

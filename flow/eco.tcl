@@ -96,10 +96,34 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0} {
     }
     global_route -end_incremental
 
-    # ROUTING AND FILL
+    # ROUTING
     detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+
+    # CLEAN-UP ROUNDS
+    # Rerouted long nets can break the antenna rules again, and a few cut-spacing markers can stay
+    # beside the RAM grid. Diodes go where the antenna check asks, the nets named in the markers
+    # lose their wires, and the router runs again, up to three times.
+    for {set round 1} {$round <= 3} {incr round} {
+        set markers [drc_markers $build/10_eco_drc.rpt]
+        set antennas [check_antennas]
+        puts "ECO: clean-up round $round, $markers routing markers, $antennas antenna violations"
+        if {$markers == 0 && $antennas == 0} break
+        if {$antennas > 0} {
+            repair_antennas -ratio_margin 30
+        }
+        foreach name [marked_nets $build/10_eco_drc.rpt] {
+            set net [[block] findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            lappend changed_nets $name
+        }
+        detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+    }
+
+    # FILL
     filler_placement $fill_cells
-    global_connect
+    connect_supplies
     check_placement
 }
 puts "ECO: [llength $changed_nets] nets routed anew"

@@ -6,7 +6,7 @@ file delete $build/9_fill.settings
 # FILL CELLS
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) next to routed wires.
 filler_placement $fill_cells
-global_connect
+connect_supplies
 check_placement
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -3,13 +3,7 @@ open_stage 2_scan 0
 file delete $build/3_grid.settings
 
 # SUPPLY NETS
-# The RAMs' array supply joins the core supply.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

@@ -120,7 +120,7 @@ detailed_placement
 check_placement
 
 # SUPPLIES OF THE NEW CELLS
-global_connect
+connect_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -33,8 +33,7 @@ set ram_cells [llength [ram_hold_cells $before_hold]]
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_placement
-global_connect
-
+connect_supplies
 # ROUTED TIMING
 estimate_parasitics -global_routing
 clear_ram_hold_margin

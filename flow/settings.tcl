@@ -118,6 +118,18 @@ proc read_corner_parasitics {stem} {
     }
 }
 
+# SUPPLY CONNECTIONS
+# The connection rules do not stay in the database, so every stage that adds cells states them
+# again before it ties the new cells' supply pins. The RAMs' array supply joins the core supply.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb
@@ -275,6 +287,18 @@ proc drc_markers {report} {
     set count [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
     return $count
+}
+
+# Signal nets named in a report of the detailed router.
+proc marked_nets {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set names [string map {\\ {}} $name] 1
+    }
+    dict keys $names
 }
 
 # Markers that the router's checker finds on the routed design now.
