@@ -64,7 +64,6 @@
       "+test=workload",
       "+test=regroom",
       "+test=commit_rules",
-      "+test=justify_apb_reset",
       "+test=sessions",
       "+test=model"
     ]

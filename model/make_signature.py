@@ -28,6 +28,13 @@ def scenario():
     stimulus.set(141, "ais", 241, 0)
     stimulus.set(21, "norm", 120, default_pointer(20))
     stimulus.set(31, "norm", 131, 300).actions[11] = ("inc", 0)
+    # new sources that justify in the NDF frame 11
+    stimulus.set(70, "norm", 170, 100)
+    stimulus.set(71, "norm", 171, 200).actions[11] = ("inc", 0)
+    stimulus.set(72, "norm", 172, 300).actions[11] = ("dec", 0)
+    stimulus.set(73, "norm", 172, 300).actions[11] = ("dec", 0)
+    stimulus.set(74, "norm", 174, 50)
+    stimulus.set(75, "norm", 175, 700).actions[11] = ("dec", 0)
 
     plan = [(egress * 7 + 3) % SLOTS for egress in range(SLOTS)]
     for egress in range(100, 104):
@@ -36,13 +43,22 @@ def scenario():
     plan[111] = 141
     plan[12] = 20
     plan[5] = 30
+    plan[30] = 70
+    plan[31] = 72
+    plan[32] = 74
+    plan[10] = None
 
-    ops = [(1, 20, "write", 0x400 + 4 * egress, plan[egress]) for egress in range(SLOTS)]
+    ops = [(1, 20, "write", 0x400 + 4 * egress, plan[egress]) for egress in range(SLOTS)
+           if plan[egress] is not None]
     ops.append((1, 20, "write", 0x008, 1))
     ops += [
         (7, 40, "write", 0x400 + 4 * 5, 31),
         (7, 40, "write", 0x400 + 4 * 9, 200),
         (7, 40, "write", 0x400 + 4 * 12, 21),
+        (7, 40, "write", 0x400 + 4 * 10, 99),
+        (7, 40, "write", 0x400 + 4 * 30, 71),
+        (7, 40, "write", 0x400 + 4 * 31, 73),
+        (7, 40, "write", 0x400 + 4 * 32, 75),
         (7, 40, "write", 0x100, 0x100 | 12),
         (7, 40, "write", 0x008, 1),
         (11, 20, "read", 0x018, 0),
@@ -53,7 +69,7 @@ def scenario():
 def run():
     stimulus, ops = scenario()
     model = XcModel(sessions=16, stimulus=stimulus)
-    model.run_frame(0, aligned=False)
+    model.run_frame(0, sys_frame=False)
     signatures = {}
     results = []
     for frame in range(1, LAST_FRAME + 1):

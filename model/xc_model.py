@@ -55,6 +55,14 @@ class Path:
         self.toh = toh
         self.actions = {}
         self.modes = {}
+        self.j1_key = key
+        self.j1_errors = set()
+        self.h_override = {}
+
+    def j1(self, frame):
+        """J1 byte of the SPE whose pointer the frame's H1 and H2 carry."""
+        value = j1_byte(self.j1_key, frame)
+        return value ^ 0xFF if frame in self.j1_errors else value
 
     def mode_at(self, frame):
         mode = self.mode
@@ -109,6 +117,8 @@ def ingress_byte(path, frame, group):
         hashed = mix32(path.toh, frame, group)
     else:
         hashed = mix32(path.key, frame, group)
+    if group in (270, 271) and frame in path.h_override:
+        return path.h_override[frame][group - 270]
     if mode == "garbage":
         if group == 270:
             return (GARBAGE_FLAGS[hashed & 7] << 4) | ((hashed >> 8) & 0xF)
@@ -125,10 +135,10 @@ def ingress_byte(path, frame, group):
         return 0x00
     pointer = path.pointer_at(frame)
     if j1_group(pointer) == group:
-        return j1_byte(path.key, frame)
+        return path.j1(frame)
     before = j1_group(path.pointer_at(frame - 1))
     if before >= GROUPS and before - GROUPS == group:
-        return j1_byte(path.key, frame - 1)
+        return path.j1(frame - 1)
     return (hashed >> 16) & 0xFF
 
 
@@ -376,11 +386,16 @@ class XcModel:
 
     # frame events
 
-    def frame_start(self, frame, aligned=True):
-        """Frame boundary: waited count, page swap and insertion for this frame."""
-        if not aligned:
+    def frame_start(self, frame, sys_frame=True):
+        """Frame boundary: alignment, page swap and insertion for this frame.
+
+        Once aligned, the counters wrap by themselves, so a frame without sys_frame is
+        handled like any other.
+        """
+        if sys_frame:
+            self.aligned = True
+        if not self.aligned:
             return
-        self.aligned = True
         self.insert = {}
         if self.next_swap is not None and self.next_swap["frame"] == frame:
             self._swap(self.next_swap)
@@ -517,13 +532,14 @@ class XcModel:
 
     # frame run
 
-    def run_frame(self, frame, ops=(), aligned=True, signature_slots=()):
+    def run_frame(self, frame, ops=(), sys_frame=True, signature_slots=()):
         """Run one frame with APB operations given as (group, kind, addr, data).
 
         Returns the APB results and, for each signature slot, the egress
         signature, H1 and H2 of the frame.
         """
-        self.frame_start(frame, aligned)
+        self.frame_start(frame, sys_frame)
+        aligned = self.aligned
         results = []
         signature = {}
         if signature_slots:

@@ -17,6 +17,7 @@ initial begin
   clk_period = 7.3486;
   pclk_period = 20.0;
   void'($value$plusargs("period_ns=%f", clk_period));
+  verbose = $test$plusargs("verbose");
   clk = 1'b0;
   forever #(clk_period / 2.0) clk = ~clk;
 end
@@ -97,8 +98,12 @@ int          st_t;
 int          cadence;
 bit          force_valid;
 bit          core_up;                 // rst_n high as driven
-int          release_cyc;
+int          release_cyc;             // drive sampled by the first edge after the release, less one
+int          sample_from = 3;         // first drive that the core samples, counted from release_cyc
+bit          release_exact;
 int          assert_cyc;
+int          drop_frame = -1;         // frame whose sys_frame is left out
+realtime     clk_edge_time;
 logic [7:0]  fill [SLOTS];
 logic [7:0]  hold [SLOTS];
 
@@ -116,6 +121,7 @@ int          apb_core_reset_seen;
 int          errors;
 string       test_name;
 int          frames_limit = 40;
+bit          verbose;
 
 function automatic void fail(string message);
   errors += 1;
@@ -278,8 +284,10 @@ function automatic void check_outputs();
     last_tx = seen;
     return;
   end
-  if (cyc < release_cyc + 10) begin
-    // Release of the core reset goes through a synchronizer, so the first cycles may be lost.
+  if (cyc < release_cyc + 12) begin
+    if (release_exact && exp_stamp[index] == cyc - 5 && ln_tx_valid !== exp_valid[index])
+      fail($sformatf("egress valid %b at %0d clocks after the core reset release, expected %b (test_mode %b)",
+                     ln_tx_valid, cyc - release_cyc, exp_valid[index], test_mode));
     if (ln_tx_valid === 1'b1 && seen !== {12{8'hFF}})
       fail($sformatf("egress after core reset is not path AIS: %h", seen));
     if (ln_tx_frame !== 1'b0)
@@ -370,8 +378,8 @@ function automatic void drive_inputs();
   t = st_t;
   if (group == 0 && t == 0) begin
     path_frame_start(frame);
-    sys_frame <= 1'b1;
-    if (core_up && cyc > release_cyc + 4)
+    sys_frame <= frame != drop_frame;
+    if (core_up && cyc > release_cyc + 4 && frame != drop_frame)
       sb_aligned = 1;
   end
   if (t == 0) begin
@@ -390,7 +398,7 @@ function automatic void drive_inputs();
   end
 
   // egress of the previous group, slot t
-  exp_valid[index] = core_up;
+  exp_valid[index] = core_up && cyc >= release_cyc + sample_from;
   exp_eframe[index] = group == 0 ? frame - 1 : frame;
   exp_egroup[index] = group == 0 ? GROUPS - 1 : group - 1;
   exp_t[index] = t;
@@ -431,7 +439,11 @@ function automatic void drive_inputs();
   end
 endfunction
 
+always @(posedge clk)
+  clk_edge_time = $realtime;
+
 always @(negedge clk) begin
+  clk_edge_time = $realtime;
   if ($time > 0) begin
     cyc += 1;
     check_outputs();
@@ -441,8 +453,13 @@ always @(negedge clk) begin
 end
 
 // Core reset control, applied just after a rising clock edge.
+// A release is placed where a one-clock error in the synchronizer would change the first
+// egress valid cycle: the drive sampled one edge early (or, in test mode, the first one) is valid.
 task automatic core_reset(input bit level);
   @(posedge clk);
+  if (level)
+    while (!CADENCE[6 - (cadence + (test_mode ? 0 : 1)) % 7])
+      @(posedge clk);
   #1;
   rst_n = level;
   if (!level) begin
@@ -450,11 +467,19 @@ task automatic core_reset(input bit level);
     assert_cyc = cyc;
     sb_reset();
     irq_hold = 0;
-  end else begin
-    core_up = 1;
-    release_cyc = cyc;
-  end
+  end else
+    mark_release();
 endtask
+
+// Release time of rst_n against the clock: drive release_cyc + 1 is sampled by the first
+// rising edge after the release. A release close to a clock edge is not judged exactly.
+function automatic void mark_release();
+  realtime since;
+  core_up = 1;
+  since = $realtime - clk_edge_time;
+  release_cyc = clk ? cyc : cyc - 1;
+  release_exact = since > 0.3 && since < clk_period / 2.0 - 0.3;
+endfunction
 
 // APB MASTER
 
@@ -477,6 +502,7 @@ localparam int K_WRITE = 1;
 localparam int K_READ = 2;
 localparam int K_EXPECT_WRITE = 3;
 localparam int K_EXPECT_READ = 4;
+localparam int K_PAIR = 5;
 
 int          req_count;
 int          done_count;
@@ -485,7 +511,11 @@ logic [11:0] req_addr;
 logic [31:0] req_data;
 logic [31:0] req_mask;
 bit          req_now;
+bit          req_chain;
 bit          req_write;
+bit          pair_write [2];
+logic [11:0] pair_addr [2];
+logic [31:0] pair_data [2];
 bit          req_expect;
 logic [31:0] res_rdata;
 bit          res_err;
@@ -541,9 +571,12 @@ task automatic apb_transfer();
       break;
     end
   end
-  apb_sel = 1'b0;
-  apb_enable = 1'b0;
-  apb_write = 1'b0;
+  // A chained transfer goes from its access phase straight into the next setup phase.
+  if (!req_chain || res_aborted) begin
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+  end
   apb_busy = 0;
 endtask
 
@@ -582,12 +615,39 @@ task automatic apb_check();
           fail($sformatf("APB read %03h in core reset: slverr %b data %h", req_addr, res_err, res_rdata));
       end else begin
         expected = sb_read(req_addr);
+        if (verbose)
+          $display("read %03h = %h (model %h) frame %0d group %0d", req_addr, res_rdata, expected[31:0], st_frame, st_group);
         // The wait count is only defined while the commit is pending.
         if (req_addr == 12'h008 && !expected[0])
           req_mask[15:8] = 8'h00;
         if (res_err !== expected[32] || (res_rdata & req_mask) !== (expected[31:0] & req_mask))
           fail($sformatf("APB read %03h: %h slverr %b, expected %h slverr %b (mask %h)",
                          req_addr, res_rdata, res_err, expected[31:0], expected[32], req_mask));
+      end
+    end
+    K_PAIR: begin
+      for (int k = 0; k < 2; k++) begin
+        logic [32:0] expected;
+        req_write = pair_write[k];
+        req_addr = pair_addr[k];
+        req_data = pair_data[k];
+        req_now = k == 1;
+        req_chain = k == 0;
+        apb_transfer();
+        req_chain = 0;
+        if (res_aborted) begin
+          fail($sformatf("back-to-back transfer %0d to %03h aborted", k, req_addr));
+          break;
+        end
+        if (pair_write[k]) begin
+          if (res_err !== sb_write(req_addr, req_data))
+            fail($sformatf("back-to-back write %03h = %h: slverr %b", req_addr, req_data, res_err));
+        end else begin
+          expected = sb_read(req_addr);
+          if (res_err !== expected[32] || res_rdata !== expected[31:0])
+            fail($sformatf("back-to-back read %03h: %h slverr %b, expected %h slverr %b",
+                           req_addr, res_rdata, res_err, expected[31:0], expected[32]));
+        end
       end
     end
     K_EXPECT_WRITE, K_EXPECT_READ: begin
@@ -632,6 +692,15 @@ endtask
 task automatic rd_value(input logic [11:0] addr, output logic [31:0] rdata);
   apb_call(K_READ, 0, addr, 32'h0, 32'hFFFF_FFFF, 0);
   rdata = res_rdata;
+endtask
+
+// Two transfers with apb_sel held high between them.
+task automatic apb_pair(input bit write0, input logic [11:0] addr0, input logic [31:0] data0,
+                        input bit write1, input logic [11:0] addr1, input logic [31:0] data1);
+  pair_write = '{write0, write1};
+  pair_addr = '{addr0, addr1};
+  pair_data = '{data0, data1};
+  apb_call(K_PAIR, 0, 12'h0, 32'h0, 32'h0, 0);
 endtask
 
 // Transfer whose slverr is given by the test; an expected slverr also needs zero read data.

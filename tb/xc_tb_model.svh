@@ -55,6 +55,13 @@ int          act_kind [SLOTS];
 int          act_value [SLOTS];
 int          mode_frame [SLOTS];
 int          mode_next [SLOTS];
+int unsigned path_j1key [SLOTS];      // key of the J1 bytes, the content key unless set apart
+int          j1_bad_from [SLOTS];     // SPE frames whose J1 byte is inverted
+int          j1_bad_to [SLOTS];
+int          hov_from [SLOTS];        // frames whose H1 and H2 are replaced
+int          hov_to [SLOTS];
+logic [7:0]  hov_h1 [SLOTS];
+logic [7:0]  hov_h2 [SLOTS];
 
 function automatic void path_set(int slot, int mode, int unsigned key, int pointer);
   path_mode[slot] = mode;
@@ -67,10 +74,40 @@ function automatic void path_set(int slot, int mode, int unsigned key, int point
   path_carry[slot] = -1;
   act_frame[slot] = -1;
   mode_frame[slot] = -1;
+  path_j1key[slot] = key;
+  j1_bad_from[slot] = -1;
+  j1_bad_to[slot] = -2;
+  hov_from[slot] = -1;
+  hov_to[slot] = -2;
 endfunction
 
 function automatic void path_copy(int slot, int from);
   path_set(slot, path_mode[from], path_key[from], path_ptr[from]);
+endfunction
+
+function automatic void path_mode_at(int slot, int frame, int mode);
+  mode_frame[slot] = frame;
+  mode_next[slot] = mode;
+endfunction
+
+// H1 and H2 of a slot replaced in frames first to last; the payload keeps its pointer.
+function automatic void path_h_override(int slot, int first, int last, logic [7:0] h1, logic [7:0] h2);
+  hov_from[slot] = first;
+  hov_to[slot] = last;
+  hov_h1[slot] = h1;
+  hov_h2[slot] = h2;
+endfunction
+
+function automatic logic [7:0] h1_of(logic [3:0] flag, int value);
+  logic [9:0] bits;
+  bits = 10'(value);
+  return {flag, 2'b00, bits[9:8]};
+endfunction
+
+function automatic logic [7:0] h2_of(int value);
+  logic [9:0] bits;
+  bits = 10'(value);
+  return bits[7:0];
 endfunction
 
 function automatic void path_action(int slot, int frame, int kind, int value);
@@ -106,6 +143,14 @@ function automatic logic [7:0] j1_byte(int unsigned key, int frame);
   return hashed[7:0];
 endfunction
 
+function automatic logic [7:0] path_j1_byte(int slot, int frame);
+  logic [7:0] value;
+  value = j1_byte(path_j1key[slot], frame);
+  if (frame >= j1_bad_from[slot] && frame <= j1_bad_to[slot])
+    value = ~value;
+  return value;
+endfunction
+
 function automatic logic [3:0] garbage_flag(logic [2:0] index);
   case (index)
     3'd1, 3'd6: return 4'h3;
@@ -128,6 +173,8 @@ function automatic logic [7:0] ingress_byte(int slot, int frame, int group);
     hashed = mix32(path_toh[slot], frame, group);
   else
     hashed = mix32(path_key[slot], frame, group);
+  if ((group == 270 || group == 271) && frame >= hov_from[slot] && frame <= hov_to[slot])
+    return group == 270 ? hov_h1[slot] : hov_h2[slot];
   if (path_mode[slot] == MODE_GARBAGE) begin
     if (group == 270)
       return {garbage_flag(hashed[2:0]), hashed[11:8]};
@@ -152,9 +199,9 @@ function automatic logic [7:0] ingress_byte(int slot, int frame, int group);
   if (group == 273 && path_kind[slot] == ACT_INC)
     return 8'h00;
   if (group == path_j1[slot])
-    return j1_byte(path_key[slot], frame);
+    return path_j1_byte(slot, frame);
   if (group == path_carry[slot])
-    return j1_byte(path_key[slot], frame - 1);
+    return path_j1_byte(slot, frame - 1);
   return hashed[23:16];
 endfunction
 

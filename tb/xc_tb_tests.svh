@@ -25,6 +25,7 @@ function automatic logic [11:0] a_pointer(int s);
 endfunction
 
 int plan [SLOTS];
+bit test_mode_start;                  // bring-up goes through test mode first
 int zero;                             // run-time bound offset: keeps the APB loops from being unrolled
 
 function automatic int default_pointer(int s);
@@ -39,6 +40,23 @@ endfunction
 function automatic void plan_default();
   for (int e = 0; e < SLOTS + zero; e++)
     plan[e] = (e * 7 + 3) % SLOTS;
+endfunction
+
+// Base maps of the runs. Together with their own entries and the model run's map, every lane
+// selects a code from every group of four source codes in some run, so every first-level
+// selector of the crossbar is used, and a code above 143.
+function automatic void plan_base(int variant, int offset);
+  for (int l = 0; l < 12 + zero; l++)
+    for (int t = 0; t < 12; t++)
+      plan[12 * l + t] = 4 * ((12 * ((variant + l) % 3) + t + offset) % 36) + (l + t + variant) % 4;
+endfunction
+
+// One egress slot of every lane left at code 255 and one written with a code above 143.
+function automatic void plan_disconnects(int shift);
+  for (int l = 0; l < 12 + zero; l++) begin
+    plan[12 * l + (5 * l + shift) % 12] = -1;
+    plan[12 * l + (5 * l + shift + 6) % 12] = 144 + 9 * l + shift;
+  end
 endfunction
 
 function automatic void plan_clear();
@@ -56,6 +74,64 @@ task automatic write_plan();
   for (int e = 0; e < SLOTS + zero; e++)
     if (plan[e] >= 0)
       wr(a_standby(e), plan[e]);
+endtask
+
+// NDF DECODING CASES
+// Sources that no egress slot uses get H1 and H2 with bit errors in the NDF field from frame
+// first on. The POINTER read-back is compared with the interpreter model.
+
+localparam int NDF_CASES = 20;
+int          ndf_slot [NDF_CASES];
+int          ndf_count;
+
+function automatic void ndf_cases(int first);
+  bit used [SLOTS];
+  int k;
+  logic [3:0] normal_one [4] = '{4'b1110, 4'b0010, 4'b0100, 4'b0111};
+  logic [3:0] enabled_one [4] = '{4'b0001, 4'b1101, 4'b1011, 4'b1000};
+  logic [3:0] two_bits [6] = '{4'b0000, 4'b1111, 4'b0101, 4'b1010, 4'b0011, 4'b1100};
+  for (int s = 0; s < SLOTS + zero; s++)
+    used[s] = 0;
+  for (int e = 0; e < SLOTS + zero; e++)
+    if (plan[e] >= 0 && plan[e] < SLOTS)
+      used[plan[e]] = 1;
+  ndf_count = 0;
+  for (int s = 0; s < SLOTS + zero && ndf_count < NDF_CASES; s++)
+    if (!used[s] && path_mode[s] == MODE_NORM && act_frame[s] < 0 && hov_from[s] < 0
+        && path_key[s] == 100 + s) begin
+      ndf_slot[ndf_count] = s;
+      ndf_count += 1;
+    end
+  for (k = 0; k < ndf_count; k++) begin
+    int s;
+    int pointer;
+    s = ndf_slot[k];
+    pointer = path_ptr[s];
+    if (k < 4)
+      // one bit in error, still normal: an increment
+      path_h_override(s, first, first, h1_of(normal_one[k], pointer ^ 'h2AA), h2_of(pointer ^ 'h2AA));
+    else if (k < 8)
+      // one bit in error, still enabled: a new pointer at once
+      path_h_override(s, first, first, h1_of(enabled_one[k - 4], (pointer + 300) % 783),
+                      h2_of((pointer + 300) % 783));
+    else if (k < 14)
+      // two bits in error: invalid for eight frames, then LOP
+      path_h_override(s, first, first + 7, h1_of(two_bits[k - 8], pointer ^ 'h2AA), h2_of(pointer ^ 'h2AA));
+    else if (k < 16)
+      // one bit in error, normal: a decrement
+      path_h_override(s, first, first, h1_of(normal_one[k - 12], pointer ^ 'h155), h2_of(pointer ^ 'h155));
+    else begin
+      // from LOP: normal NDF with one bit in error, three frames to NORM
+      path_mode[s] = MODE_GARBAGE;
+      path_mode_at(s, first, MODE_NORM);
+      path_h_override(s, first, first + 2, h1_of(normal_one[k - 16], pointer), h2_of(pointer));
+    end
+  end
+endfunction
+
+task automatic ndf_read();
+  for (int k = 0; k < ndf_count + zero; k++)
+    rd(a_pointer(ndf_slot[k]));
 endtask
 
 task automatic init_bench();
@@ -97,9 +173,13 @@ task automatic bring_up();
   bit err;
   bit aborted;
   wait_clocks(20);
-  core_reset(1);
-  @(negedge pclk);
-  presetn = 1'b1;
+  if (test_mode_start)
+    test_mode_steps();
+  else begin
+    core_reset(1);
+    @(negedge pclk);
+    presetn = 1'b1;
+  end
   wait_clocks(30);
   apb_xfer(0, A_ID, 32'h0, 0, rdata, err, aborted);
   if (err || rdata !== ID_VALUE)
@@ -109,6 +189,33 @@ task automatic bring_up();
     fail($sformatf("CONFIG read %h slverr %b", rdata, err));
   sb_sessions = rdata[7:0] > 32 ? 32 : rdata[7:0];
   $display("SESSIONS %0d", sb_sessions);
+endtask
+
+// Test mode: each reset passes its synchronizers straight through, so each domain enters and
+// leaves reset with its pin. Then back to functional mode before the first frame.
+task automatic test_mode_steps();
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  test_mode = 1'b1;
+  sample_from = 1;
+  core_reset(1);
+  @(negedge pclk);
+  presetn = 1'b1;
+  apb_xfer(0, A_ID, 32'h0, 1, rdata, err, aborted);
+  if (aborted || err || rdata !== ID_VALUE)
+    fail($sformatf("test mode: read in the first pclk cycle after the resets: %h slverr %b", rdata, err));
+  wait_clocks(40);
+  core_reset(0);
+  wait_clocks(12);
+  core_reset(1);
+  apb_reset_then_read(3);
+  wait_clocks(300);
+  apb_xfer(0, A_STATUS, 32'h0, 0, rdata, err, aborted);
+  if (aborted || err || rdata[9] !== 1'b1)
+    fail($sformatf("test mode: STATUS %h slverr %b after the resets", rdata, err));
+  test_mode = 1'b0;
+  sample_from = 3;
 endtask
 
 // First connections: written in frame 1, taken at the boundary of frame 7.
@@ -140,10 +247,7 @@ task automatic test_workload();
   real ratio;
   real from_ns;
   paths_default();
-  plan_default();
-  for (int e = 0; e < SLOTS + zero; e++)
-    if (e % 6 == 5)
-      plan[e] = plan[e - 1];
+  plan_base(1, 0);
   for (int e = 140; e < SLOTS + zero; e++)
     plan[e] = 10;
   bring_up();
@@ -177,56 +281,145 @@ task automatic test_workload();
   core_reset_steps(9);
 endtask
 
-// REGROOM: 16 aligned sessions committed at one boundary
+// REGROOM: 16 sessions committed at one boundary
+// Every session first meets two frames that must not count (a copy out of NORM, a pointer
+// mismatch or a J1 mismatch), then counts 1, 2 and 3. Half the sessions have true copies and
+// move without an errored byte; the other half have copies that agree only at J1. The commit is
+// requested, with plain moves, before the sessions are ready.
+
+localparam int F_J1_B = 0;             // copy B J1 inverted in SPE frames 7 and 8
+localparam int F_J1_A = 1;
+localparam int F_AIS_B = 2;            // copy B H1 and H2 all ones in frames 4 to 6
+localparam int F_AIS_A = 3;
+localparam int F_POINTER_B = 4;        // copy B on another pointer until an NDF in frame 9
 
 int copy_a [MAX_SESSIONS];
 int copy_b [MAX_SESSIONS];
 int egress_of [MAX_SESSIONS];
+int ss_pointer [16] = '{4, 0, 86, 87, 173, 174, 521, 522, 522, 608, 86, 87, 173, 174, 521, 608};
+bit ss_j1_only [16] = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 1, 1, 1, 1, 1, 1};
+int ss_fault [16] = '{F_J1_B, F_J1_A, F_J1_B, F_J1_A, F_J1_B, F_J1_A, F_J1_B, F_AIS_B,
+                      F_AIS_B, F_J1_A, F_AIS_A, F_POINTER_B, F_AIS_B, F_J1_B, F_POINTER_B, F_AIS_A};
+localparam int REARM = 7;              // armed again during the walk of frame 9
+
+// Copies sit on slots with t = 3, 7 or 11, whose valid cycle is followed by another valid cycle
+// with the regular cadence, so a J1 capture in the wrong cycle takes another byte. The re-armed
+// session has the first slot and nearly the last, so the walk passes copy A well before copy B,
+// and copy B is not the slot that the walk ends on.
+function automatic int copy_slot(int i, bit high);
+  int rank;
+  rank = i == REARM ? 0 : i < REARM ? i + 1 : i;
+  return high ? 143 - 4 * ((rank + 1) % 16) : 3 + 4 * rank;
+endfunction
+
+task automatic read_sessions(input int count);
+  for (int i = 0; i < count + zero; i++)
+    rd(a_session(i));
+endtask
 
 task automatic test_regroom();
   int switched;
   logic [31:0] word;
   int moved_bits;
+  int hitless;
   paths_default();
+  plan_base(2, 0);
   for (int i = 0; i < 16 + zero; i++) begin
     int pointer;
-    copy_a[i] = 9 * i;
-    copy_b[i] = 9 * i + 4;
-    egress_of[i] = 9 * i;
-    pointer = i == 0 ? 4 : i == 1 ? 0 : i == 2 ? 600 : i == 3 ? 700 : (137 * i) % 520 + 10;
+    copy_a[i] = copy_slot(i, 0);
+    copy_b[i] = copy_slot(i, 1);
+    egress_of[i] = 16 + 7 * i;
+    pointer = ss_pointer[i];
     path_set(copy_a[i], MODE_NORM, 300 + i, pointer);
-    path_copy(copy_b[i], copy_a[i]);
-  end
-  plan_default();
-  for (int i = 0; i < 16 + zero; i++)
+    if (ss_j1_only[i]) begin
+      path_set(copy_b[i], MODE_NORM, 400 + i, pointer);
+      path_j1key[copy_b[i]] = path_key[copy_a[i]];
+    end else
+      path_copy(copy_b[i], copy_a[i]);
+    case (ss_fault[i])
+      F_J1_B: begin
+        j1_bad_from[copy_b[i]] = 7;
+        j1_bad_to[copy_b[i]] = 8;
+      end
+      F_J1_A: begin
+        j1_bad_from[copy_a[i]] = 7;
+        j1_bad_to[copy_a[i]] = 8;
+      end
+      F_AIS_B: path_h_override(copy_b[i], 4, 6, 8'hFF, 8'hFF);
+      F_AIS_A: path_h_override(copy_a[i], 4, 6, 8'hFF, 8'hFF);
+      default: begin
+        path_set(copy_b[i], MODE_NORM, path_key[copy_b[i]], (pointer + 40) % 783);
+        path_j1key[copy_b[i]] = path_key[copy_a[i]];
+        path_action(copy_b[i], 9, ACT_NDF, pointer);
+      end
+    endcase
     plan[egress_of[i]] = copy_a[i];
+  end
+  for (int e = 132; e < 140 + zero; e++)
+    plan[e] = plan[e - 8];
+  // plain moves in the same commit: equal pointers, unequal pointers, a disconnect
+  path_set(60, MODE_NORM, 560, path_ptr[plan[125]]);
+  path_set(61, MODE_NORM, 561, (path_ptr[plan[126]] + 100) % 783);
+  ndf_cases(4);
   bring_up();
   if (sb_sessions < 16)
     fail("fewer than 16 sessions");
-  first_commit();
+
+  wait_at(1, 20);
+  write_plan();
+  wr(A_COMMIT, 1);
+  wait_at(3, 20);
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  wait_at(5, 20);
+  ndf_read();
+  wait_at(6, 20);
+  ndf_read();
+  wait_at(7, 20);
+  if (last_taken_frame != 7)
+    fail($sformatf("model took the first commit at frame %0d, not 7", last_taken_frame));
+  rd(A_COMMIT);
+  rd(A_STATUS);
+  rd(A_LAST);
 
   for (int i = 0; i < 16 + zero; i++)
     wr(a_standby(egress_of[i]), copy_b[i]);
+  wr(a_standby(125), 60);
+  wr(a_standby(126), 61);
+  wr(a_standby(127), 200);
   for (int i = 0; i < 16 + zero; i++)
     wr(a_session(i), 32'h100 | egress_of[i]);
+  read_sessions(16);
+  hitless = 0;
   for (int i = 0; i < 16 + zero; i++)
-    rd(a_session(i));
-  for (int i = 0; i < 16 + zero; i++)
-    watch(egress_of[i], copy_a[i], 8);
-  for (int i = 0; i < 16 + zero; i++) begin
-    ds_state_i[egress_of[i]] = ST_NORM;
-    ds_ptr_i[egress_of[i]] = path_ptr[copy_a[i]];
-    ds_age_i[egress_of[i]] = 3;
+    if (!ss_j1_only[i]) begin
+      watch(egress_of[i], copy_a[i], 8);
+      ds_state_i[egress_of[i]] = ST_NORM;
+      ds_ptr_i[egress_of[i]] = ss_pointer[i];
+      ds_age_i[egress_of[i]] = 3;
+      hitless += 1;
+    end
+
+  // counts 0 in frames 8 and 9, then 1, 2 and 3; the re-armed session one frame later
+  wait_at(8, 400);
+  read_sessions(16);
+  wait_at(9, 275);
+  wr(a_session(REARM), 32'h100 | egress_of[REARM]);
+  wait_at(9, 400);
+  wr(A_COMMIT, 1);
+  read_sessions(16);
+  for (int f = 10; f <= 13 + zero; f++) begin
+    wait_at(f, 20);
+    if (f == 11 || f == 12)
+      ndf_read();
+    wait_at(f, 400);
+    read_sessions(16);
+    rd(A_COMMIT);
   end
 
-  wait_at(11, 20);
-  wr(A_COMMIT, 1);
-  wait_at(11, 600);
-  for (int i = 0; i < 16 + zero; i++)
-    rd(a_session(i));
-  wait_at(12, 20);
-  if (last_taken_frame != 12)
-    fail($sformatf("model took the session commit at frame %0d, not 12", last_taken_frame));
+  wait_at(14, 20);
+  if (last_taken_frame != 14)
+    fail($sformatf("model took the session commit at frame %0d, not 14", last_taken_frame));
   rd(A_COMMIT);
   rd(A_STATUS);
   rd_value(A_LAST, word);
@@ -237,25 +430,28 @@ task automatic test_regroom();
     moved_bits += int'(session[12]);
     rd(a_active(egress_of[i]));
   end
-  wait_at(13, 10);
+  for (int e = 125; e < 128 + zero; e++)
+    rd(a_active(e));
+  wait_at(15, 10);
 
   // a session counts as moved when its egress slot leaves copy A for copy B at that boundary
   switched = 0;
   for (int i = 0; i < 16 + zero; i++)
-    if (tx_toh[egress_of[i]][11] == toh_byte(copy_a[i], 11) && tx_toh[egress_of[i]][12] == toh_byte(copy_b[i], 12)
-        && tx_toh[egress_of[i]][13] == toh_byte(copy_b[i], 13))
+    if (tx_toh[egress_of[i]][13] == toh_byte(copy_a[i], 13) && tx_toh[egress_of[i]][14] == toh_byte(copy_b[i], 14)
+        && tx_toh[egress_of[i]][15] == toh_byte(copy_b[i], 15))
       switched += 1;
     else
-      fail($sformatf("session %0d egress slot %0d did not switch at frame 12", i, egress_of[i]));
+      fail($sformatf("session %0d egress slot %0d did not switch at frame 14", i, egress_of[i]));
   if (switched != int'(word[7:0]) || switched != moved_bits)
     fail($sformatf("sessions moved: egress %0d, LAST_COMMIT %0d, moved bits %0d", switched, word[7:0], moved_bits));
   $display("FIGURE sessions_per_commit %0d", switched);
   for (int i = 0; i < 16 + zero; i++)
-    check_downstream(egress_of[i], 8, 12, copy_a[i]);
+    if (!ss_j1_only[i])
+      check_downstream(egress_of[i], 8, 14, copy_a[i]);
   if (errored_bytes != 0)
     fail($sformatf("%0d errored bytes on moved paths", errored_bytes));
   else
-    $display("no errored byte on %0d moved paths", switched);
+    $display("no errored byte on %0d moved paths with true copies", hitless);
 endtask
 
 // COMMIT RULES
@@ -270,17 +466,23 @@ task automatic test_commit_rules();
   path_copy(65, 64);
   path_set(63, MODE_NORM, 163, 333);
   path_action(63, 10, ACT_INC, 0);
-  plan_default();
+  plan_base(0, 24);
+  plan_disconnects(2);
+  plan[84] = 75;
   plan[20] = 60;
   plan[21] = -1;
   plan[22] = -1;
   plan[25] = 64;
+  test_mode_start = 1;
+  drop_frame = 10;
+  ndf_cases(4);
   bring_up();
   wait_at(1, 10);
   wr(A_IRQ, 1);
   rd(A_IRQ);
-  wr(A_TIMEOUT, 40);
-  rd(A_TIMEOUT);
+  apb_pair(1, A_TIMEOUT, 32'd40, 0, A_TIMEOUT, 32'h0);
+  apb_pair(0, A_ID, 32'h0, 0, A_CONFIG, 32'h0);
+  apb_pair(0, A_STATUS, 32'h0, 1, A_IRQ, 32'h1);
   wait_at(1, 20);
   write_plan();
   wr(A_COMMIT, 1);
@@ -304,8 +506,11 @@ task automatic test_commit_rules();
   rd(A_ID);
   rd(A_CONFIG);
   rd(A_LAST);
+  wait_at(5, 20);
+  ndf_read();
   wait_at(6, 20);
   rd(A_STATUS);
+  ndf_read();
   wait_at(7, 20);
   if (last_taken_frame != 7)
     fail("model did not take the first commit at frame 7");
@@ -367,8 +572,10 @@ task automatic test_commit_rules();
   wait_at(11, 40);
   wr(a_standby(24), 63);
   wr(A_COMMIT, 1);
+  ndf_read();
   wait_at(12, 20);
   rd(a_pointer(63));
+  ndf_read();
   wait_at(13, 20);
   rd(A_COMMIT);
   rd(a_active(24));
@@ -381,79 +588,9 @@ task automatic test_commit_rules();
   wait_at(14, 300);
 endtask
 
-// JUSTIFICATION IN THE NDF FRAME
-
-task automatic test_ndf_justify();
-  paths_default();
-  path_set(70, MODE_NORM, 170, 100);
-  path_set(71, MODE_NORM, 171, 200);
-  path_set(72, MODE_NORM, 172, 300);
-  path_copy(73, 72);
-  path_set(74, MODE_NORM, 174, 50);
-  path_set(75, MODE_NORM, 175, 700);
-  plan_default();
-  plan[30] = 70;
-  plan[31] = 72;
-  plan[32] = 74;
-  plan[10] = -1;
-  bring_up();
-  first_commit();
-  watch(30, 70, 8);
-  watch(31, 72, 8);
-  watch(32, 74, 8);
-  ds_state_i[30] = ST_NORM;
-  ds_ptr_i[30] = 100;
-  ds_state_i[31] = ST_NORM;
-  ds_ptr_i[31] = 300;
-  ds_state_i[32] = ST_NORM;
-  ds_ptr_i[32] = 50;
-  apb_reset_steps();
-
-  // moves taken at frame 11, new sources justify in frame 11
-  path_action(71, 11, ACT_INC, 0);
-  path_action(72, 11, ACT_DEC, 0);
-  path_action(73, 11, ACT_DEC, 0);
-  path_action(75, 11, ACT_DEC, 0);
-  wait_at(10, 20);
-  wr(a_standby(30), 71);
-  wr(a_standby(31), 73);
-  wr(a_standby(32), 75);
-  wr(A_COMMIT, 1);
-  wait_at(11, 20);
-  if (last_taken_frame != 11)
-    fail("model did not take the moves at frame 11");
-  rd(A_LAST);
-  for (int s = 70; s < 76 + zero; s++)
-    rd(a_pointer(s));
-  wait_at(12, 20);
-  for (int s = 70; s < 76 + zero; s++)
-    rd(a_pointer(s));
-  wait_at(14, 300);
-
-  // unequal moves: NDF with the prepared pointer, then the justified pointer after three frames
-  for (int f = 11; f <= 14 + zero; f++) begin
-    int expected_30;
-    int expected_32;
-    expected_30 = f < 14 ? 200 : 201;
-    expected_32 = f < 14 ? 700 : 699;
-    if (ds_ptr[30][f] != expected_30 || ds_state[30][f] != ST_NORM)
-      fail($sformatf("downstream of slot 30 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[30][f], expected_30));
-    if (ds_ptr[32][f] != expected_32 || ds_state[32][f] != ST_NORM)
-      fail($sformatf("downstream of slot 32 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[32][f], expected_32));
-  end
-
-  // equal move: the justification passes through
-  for (int f = 9; f <= 14 + zero; f++)
-    if (ds_state[31][f] != ST_NORM || ds_ptr[31][f] != (f < 11 ? 300 : 299) || ds_event[31][f] != (f == 11))
-      fail($sformatf("downstream of slot 31 in frame %0d: state %0d pointer %0d event %b",
-                     f, ds_state[31][f], ds_ptr[31][f], ds_event[31][f]));
-  if (slot_errors[31] != 0)
-    fail($sformatf("%0d errored bytes on the equal move", slot_errors[31]));
-  else
-    $display("no errored byte on the equal move with a justification in the swap frame");
-endtask
-
-// SESSIONS: re-arm by a standby write, and the commit timeout with one copy in AIS
+// SESSIONS: re-arm by a standby write, and the commit timeout with sessions left behind: one
+// with a copy in AIS, one with invalid copies on a disconnect, and a late second session on a
+// slot whose first session is ready.
 
 task automatic test_sessions();
   logic [31:0] word;
@@ -475,12 +612,16 @@ task automatic test_sessions();
   path_toh[83] = path_toh[82];
   path_toh[85] = path_toh[84];
   path_toh[92] = path_toh[90];
-  plan_default();
+  plan_base(0, 0);
+  plan[48] = 40;
+  plan[72] = 34;
+  plan[74] = 42;
   plan[80] = 80;
   plan[82] = 82;
   plan[84] = 84;
   plan[86] = 86;
   plan[90] = 90;
+  test_mode_start = 1;
   bring_up();
   first_commit();
 
@@ -490,10 +631,12 @@ task automatic test_sessions();
   wr(a_standby(84), 85);
   wr(a_standby(86), 87);
   wr(a_standby(90), 91);
+  wr(a_standby(88), 200);
   for (int n = 0; n < 4 + zero; n++)
     wr(a_session(n), 32'h100 | (80 + 2 * n));
   wr(a_session(4), 32'h100 | 90);
-  for (int n = 0; n < 5 + zero; n++)
+  wr(a_session(5), 32'h100 | 88);
+  for (int n = 0; n < 6 + zero; n++)
     rd(a_session(n));
   watch(80, 80, 8);
   watch(82, 82, 8);
@@ -505,42 +648,38 @@ task automatic test_sessions();
   rd(a_session(4));
   wr(a_standby(90), 92);
   rd(a_session(4));
-  wr(A_TIMEOUT, 4);
+  wr(A_TIMEOUT, 2);
+  wait_at(9, 400);
+  wr(a_session(6), 32'h100 | 82);
   wr(A_COMMIT, 1);
   wait_at(9, 600);
   rd(a_session(4));
-  wait_at(10, 600);
-  rd(a_session(4));
-  for (int n = 0; n < 4 + zero; n++)
-    rd(a_session(n));
-  wait_at(11, 600);
-  rd(a_session(4));
-  wait_at(12, 20);
-  rd(A_COMMIT);
-  rd(a_session(3));
-  wait_at(12, 600);
-  rd(a_session(4));
+  for (int f = 10; f <= 12 + zero; f++) begin
+    wait_at(f, 20);
+    rd(A_COMMIT);
+    wait_at(f, 600);
+    for (int n = 0; n < 7 + zero; n++)
+      rd(a_session(n));
+  end
+
+  // timeout: the ready sessions moved, the others left behind
   wait_at(13, 20);
   rd(A_COMMIT);
-
-  // timeout: the ready sessions moved, the AIS copy left behind
-  wait_at(14, 20);
-  rd_mask(A_COMMIT, 32'h0000_0003, word);
   rd(A_STATUS);
   rd(A_LAST);
-  for (int n = 0; n < 5 + zero; n++)
-    rd_mask(a_session(n), 32'hFFFF_F1FF, word);
-  rd(a_active(86));
-  rd(a_standby(86));
-  rd(a_active(90));
-  rd(a_standby(90));
+  for (int n = 0; n < 7 + zero; n++)
+    rd(a_session(n));
+  for (int s = 80; s < 92 + zero; s += 2) begin
+    rd(a_active(s));
+    rd(a_standby(s));
+  end
   wr(A_IRQ, 2);
   wait_clocks(100);
   if (apb_irq !== 1'b1)
     fail("no interrupt for the commit taken at the timeout");
   wr(A_STATUS, 2);
   rd(A_STATUS);
-  wait_at(14, 150);
+  wait_at(13, 150);
   if (errored_bytes != 0)
     fail($sformatf("%0d errored bytes on moved paths", errored_bytes));
 endtask
@@ -575,8 +714,7 @@ task automatic core_reset_steps(input int base);
   // access in the first pclk cycle after the release
   @(negedge pclk);
   rst_n = 1'b1;
-  core_up = 1;
-  release_cyc = cyc;
+  mark_release();
   apb_xfer(1, A_IRQ, 32'h3, 1, rdata, err, aborted);
   if (!err)
     void'(sb_write(A_IRQ, 32'h3));
@@ -651,28 +789,93 @@ task automatic apb_reset_then_read(input int cycles);
     fail($sformatf("read in the first cycle after the APB reset: %h slverr %b", rdata, err));
 endtask
 
-// Runs in frames 7 to 9 with egress slot 10 left unconnected by the first commit.
-task automatic apb_reset_steps();
+// MODEL AGREEMENT: egress signatures against the file that the Python model wrote
+
+logic [31:0] sig_file [2 * SIG_FRAMES * SIG_SLOTS + 1];
+
+task automatic test_model();
+  int mismatches;
   logic [31:0] rdata;
   bit err;
   bit aborted;
   logic [31:0] old_entry;
+  paths_default();
+  path_set(140, MODE_GARBAGE, 240, 0);
+  path_set(141, MODE_AIS, 241, 0);
+  path_copy(21, 20);
+  path_set(31, MODE_NORM, 131, 300);
+  path_action(31, 11, ACT_INC, 0);
+  // new sources that justify in the NDF frame 11
+  path_set(70, MODE_NORM, 170, 100);
+  path_set(71, MODE_NORM, 171, 200);
+  path_set(72, MODE_NORM, 172, 300);
+  path_copy(73, 72);
+  path_set(74, MODE_NORM, 174, 50);
+  path_set(75, MODE_NORM, 175, 700);
+  path_action(71, 11, ACT_INC, 0);
+  path_action(72, 11, ACT_DEC, 0);
+  path_action(73, 11, ACT_DEC, 0);
+  path_action(75, 11, ACT_DEC, 0);
+  plan_default();
+  for (int e = 100; e < 104 + zero; e++)
+    plan[e] = 10;
+  plan[110] = 140;
+  plan[111] = 141;
+  plan[12] = 20;
+  plan[5] = 30;
+  plan[30] = 70;
+  plan[31] = 72;
+  plan[32] = 74;
+  plan[10] = -1;
+  drop_frame = 13;
+  for (int i = 0; i < 2 * SIG_FRAMES * SIG_SLOTS + 1 + zero; i++)
+    sig_file[i] = 32'hDEAD_BEEF;
+  $readmemh("tests/cases/xc_signature.hex", sig_file);
+  if (sig_file[0] !== 32'(2 * SIG_FRAMES * SIG_SLOTS))
+    fail($sformatf("signature file header %h", sig_file[0]));
+  sig_on = 1;
+  bring_up();
+  if (sb_sessions != 16)
+    $display("note: the signature file was made for 16 sessions, the block has %0d", sb_sessions);
+  first_commit();
+  rd(a_active(110));
+  watch(30, 70, 8);
+  watch(31, 72, 8);
+  watch(32, 74, 8);
+  ds_state_i[30] = ST_NORM;
+  ds_ptr_i[30] = 100;
+  ds_state_i[31] = ST_NORM;
+  ds_ptr_i[31] = 300;
+  ds_state_i[32] = ST_NORM;
+  ds_ptr_i[32] = 50;
 
-  // APB reset with a commit pending: the commit is still taken
   wait_at(7, 40);
+  wr(a_standby(5), 31);
+  wr(a_standby(9), 200);
+  wr(a_standby(12), 21);
   wr(a_standby(10), 99);
+  wr(a_standby(30), 71);
+  wr(a_standby(31), 73);
+  wr(a_standby(32), 75);
+  wr(a_session(0), 32'h100 | 12);
   wr(A_COMMIT, 1);
-  wait_at(7, 80);
+
+  // APB reset with the commit pending: the commit is still taken
+  wait_at(8, 80);
   apb_reset_then_read(8);
   rd(A_COMMIT);
-  wait_at(8, 20);
-  if (last_taken_frame != 8)
-    fail("model did not take the commit at frame 8");
-  rd(A_COMMIT);
+  wait_at(11, 20);
+  if (last_taken_frame != 11)
+    fail("model did not take the commit at frame 11");
+  rd(A_LAST);
+  rd(a_active(5));
+  rd(a_active(12));
   rd(a_active(10));
+  for (int s = 70; s < 76 + zero; s++)
+    rd(a_pointer(s));
 
   // APB reset while a map write waits for an idle cycle
-  wait_at(8, 600);
+  wait_at(11, 600);
   rd_value(a_standby(53), old_entry);
   force_valid = 1;
   fork
@@ -695,64 +898,8 @@ task automatic apb_reset_steps();
   if (rdata === 32'h5A)
     void'(sb_write(a_standby(53), 32'h5A));
   $display("map write cut by the APB reset: %s", rdata === 32'h5A ? "made" : "not made");
-  wait_at(9, 20);
-  for (int s = 0; s < SLOTS + zero; s++)
-    rd(a_standby(s));
 
-  // no idle cycle for more than 1024 clocks: the write ends with slverr and no effect
-  wait_at(9, 560);
-  force_valid = 1;
-  xfer_expect(1, a_standby(54), 32'h33, 1);
-  force_valid = 0;
-  wait_clocks(50);
-  rd(a_standby(54));
-  rd(A_STATUS);
-endtask
-
-// MODEL AGREEMENT: egress signatures against the file that the Python model wrote
-
-logic [31:0] sig_file [2 * SIG_FRAMES * SIG_SLOTS + 1];
-
-task automatic test_model();
-  int mismatches;
-  paths_default();
-  path_set(140, MODE_GARBAGE, 240, 0);
-  path_set(141, MODE_AIS, 241, 0);
-  path_copy(21, 20);
-  path_set(31, MODE_NORM, 131, 300);
-  plan_default();
-  for (int e = 100; e < 104 + zero; e++)
-    plan[e] = 10;
-  plan[110] = 140;
-  plan[111] = 141;
-  plan[12] = 20;
-  plan[5] = 30;
-  path_action(31, 11, ACT_INC, 0);
-  for (int i = 0; i < 2 * SIG_FRAMES * SIG_SLOTS + 1 + zero; i++)
-    sig_file[i] = 32'hDEAD_BEEF;
-  $readmemh("tests/cases/xc_signature.hex", sig_file);
-  if (sig_file[0] !== 32'(2 * SIG_FRAMES * SIG_SLOTS))
-    fail($sformatf("signature file header %h", sig_file[0]));
-  sig_on = 1;
-  bring_up();
-  if (sb_sessions != 16)
-    $display("note: the signature file was made for 16 sessions, the block has %0d", sb_sessions);
-  first_commit();
-  rd(a_active(110));
-  wait_at(7, 40);
-  wr(a_standby(5), 31);
-  wr(a_standby(9), 200);
-  wr(a_standby(12), 21);
-  wr(a_session(0), 32'h100 | 12);
-  wr(A_COMMIT, 1);
-  wait_at(11, 20);
-  if (last_taken_frame != 11)
-    fail("model did not take the commit at frame 11");
-  rd(A_LAST);
-  rd(a_active(5));
-  rd(a_active(12));
   wait_at(SIG_FIRST + SIG_FRAMES, 5);
-
   mismatches = 0;
   for (int f = 0; f < SIG_FRAMES + zero; f++)
     for (int k = 0; k < SIG_SLOTS + zero; k++) begin
@@ -771,6 +918,43 @@ task automatic test_model();
     end
   $display("signatures compared: %0d frames of %0d egress slots, %0d model mismatches",
            SIG_FRAMES, SIG_SLOTS, mismatches);
+  wait_at(12, 20);
+  for (int s = 70; s < 76 + zero; s++)
+    rd(a_pointer(s));
+  for (int s = 0; s < SLOTS + zero; s++)
+    rd(a_standby(s));
+
+  // no idle cycle for more than 1024 clocks: the write ends with slverr and no effect
+  wait_at(12, 560);
+  force_valid = 1;
+  xfer_expect(1, a_standby(54), 32'h33, 1);
+  force_valid = 0;
+  wait_clocks(50);
+  rd(a_standby(54));
+  rd(A_STATUS);
+  wait_at(14, 300);
+
+  // unequal moves: NDF with the prepared pointer, then the justified pointer after three frames
+  for (int f = 11; f <= 14 + zero; f++) begin
+    int expected_30;
+    int expected_32;
+    expected_30 = f < 14 ? 200 : 201;
+    expected_32 = f < 14 ? 700 : 699;
+    if (ds_ptr[30][f] != expected_30 || ds_state[30][f] != ST_NORM)
+      fail($sformatf("downstream of slot 30 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[30][f], expected_30));
+    if (ds_ptr[32][f] != expected_32 || ds_state[32][f] != ST_NORM)
+      fail($sformatf("downstream of slot 32 in frame %0d: pointer %0d, expected %0d", f, ds_ptr[32][f], expected_32));
+  end
+
+  // equal move: the justification passes through
+  for (int f = 9; f <= 14 + zero; f++)
+    if (ds_state[31][f] != ST_NORM || ds_ptr[31][f] != (f < 11 ? 300 : 299) || ds_event[31][f] != (f == 11))
+      fail($sformatf("downstream of slot 31 in frame %0d: state %0d pointer %0d event %b",
+                     f, ds_state[31][f], ds_ptr[31][f], ds_event[31][f]));
+  if (slot_errors[31] != 0)
+    fail($sformatf("%0d errored bytes on the equal move", slot_errors[31]));
+  else
+    $display("no errored byte on the equal move with a justification in the swap frame");
 endtask
 
 // RUN SELECTION
@@ -781,8 +965,9 @@ initial begin : run
     test_name = "workload";
   $display("test %s, clk period %0.4f ns", test_name, clk_period);
   case (test_name)
-    "model": frames_limit = 13;
+    "model": frames_limit = 16;
     "workload": frames_limit = 19;
+    "regroom": frames_limit = 17;
     default: frames_limit = 16;
   endcase
   void'($value$plusargs("frames=%d", frames_limit));
@@ -790,7 +975,6 @@ initial begin : run
     "workload": test_workload();
     "regroom": test_regroom();
     "commit_rules": test_commit_rules();
-    "justify_apb_reset": test_ndf_justify();
     "sessions": test_sessions();
     "model": test_model();
     default: fail($sformatf("unknown test %s", test_name));

@@ -97,6 +97,38 @@ def test_out_of_range_value_is_invalid():
     assert state.pointer == 100
 
 
+@pytest.mark.parametrize("flag", [0b1110, 0b0010, 0b0100, 0b0111])
+def test_normal_ndf_with_one_bit_error_still_carries_an_increment(flag):
+    state = warm_norm(100)
+    assert state.walk(*h_normal(100 ^ xm.I_BITS, flag=flag))
+    assert state.pointer == 101
+
+
+@pytest.mark.parametrize("flag", [0b0001, 0b1101, 0b1011, 0b1000])
+def test_enabled_ndf_with_one_bit_error_takes_the_pointer(flag):
+    state = warm_norm(100)
+    assert state.walk(*h_normal(400, flag=flag))
+    assert (state.state, state.pointer, state.age) == (xm.NORM, 400, 0)
+
+
+@pytest.mark.parametrize("flag", [0b0000, 0b1111, 0b0101, 0b1010, 0b0011, 0b1100])
+def test_ndf_with_two_bit_errors_is_invalid_and_leads_to_lop(flag):
+    state = warm_norm(100)
+    for frame in range(7):
+        assert not state.walk(*h_normal(100 ^ xm.I_BITS, flag=flag))
+        assert (state.state, state.pointer, state.invalid_count) == (xm.NORM, 100, frame + 1)
+    state.walk(*h_normal(100 ^ xm.I_BITS, flag=flag))
+    assert state.state == xm.LOP
+
+
+def test_normal_ndf_with_one_bit_error_leaves_lop_after_three_frames():
+    state = xm.Interpreter()
+    state.walk(*h_normal(250, flag=0b0111))
+    state.walk(*h_normal(250, flag=0b0111))
+    assert state.walk(*h_normal(250, flag=0b0111))
+    assert (state.state, state.pointer) == (xm.NORM, 250)
+
+
 def test_event_age_saturates_at_three():
     state = warm_norm(100)
     ages = []
@@ -108,7 +140,8 @@ def test_event_age_saturates_at_three():
 
 # J1 POSITION
 
-@pytest.mark.parametrize("pointer, group", [(0, 273), (4, 277), (86, 359), (87, 363), (782, 810 + 269)])
+@pytest.mark.parametrize("pointer, group", [(0, 273), (4, 277), (86, 359), (87, 363), (173, 449), (174, 453),
+                                            (521, 809), (522, 810 + 3), (608, 810 + 89), (782, 810 + 269)])
 def test_j1_group(pointer, group):
     assert xm.j1_group(pointer) == group
 
@@ -228,8 +261,8 @@ def test_session_with_different_j1_never_ready():
 def test_signature_scenario_commits_at_frames_7_and_11():
     model, signatures, _ = signature_run()
     assert [outcome["frame"] for outcome in model.outcomes] == [6, 10]
-    assert model.outcomes[1]["moved"] == {5, 9, 12}
-    assert set(model.outcomes[1]["insert"]) == {5}
+    assert model.outcomes[1]["moved"] == {5, 9, 10, 12, 30, 31, 32}
+    assert set(model.outcomes[1]["insert"]) == {5, 10, 30, 32}
     assert signatures[11][5][1:] == (0x90 | (300 >> 8), 300 & 0xFF)
     assert signatures[11][110][0] == signatures[6][110][0]
 
@@ -242,3 +275,72 @@ def test_signature_file_matches_model(tmp_path):
     make_signature.main()
     committed = Path(__file__).resolve().parent / "cases" / "xc_signature.hex"
     assert written.read_text() == committed.read_text()
+
+
+def session_model(copy_b_setup):
+    """Session 0 on egress slot 0, copy A on slot 3 and copy B on slot 4, both at pointer 400."""
+    model = connected_model({3: 400})
+    copy_b = xm.Path("norm", key=103, pointer=400, toh=0x5004)
+    copy_b_setup(copy_b)
+    model.stimulus.paths[4] = copy_b
+    ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)],
+           7: [(20, "write", 0x400, 4), (21, "write", 0x100, 0x100)]}
+    run_frames(model, 1, 7, ops)
+    counts = []
+    for frame in range(8, 14):
+        model.run_frame(frame)
+        counts.append(model.sessions[0].count)
+    return counts
+
+
+def test_session_copies_agreeing_only_at_j1_become_ready():
+    def setup(path):
+        path.key = 999
+        path.j1_key = 103
+
+    assert session_model(setup) == [1, 2, 3, 3, 3, 3]
+
+
+def test_session_copies_differing_only_at_j1_never_count():
+    def setup(path):
+        path.j1_errors = set(range(7, 14))
+
+    assert session_model(setup) == [0] * 6
+
+
+def test_session_counts_after_j1_mismatch_ends():
+    def setup(path):
+        path.j1_errors = {7, 8}
+
+    assert session_model(setup) == [0, 0, 1, 2, 3, 3]
+
+
+def test_session_not_counted_while_copy_in_ais():
+    def setup(path):
+        for frame in (4, 5, 6):
+            path.h_override[frame] = (0xFF, 0xFF)
+
+    assert session_model(setup) == [0, 0, 1, 2, 3, 3]
+
+
+def test_missing_sys_frame_changes_nothing_once_aligned():
+    def run(missing):
+        model = connected_model({3: 200})
+        ops = {1: [(20, "write", 0x400, 3), (21, "write", 0x008, 1)]}
+        model.run_frame(0, sys_frame=False)
+        signatures = []
+        for frame in range(1, 9):
+            _, signature = model.run_frame(frame, ops.get(frame, []), sys_frame=frame != missing,
+                                           signature_slots=(0,))
+            signatures.append(signature[0])
+        return signatures, model.read(0xC0C)
+
+    assert run(missing=5) == run(missing=None)
+
+
+def test_no_alignment_without_sys_frame():
+    model = connected_model({3: 200})
+    model.run_frame(0, sys_frame=False)
+    model.run_frame(1, sys_frame=False)
+    assert model.walks == 0
+    assert model.read(0x010)[0] & (1 << 8) == 0
