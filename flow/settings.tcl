@@ -128,6 +128,13 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
+    set loose 0
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose }
+        }
+    }
+    if {$loose > 0} { error "$loose supply pins are on no supply net" }
 }
 
 proc save_stage {name} {
@@ -331,6 +338,8 @@ proc keep_port_buffers {} {
     foreach port [[block] getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$port getName] in {clk pclk}} continue
+        # Supply nets stay free: a kept net is skipped when later cells are tied to the supplies.
+        if {[$port getSigType] in {POWER GROUND}} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
