@@ -1,0 +1,12 @@
+# PROJECT CHECKS
+# The router writes the routed netlist. The simulator runs the scan shift on it with the kit's
+# cell models and no timing, from unknown flops, and the four-state run on the RTL.
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT_S ?= 300
+
+write_routed_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(LAYOUT) -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/routed_netlist.tcl
+
+SIMULATOR = poppy sim
+SCAN_SIMULATOR = $(SIMULATOR) -nospecify --threads $(CHECKS_THREADS) --top xc_scan_tb
+FOUR_STATE_SIMULATOR = $(SIMULATOR) --threads $(CHECKS_THREADS) --top xc_xstate_tb
