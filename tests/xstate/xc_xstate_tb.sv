@@ -1,0 +1,244 @@
+// Four-state run of xc: traffic, APB accesses and each reset alone, with every control and
+// egress output checked for X and Z on every clock once the resets have acted.
+`timescale 1ns/1ps
+module xc_xstate_tb;
+
+  localparam realtime CLK_PERIOD = 7.3486;
+  localparam realtime PCLK_PERIOD = 20.0;
+  localparam int RUN_CLOCKS = 20000;  // past the first frame of 17,010 clocks
+  localparam logic [31:0] ID_VALUE = 32'h5843_0100;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        sys_frame = 1'b0;
+  logic        sys_valid = 1'b0;
+  logic [31:0] ln_e_rx_data = '0;
+  logic [31:0] ln_w_rx_data = '0;
+  logic [31:0] ad_rx_data = '0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  wire  [31:0] ln_e_tx_data, ln_w_tx_data, ad_tx_data, apb_rdata;
+  wire         ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame;
+  wire         apb_ready, apb_slverr, apb_irq;
+  wire  [11:0] scan_out;
+
+  xc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .sys_frame    (sys_frame),
+    .sys_valid    (sys_valid),
+    .ln_e_rx_data (ln_e_rx_data),
+    .ln_w_rx_data (ln_w_rx_data),
+    .ad_rx_data   (ad_rx_data),
+    .ln_e_tx_data (ln_e_tx_data),
+    .ln_w_tx_data (ln_w_tx_data),
+    .ad_tx_data   (ad_tx_data),
+    .ln_tx_valid  (ln_tx_valid),
+    .ln_tx_frame  (ln_tx_frame),
+    .ad_tx_valid  (ad_tx_valid),
+    .ad_tx_frame  (ad_tx_frame),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .apb_irq      (apb_irq),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     (scan_out)
+  );
+
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(PCLK_PERIOD / 2) pclk = ~pclk;
+
+  // FAILURES
+  int failures;
+  int clk_checks;
+  int pclk_checks;
+  int clocks;
+
+  function automatic void fail(string text);
+    if (failures < 20) $display("XSTATE FAIL at %0.1f ns: %s", $realtime, text);
+    failures++;
+  endfunction
+
+  // INGRESS
+  // Four valid cycles in every seven clocks and random bytes. A frame pulse is sent once after
+  // each core reset, and the block then counts frames by itself.
+  int cadence;
+  bit frame_due;
+
+  always @(negedge clk) begin
+    clocks++;
+    cadence = (cadence + 1) % 7;
+    sys_valid <= cadence inside {0, 2, 4, 5};
+    sys_frame <= cadence == 0 && frame_due;
+    if (cadence == 0) frame_due = 1'b0;
+    ln_e_rx_data <= $urandom;
+    ln_w_rx_data <= $urandom;
+    ad_rx_data <= $urandom;
+  end
+
+  // CHECKS
+  // A domain is checked from its fourth clock after its reset was first asserted.
+  bit core_acted;
+  bit apb_acted;
+  int core_reset_clocks;
+  int apb_reset_clocks;
+
+  int frame_pulses;
+
+  always @(negedge clk) begin
+    if (ln_tx_frame === 1'b1 && ln_tx_valid === 1'b1) frame_pulses++;
+    if (!rst_n && core_reset_clocks < 4) core_reset_clocks++;
+    core_acted = core_reset_clocks >= 4;
+    if (core_acted) begin
+      clk_checks++;
+      if ($isunknown({ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame}))
+        fail($sformatf("egress valid and frame %b", {ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame}));
+      if ($isunknown(ln_e_tx_data)) fail($sformatf("ln_e_tx_data %h", ln_e_tx_data));
+      if ($isunknown(ln_w_tx_data)) fail($sformatf("ln_w_tx_data %h", ln_w_tx_data));
+      if ($isunknown(ad_tx_data)) fail($sformatf("ad_tx_data %h", ad_tx_data));
+      if ($isunknown(scan_out)) fail($sformatf("scan_out %b", scan_out));
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (!presetn && apb_reset_clocks < 4) apb_reset_clocks++;
+    apb_acted = apb_reset_clocks >= 4;
+    if (apb_acted && core_acted) begin
+      pclk_checks++;
+      if ($isunknown({apb_ready, apb_slverr, apb_irq}))
+        fail($sformatf("apb_ready %b apb_slverr %b apb_irq %b", apb_ready, apb_slverr, apb_irq));
+      if (apb_ready === 1'b1 && $isunknown(apb_rdata)) fail($sformatf("apb_rdata %h with apb_ready", apb_rdata));
+    end
+  end
+
+  // APB
+  int transfers;
+  int errors;
+  logic [31:0] read_data;
+  logic slave_error;
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
+    int waited = 0;
+    @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : 32'd0;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        slave_error = 1'bx;
+        break;
+      end
+      if (apb_ready === 1'b1) begin
+        read_data = apb_rdata;
+        slave_error = apb_slverr;
+        @(negedge pclk);
+        break;
+      end
+      if (++waited > 3000) begin
+        fail($sformatf("transfer to %03h never completed", address));
+        break;
+      end
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    transfers++;
+    if (slave_error === 1'b1) errors++;
+    $display("APB %s %03h %s: %s", write ? "write" : "read ", address,
+             write ? $sformatf("%08h", data) : $sformatf("-> %08h", read_data),
+             slave_error === 1'b1 ? "error" : slave_error === 1'b0 ? "ok" : "cut by presetn");
+  endtask
+
+  task automatic accesses();
+    transfer(1'b0, 12'h000, 32'd0);
+    if (read_data !== ID_VALUE || slave_error !== 1'b0) fail($sformatf("ID read %08h", read_data));
+    transfer(1'b1, 12'h014, 32'h3);
+    transfer(1'b0, 12'h010, 32'd0);
+    transfer(1'b1, 12'h414, 32'd17);
+    transfer(1'b0, 12'h414, 32'd0);
+    transfer(1'b0, 12'h814, 32'd0);
+    transfer(1'b1, 12'h100, 32'h105);
+    transfer(1'b0, 12'h100, 32'd0);
+    transfer(1'b0, 12'h020, 32'd0);
+  endtask
+
+  // SEQUENCE
+  // Both resets from the start, then traffic with accesses, a core reset alone during a
+  // transfer, an APB reset alone during a transfer, and accesses after each. The run lasts past
+  // the pointer walks of the first frame and into the second frame.
+  initial begin
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (300) @(negedge clk);
+    frame_due = 1'b1;
+    accesses();
+
+    fork
+      transfer(1'b1, 12'h418, 32'd40);
+      begin
+        repeat (6) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (30) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (400) @(negedge clk);
+    frame_due = 1'b1;
+    accesses();
+
+    fork
+      transfer(1'b1, 12'h41c, 32'd41);
+      begin
+        repeat (2) @(negedge pclk);
+        presetn = 1'b0;
+        repeat (5) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    accesses();
+    transfer(1'b1, 12'h008, 32'h1);
+    transfer(1'b0, 12'h008, 32'd0);
+
+    // After the walks of the first frame the block must be aligned with its sweep done, and a
+    // pointer read must be served.
+    while (clocks < 12000) @(negedge clk);
+    transfer(1'b0, 12'h010, 32'd0);
+    if (read_data[9:8] !== 2'b11) fail($sformatf("STATUS %08h, aligned and sweep done expected", read_data));
+    transfer(1'b0, 12'hc00, 32'd0);
+
+    while (clocks < RUN_CLOCKS) @(negedge clk);
+    if (clk_checks < RUN_CLOCKS - 100 || pclk_checks < 100) fail("too few checks");
+    if (frame_pulses < 2) fail($sformatf("%0d egress frame pulses, at least 2 expected", frame_pulses));
+    $display("XSTATE %s: %0d clk and %0d pclk checks, %0d APB transfers (%0d with slave error), %0d egress frame pulses, %0d unknown outputs",
+             failures == 0 ? "PASS" : "FAIL", clk_checks, pclk_checks, transfers, errors, frame_pulses, failures);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(RUN_CLOCKS * CLK_PERIOD * 3);
+    $display("XSTATE FAIL: watchdog at %0.1f ns", $realtime);
+    $finish;
+  end
+
+endmodule
