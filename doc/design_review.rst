@@ -32,38 +32,42 @@ First review
        prepared.
      - A request locks the standby page until the commit is taken, and only a walk that saw the
        request can take it.
-     - ``test=commit``
+     - ``test=commit_rules`` (late request, standby write and second request while pending)
    * - R3
      - serious
      - NDF was sent with an unaccepted pointer after a core reset or onto a source in AIS or LOP.
      - NDF only onto NORM; AIS passes; LOP becomes path AIS; no commit before four walks.
-     - ``test=commit``, ``test=reset_core``
+     - ``test=commit_rules`` (AIS, LOP, disconnect), ``test=sessions`` (commit right after a core
+       reset, taken after four walks)
    * - R4
      - serious
      - A toggle handshake with one reset per side replayed, lost or misreported a transfer.
      - Return-to-zero handshake, each reset held on both sides, bounded wait with an error.
-     - ``test=reset_core``, ``test=reset_apb``
+     - ``test=sessions`` (core reset during a map write, access in the first cycle after release),
+       ``test=model`` (APB reset with a commit pending and during a waiting map write),
+       ``test=workload`` (core reset in full traffic)
    * - R5
      - serious
      - Shifting through the reset synchronizers reset the domain.
      - The reset synchronizers pass the pin through in ``test_mode``.
-     - scan shift simulation on the placed netlist (comes with the first full pass)
+     - scan shift simulation through every chain of the routed netlist (``make scan-sim``)
    * - R6
      - moderate
      - The map RAMs were never initialized, so unprovisioned slots carried random sources.
      - The reset sweep writes code 255 into both pages.
-     - ``test=reset_core``; gate-level runs from random and all-ones starts (sign-off gatesim,
-       with the first full pass)
+     - ``test=sessions`` (partial provisioning after reset); sign-off gatesim runs every bench run
+       on both netlists from random and all-ones starts
    * - R7
      - moderate
      - Insert enables stayed set in their half and sent a stale NDF two frames later.
      - Every walk writes the enables of all 144 egress slots.
-     - ``test=commit`` (two commits of the same parity)
+     - ``test=commit_rules`` (commits at frames 7 and 11, no NDF on unmoved slots)
    * - R8
      - moderate
      - About 800 RAM inputs miss hold and need delay cells that nobody had counted.
      - Delay cells counted and room left in the channels.
-     - routed hold at both corners (comes with the first full pass)
+     - routed hold at both corners (runs 014 and 015); the ECO stage counts hold cells on RAM
+       inputs (406 in the final layout)
    * - R9
      - moderate
      - The planned cell area could not hold the units.
@@ -73,7 +77,7 @@ First review
      - moderate
      - An early clock branch to the pin strips would break the port-register skew bound.
      - Balanced tree, port registers near the mean arrival.
-     - sign-off ``clocks`` and ``slack`` (comes with the first full pass)
+     - sign-off ``clocks`` and ``slack`` at both corners (run 015)
    * - R11
      - minor
      - With a pointer below about 13 a frame counted on the last frame's pointer.
@@ -89,7 +93,8 @@ First review
      - Sessions with mismatched or equal copies became ready at once, and one stuck session held
        back the rest.
      - Copies come from the page entries and must differ; at the timeout the ready sessions move.
-     - ``test=regroom``, ``test=timeout``
+     - ``test=regroom`` (16 sessions, invalid and equal copies), ``test=sessions`` (timeout with a
+       copy in AIS)
 
 Second review
 -------------
@@ -109,14 +114,15 @@ Second review
        the downstream.
      - Moves between equal pointers send no NDF, so every session move stays hitless. For other
        moves the egress in that frame is stated in the interface note; no second NDF follows.
-     - ``test=ndf_justify``
+     - ``test=model`` (unequal moves whose new source justifies in the NDF frame, and an equal
+       move with a justification in that frame)
    * - S2
      - serious
      - A timed-out commit swapped the page for every slot, so an unready slot moved anyway.
      - Before the swap the block writes the active entry of each slot that will not move back into
        the standby page; readiness is evaluated once a frame, so it cannot change between the walk
        and the boundary.
-     - ``test=timeout``
+     - ``test=sessions`` (timeout with three sessions left behind)
    * - S3
      - serious
      - With small pointers J1 passed before the walk, so a session never became ready.
@@ -127,15 +133,15 @@ Second review
      - An APB reset while a map write waited let the core write a cleared address or data.
      - The core registers address and data when it first sees the request and acts only if the
        request and the synchronized ``presetn`` still hold three clocks later.
-     - ``test=reset_apb``
+     - ``test=model`` (APB reset while a map write waits for an idle cycle)
    * - S5
      - moderate
      - After a swap the standby page held the map of two commits ago, so writing only the moves
        dropped the other connections.
      - After each swap the active page is copied into the standby page.
-     - ``test=commit``
+     - ``test=commit_rules`` (the second commit writes only its moves)
    * - S6
      - moderate
      - A standby write after arming made a session approve a source it never compared.
      - Such a write reloads copy B and clears the session's count.
-     - ``test=rearm``
+     - ``test=regroom``, ``test=sessions`` (re-arm by a standby write)

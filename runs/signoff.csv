@@ -1,0 +1,20 @@
+name,figure,value
+xc,bench_bytes_per_valid_cycle,12
+xc,bench_cycles,146790
+xc,bench_latency_extra_cycles,5
+xc,bench_sessions_per_commit,16
+xc,bench_workload_from_ns,891908
+xc,bench_workload_to_ns,1.07862e+06
+xc,cell_area_um2,771358
+xc,core_area_um2,2.15342e+06
+xc,die_area_um2,2.25542e+06
+xc,excepted_endpoints,11576
+xc,exceptions,16
+xc,hold_slack_ns,0.093223
+xc,max_delays_ns,25
+xc,period_ns,7.3486
+xc,power_mw,43.7742
+xc,setup_slack_ns,0.769444
+xc,synth_cells,38499
+xc,timed_endpoints,35914
+xc,wire_length_um,3.6368e+06
