@@ -21,3 +21,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,2026-12-20,droute,0.072,0.000,0.012,0,0,,kit cut resistances and corner capacitance scales as sign-off; sign-off setup 0.157 hold 0.0002
 013,2026-12-20,final,0.072,0.000,0.012,0,0,,sign-off electrical failed: port buffers on rst_n and scan_in[11]; tie buffer slew at RAM pins
 014,2026-12-20,eco,0.117,0.000,0.103,0,0,1171040,hold margin 0.05 and 0.1 at RAM inputs; ECO repaired a 2 ps routed hold miss; sign-off setup 0.184 hold 0.102
+015,2026-12-20,signoff,0.184,0.000,0.102,0,0,,first whole sign-off: placement regions, loose supply pins, unread inputs, mutants 18 of 30
+015,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,recorded whole sign-off after the supply fix: SIGNOFF PASS
