@@ -175,10 +175,10 @@ check-floorplan-bad:
 # The whole sign-off: every stage from a clean build folder to GDS, the command, and the
 # project's own scripts.
 signoff:
-	rm -rf $(BUILD_DIR) $(REF_DIR)
-	$(MAKE) gds
+	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR)
+	$(MAKE) gds views
 	$(MAKE) signoff-run
-	$(MAKE) scan-sim xstate-sim check-targets reference
+	$(MAKE) project-checks reference check-cell-table check-cell-table-bad
 
 signoff-run:
 	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc

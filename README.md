@@ -60,10 +60,12 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, the testbench with mutants and coverage, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
-| `make synth` ... `make place` | synthesis and layout through global placement, one database a stage |
-| `make final.gds` targets | clock tree, routing, fill, ECO and the merged GDS (see the Makefile) |
+| `make synth floorplan scan grid pins place` | synthesis and layout through global placement, one database a stage |
+| `make cts route droute fill eco gds` | clock tree, global and detailed routing, fill, the ECO stage and the merged GDS |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the cell table |
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and the project's own scripts |
+| `make project-checks` | scan shift simulation, four-state run and target check, each with its bad case |
+| `make signoff` | the level from a clean build folder to GDS, the whole sign-off run and the project's own scripts |
 
 ## Documents
 
