@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and
-got only the requirements and the plan. They worked concrete cases through it and reported only
-faults that they could show. The table keeps each failing case, the fix that the specification now
-carries, and the test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``); run records are in runs/.
+The findings below come from two reviews of the plan made before design work, each from the
+requirements and the plan alone, by working concrete cases through it. The table keeps each
+failing case, the fix that the specification now carries, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=NAME``), and run records are in runs/.
 
 First review
 ------------
