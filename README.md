@@ -15,8 +15,11 @@ commit `7373849` gave `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels,
 record not applicable), and the project's own scripts pass on the same layout (run 015). The RTL
 is frozen at commit `d6d79cf`: since then only the testbench, the documents and the layout flow
 have changed, and a later RTL change needs a reason from a report, a review or a failing test.
-The block is one flat level, so no flat timing across levels applies. Open items are listed at
-the end.
+`make signoff` was then run from a clean checkout of commit `daaa96a` with an empty build folder:
+it rebuilt the layout to GDS and the hand-off views, and its sign-off run gave `SIGNOFF PASS xc: 30
+passed`, the recorded figures included, with every project script passing and failing on its bad
+case and the sky130 netlist passing all five bench runs. It took 33 minutes. The block is one flat level, so no flat timing across levels applies. Open items are listed
+at the end.
 
 ## Targets and results
 
