@@ -23,3 +23,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,2026-12-20,eco,0.117,0.000,0.103,0,0,1171040,hold margin 0.05 and 0.1 at RAM inputs; ECO repaired a 2 ps routed hold miss; sign-off setup 0.184 hold 0.102
 015,2026-12-20,signoff,0.184,0.000,0.102,0,0,,first whole sign-off: placement regions, loose supply pins, unread inputs, mutants 18 of 30
 015,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,recorded whole sign-off after the supply fix: SIGNOFF PASS
+016,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,make signoff from a clean checkout of daaa96a: SIGNOFF PASS 30 checks with record; project scripts pass
