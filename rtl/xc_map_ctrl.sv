@@ -71,6 +71,7 @@ module xc_map_ctrl (
   logic             gen_issued;
   logic             acc_issued;
   logic [11:0][7:0] capture;
+  logic [15:0][7:0] capture_lanes;           // padded to 16 so that no lane index leaves the array
   logic [11:0][7:0] sel_stored;
 
   logic [1:0]       ram_enable;
@@ -217,7 +218,8 @@ module xc_map_ctrl (
   end
 
   assign gen_rdata = ~capture;
-  assign acc_rdata = ~capture[acc_lane];
+  assign capture_lanes = {32'd0, capture};
+  assign acc_rdata     = ~capture_lanes[acc_lane];
 
   // ACCESS PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin

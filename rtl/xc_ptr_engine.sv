@@ -108,6 +108,8 @@ module xc_ptr_engine (
   logic [11:0]      wb_mask;
   logic [11:0][7:0] entry_active;
   logic [11:0][7:0] entry_standby;
+  logic [15:0][7:0] active_lanes;            // entries padded to 16 so that no lane index leaves the array
+  logic [15:0][7:0] standby_lanes;
   logic             pass_end;
   logic             timeout;
   logic             seen;                      // request seen by this frame's deciding pass
@@ -118,6 +120,7 @@ module xc_ptr_engine (
 
   // RAM output registers
   logic [11:0][7:0] cap_q;
+  logic [15:0][7:0] cap_lanes;
   logic [30:0]      istate_q;
   logic [1:0]       ndf_age_q;
   logic [11:0][7:0] ins_q_byte;
@@ -284,6 +287,11 @@ module xc_ptr_engine (
   assign warm           = walks_done[2];
   assign ptr_sweep_done = step != SWEEP;
 
+  // LANE READS
+  assign active_lanes  = {32'd0, entry_active};
+  assign standby_lanes = {32'd0, entry_standby};
+  assign cap_lanes     = {32'd0, cap_q};
+
   // MAP PORT
   // A request stays up until its done pulse, and the next one follows a clock later.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,7 +310,7 @@ module xc_ptr_engine (
       gen_active <= step == READ_ACTIVE;
       gen_t      <= issue_t;
       gen_lane   <= wb_lane;
-      gen_wdata  <= entry_standby[wb_lane];
+      gen_wdata  <= standby_lanes[wb_lane];
     end
   end
 
@@ -331,7 +339,7 @@ module xc_ptr_engine (
       end
       // H1 is in the capture register in the first clock of the beat, H2 in the second.
       if (step == INTERP && !phase) begin
-        h1_byte <= cap_q[ip_lane];
+        h1_byte <= cap_lanes[ip_lane];
       end
     end
   end
@@ -344,7 +352,7 @@ module xc_ptr_engine (
     .in_valid  (ip_valid),
     .in_slot   (ip_slot),
     .in_h1     (h1_byte),
-    .in_h2     (cap_q[ip_lane]),
+    .in_h2     (cap_lanes[ip_lane]),
     .in_state  (istate_q),
     .out_valid (interp_valid),
     .out_slot  (interp_slot),
@@ -411,8 +419,8 @@ module xc_ptr_engine (
         g1_valid   <= gen_issue;
         g1_lane    <= issue_lane;
         g1_slot    <= issue_slot;
-        g1_active  <= entry_active[issue_lane];
-        g1_standby <= entry_standby[issue_lane];
+        g1_active  <= active_lanes[issue_lane];
+        g1_standby <= standby_lanes[issue_lane];
         g1_armed   <= query_armed;
         g1_ready   <= query_ready;
       end
@@ -758,7 +766,7 @@ module xc_ptr_engine (
       end
       GEN_SLOTS: begin
         istate_enable  = gen_issue;
-        istate_address = phase ? entry_active[issue_lane] : entry_standby[issue_lane];
+        istate_address = phase ? active_lanes[issue_lane] : standby_lanes[issue_lane];
       end
       default: begin
       end
