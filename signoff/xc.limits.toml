@@ -67,3 +67,7 @@ min = 16
 [[goal]]
 figure = "bench_latency_extra_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 2256000
