@@ -20,7 +20,7 @@ PLACED_DEF ?= build/xc/5_place.def
 PLACED_NETLIST = $(REF_DIR)/place.v
 EQUIVALENCE_WALL_S ?= 3600
 
-.PHONY: ref-synth ref-bench check-cell-table check-cell-table-bad equiv-synth equiv-place reference
+.PHONY: ref-synth ref-bench check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad reference
 
 reference: ref-synth check-cell-table ref-bench
 
@@ -54,3 +54,14 @@ $(PLACED_NETLIST): $(PLACED_DEF) tools/eqcheck/def_to_verilog.tcl
 
 equiv-place: $(PLACED_NETLIST)
 	python3 tools/eqcheck/run.py --design $(REF_DESIGN) --netlist $(PLACED_NETLIST) $(equiv_hints) --work $(REF_DIR)/equiv-place --threads $(REF_THREADS) --wall $(EQUIVALENCE_WALL_S)
+
+# The proof must refuse a reference whose array read can pass the end of its array. This case
+# is the map controller before its capture read was padded.
+equiv-bad: $(IHP_NETLIST)
+	@mkdir -p $(REF_DIR)
+	@if python3 tools/eqcheck/run.py --design tests/cases/equiv_bad/design.json --netlist $(IHP_NETLIST) \
+		--work $(REF_DIR)/equiv-bad --threads $(REF_THREADS) --wall 300 > $(REF_DIR)/equiv_bad.log 2>&1; then \
+		cat $(REF_DIR)/equiv_bad.log; echo "the equivalence script passed a bad case"; exit 1; fi
+	@grep "^EQUIVALENCE FAIL: the reference has findings that a free proof cannot take: x Index" $(REF_DIR)/equiv_bad.log \
+		|| { cat $(REF_DIR)/equiv_bad.log; echo "the equivalence script failed on the bad case for another reason"; exit 1; }
+	@echo "the equivalence script failed on the bad case, as it must"

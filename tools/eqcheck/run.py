@@ -21,8 +21,13 @@ LIBERTY = [
 # The scan chains drive scan_out only in the stitched netlist, so the port is compared in neither.
 REMOVED_PORTS = ["scan_out"]
 
-# Findings of the reference that call for golden_x: dont_care.
-LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+# The proof keeps golden_x free, so the netlist must agree whatever an x of the reference holds.
+# The front end writes x as the default of a parallel case selector whose selects cover every
+# case ("x Const"), which the free proof then shows unreachable. An array read past its end
+# ("x Index"), an undriven net or a full or parallel case would call for dont_care instead, so
+# the reference is refused while it has one.
+REFUSED_FINDINGS = {"undriven", "full_case", "parallel_case"}
+ALLOWED_X = {"Const"}
 
 
 def fail(message):
@@ -98,13 +103,16 @@ def main():
     command += ["--findings", inputs / "ref.findings", "-o", inputs / "ref.v"] + sources
     if run(command, work, work / "ref.log") != 0:
         fail(f"the reference was not written, see {work / 'ref.log'}")
-    kinds = {line.split(None, 1)[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
+    findings = [line.split() for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()]
+    kinds = {words[0] for words in findings}
     if "stop" in kinds:
         fail(f"the reference stopped, see {inputs / 'ref.findings'}")
-    loose = sorted(kinds & LOOSE_FINDINGS)
-    golden_x = "dont_care" if loose else "free"
-    if loose:
-        print(f"note: the reference has findings of kind {', '.join(loose)}, so golden_x is dont_care")
+    refused = [" ".join(words) for words in findings
+               if words[0] in REFUSED_FINDINGS or (words[0] == "x" and words[1:2] != [] and words[1] not in ALLOWED_X)]
+    refused += [" ".join(words) for words in findings if words[0] == "warning" and "can pass the end of" in " ".join(words)]
+    if refused:
+        fail("the reference has findings that a free proof cannot take: " + "; ".join(refused))
+    golden_x = "free"
 
     # NETLIST
     netlist = remove_output_ports(arguments.netlist.read_text(), top, REMOVED_PORTS)
