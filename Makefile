@@ -148,7 +148,7 @@ clean-layout:
 # make check is the test command: every step runs, and the last line counts them.
 CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place early \
+CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place equiv-bad early \
 	check-cell-table check-cell-table-bad
 
 .PHONY: check model-test function-checks check-floorplan-bad signoff signoff-run
@@ -178,7 +178,7 @@ signoff:
 	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR)
 	$(MAKE) gds views
 	$(MAKE) signoff-run
-	$(MAKE) project-checks reference check-cell-table check-cell-table-bad
+	$(MAKE) project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
 	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc
@@ -253,7 +253,7 @@ xstate-sim-bad:
 check-targets:
 	python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)
 
-# A floorplan at 52% utilization.
+# A floorplan at 52% utilization, and one whose core is 1.42:1.
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@if python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
@@ -261,4 +261,9 @@ check-targets-bad:
 		cat $(CHECKS_DIR)/targets_bad.log; echo "the target check passed a bad case"; exit 1; fi
 	@grep "^FAIL floorplan utilization" $(CHECKS_DIR)/targets_bad.log \
 		|| { cat $(CHECKS_DIR)/targets_bad.log; echo "the target check failed on the bad case for another reason"; exit 1; }
-	@echo "the target check failed on the bad case, as it must"
+	@if python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--floorplan-settings tests/cases/targets_bad_core/1_floorplan.settings > $(CHECKS_DIR)/targets_bad_core.log 2>&1; then \
+		cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check passed a bad case"; exit 1; fi
+	@grep "^FAIL core outline" $(CHECKS_DIR)/targets_bad_core.log \
+		|| { cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check failed on the bad case for another reason"; exit 1; }
+	@echo "the target check failed on both bad cases, as it must"

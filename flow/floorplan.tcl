@@ -7,9 +7,10 @@ link_design xc
 read_sdc $func_sdc
 
 # CORE SIZE
-# Utilization counts the synthesized standard cells and the macros over the core.
-set target_utilization 0.46
-set aspect_ratio 1.5
+# The outline is frozen at the core that 46% utilization at 1.5:1 gave on the frozen RTL, so that
+# a later synthesis or ECO cannot move it. The utilization is measured and recorded.
+set core_width 1797.12
+set core_height 1198.26
 set site_width 0.48
 set row_height 3.78
 set cell_area 0.0
@@ -23,9 +24,7 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # The margin leaves room for the pins and their access on every edge.
 set margin_x [expr {21 * $site_width}]
@@ -39,8 +38,7 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 # TRACKS AND LAYERS
 # Metal1 to Metal5 get the cells' own grid (0.48 um across, 0.42 um up), which the platform's
@@ -187,8 +185,7 @@ foreach entry [lrange $stack 0 end-1] {
     create_blockage -region [list [expr {$column_left - $west_halo}] [expr {$gap_top - $pair_gap}] $core_right $gap_top]
 }
 
-record_setting 1_floorplan target_utilization $target_utilization
-record_setting 1_floorplan aspect_ratio $aspect_ratio
+record_setting 1_floorplan utilization [format %.4f $utilization]
 record_setting 1_floorplan cell_area_um2 [format %.1f $cell_area]
 record_setting 1_floorplan macro_area_um2 [format %.1f $macro_area]
 record_setting 1_floorplan core [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]

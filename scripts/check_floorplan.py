@@ -5,6 +5,7 @@ import re
 import sys
 
 TARGET_UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.5
 MAX_PLACED_UTILIZATION = 0.75
 CHAIN_TARGET = 500
@@ -47,7 +48,7 @@ def read_settings(build):
                 continue
             name, _, value = line.partition(" ")
             settings[name] = value.strip()
-    for name in ("target_utilization", "aspect_ratio", "cell_area_um2", "macro_area_um2", "core",
+    for name in ("utilization", "cell_area_um2", "macro_area_um2", "core",
                  "column_left", "west_halo", "pair_gap", "routing_layers", "supply_pins"):
         if name not in settings:
             raise InputError(f"setting {name} is missing")
@@ -211,8 +212,8 @@ def main():
     core_height = core[3] - core[1]
     core_area = core_width * core_height
     planned = (float(settings["cell_area_um2"]) + float(settings["macro_area_um2"])) / core_area
-    result.check(float(settings["target_utilization"]) == TARGET_UTILIZATION and abs(planned - TARGET_UTILIZATION) < 0.005,
-                 f"floorplan utilization {100 * planned:.1f}% (target {100 * TARGET_UTILIZATION:.0f}%)")
+    result.check(abs(float(settings["utilization"]) - planned) < 0.0005 and abs(planned - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"floorplan utilization {100 * planned:.1f}% (target {100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point)")
     result.check(abs(core_width / core_height - ASPECT_RATIO) < 0.01,
                  f"core {core_width:.1f} x {core_height:.1f} um, aspect ratio {core_width / core_height:.3f} (target {ASPECT_RATIO})")
     rows_inside = all(core[0] - 1e-6 <= x and core[1] - 1e-6 <= y < core[3] for x, y in layout.rows)

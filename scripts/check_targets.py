@@ -7,9 +7,11 @@ import re
 import sys
 
 UTILIZATION_PCT = 46.0
-UTILIZATION_TOLERANCE_PCT = 0.5
+UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RATIO = 1.5
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.005
+DIE_UM = (1847.28, 1220.94)  # frozen outline
+CORE_UM = (1797.12, 1198.26)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 STRAP_LAYERS = ["Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
@@ -212,10 +214,13 @@ def main():
     cell_area = float(setting(settings, "cell_area_um2", settings_path))
     macro_area = float(setting(settings, "macro_area_um2", settings_path))
     planned = 100 * (cell_area + macro_area) / (core_width * core_height)
-    target = 100 * float(setting(settings, "target_utilization", settings_path))
-    results.line(abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and abs(target - UTILIZATION_PCT) < 1e-6,
-                 "floorplan utilization", f"{planned:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target setting {target:.1f}%)",
-                 f"{UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT} points")
+    recorded = 100 * float(setting(settings, "utilization", settings_path))
+    results.line(abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and abs(recorded - planned) < 0.05,
+                 "floorplan utilization", f"{planned:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, recorded {recorded:.2f}%)",
+                 f"{UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point")
+    results.line(abs(core_width / core_height / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE, "core outline",
+                 f"{core_width:.2f} x {core_height:.2f} um, {core_width / core_height:.4f}:1",
+                 f"{ASPECT_RATIO}:1 within {100 * ASPECT_TOLERANCE:.1f}%")
 
     xs = sorted({x for x, _ in layout.die_points})
     ys = sorted({y for _, y in layout.die_points})
@@ -223,9 +228,11 @@ def main():
     die_width = xs[-1] - xs[0]
     die_height = ys[-1] - ys[0]
     ratio = die_width / die_height
-    results.line(rectangle and abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE, "outline",
-                 f"{'rectangle' if rectangle else 'not a rectangle'}, {ratio:.4f}:1 (core {core_width / core_height:.4f}:1)",
-                 f"rectangle, {ASPECT_RATIO}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
+    frozen = abs(die_width - DIE_UM[0]) < 0.005 and abs(die_height - DIE_UM[1]) < 0.005 \
+        and abs(core_width - CORE_UM[0]) < 0.005 and abs(core_height - CORE_UM[1]) < 0.005
+    results.line(rectangle and frozen, "outline",
+                 f"{'rectangle' if rectangle else 'not a rectangle'}, die {die_width:.2f} x {die_height:.2f} um ({ratio:.4f}:1), core {core_width:.2f} x {core_height:.2f} um",
+                 f"rectangle, die {DIE_UM[0]} x {DIE_UM[1]} um, core {CORE_UM[0]} x {CORE_UM[1]} um as frozen")
 
     # Sign-off's placement figures give the same sizes from the DEF's rows.
     sizes = [("die", die_width, die_height), ("core", core_width, core_height)]
