@@ -22,8 +22,11 @@ proc eco_figures {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [limit_violations]
 }
 
-# A setup margin in ECO_SETUP_MARGIN (ns) has the stage repair paths that meet the clock by less.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+# SETUP MARGIN
+# Detailed routing has read up to 0.5 ns worse than global routing on the crossbar's select paths,
+# whose weak gates drive wires that the router lengthened, so the stage repairs every path that
+# meets the clock by less than 0.3 ns on the extracted parasitics.
+set setup_margin 0.3
 
 lassign [eco_figures] setup hold limits
 puts [format "ECO: before, setup %.3f ns, hold %.3f ns with the RAM margin, %d limit violations" $setup $hold $limits]

@@ -11,6 +11,10 @@ buffer_ports -buffer_cell sg13g2_buf_4
 set test_net [[[block] findBTerm test_mode] getNet]
 insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Timing-driven placement rebuffers too, and once took the rst_n buffer out, so the buffers are
+# kept from here on. The scan ports are kept after stitching.
+keep_port_buffers {scan_*}
+
 # PORT STRIPS
 # The input and output registers of the line and add/drop ports stay in a strip along their edge,
 # cut by bit plane: the registers of bit k of every lane stay over the stretch of the edge that

@@ -333,11 +333,16 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 # Repair takes out buffers that it finds of no use and may hang loads on a port's own net, but
 # every port that switches needs its buffer. The buffers at the ports and the ports' nets are kept
 # as they are, from the scan stitching on; the clock ports are left to the tree.
-proc keep_port_buffers {} {
+proc keep_port_buffers {{skip {}}} {
     set kept 0
     foreach port [[block] getBTerms] {
         set net [$port getNet]
         if {$net eq "NULL" || [$port getName] in {clk pclk}} continue
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern [$port getName]]} { set skipped 1 }
+        }
+        if {$skipped} continue
         # Supply nets stay free: a kept net is skipped when later cells are tied to the supplies.
         if {[$port getSigType] in {POWER GROUND}} continue
         foreach iterm [$net getITerms] {
