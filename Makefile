@@ -211,9 +211,11 @@ include tools/checks.mk
 ROUTED_NETLIST = $(CHECKS_DIR)/final.v
 SIGNOFF_REPORT ?= build/signoff/xc/report.json
 
-.PHONY: project-checks scan-sim scan-sim-bad xstate-sim xstate-sim-bad check-targets check-targets-bad
+.PHONY: project-checks scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
+	check-targets check-targets-bad
 
-project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad check-targets check-targets-bad
+project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
+	check-targets check-targets-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
@@ -249,6 +251,24 @@ xstate-sim-bad:
 	@grep -m 3 "XSTATE FAIL at" $(CHECKS_DIR)/xstate_bad.log \
 		|| { cat $(CHECKS_DIR)/xstate_bad.log; echo "the four-state simulation failed on the bad case for another reason"; exit 1; }
 	@echo "the four-state simulation failed on the bad case, as it must"
+
+# The same run on the routed netlist, whose outputs must also equal the RTL's in every cycle.
+xstate-sim-netlist: $(ROUTED_NETLIST)
+	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIMULATOR)" --design design.json \
+		--netlist $(ROUTED_NETLIST) --netlist-simulator "$(FOUR_STATE_NETLIST_SIMULATOR)" \
+		--work $(CHECKS_DIR)/xstate_netlist --timeout $(CHECKS_TIMEOUT_S)
+
+# The alignment flag of this netlist has lost its reset, so the egress frame pulse is unknown
+# after reset while the RTL run passes.
+xstate-sim-netlist-bad: $(ROUTED_NETLIST)
+	@if python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIMULATOR)" --design design.json \
+		--netlist $(ROUTED_NETLIST) --netlist-simulator "$(FOUR_STATE_NETLIST_SIMULATOR)" \
+		--tie tests/cases/xstate_netlist_bad/ties.txt --work $(CHECKS_DIR)/xstate_netlist_bad \
+		> $(CHECKS_DIR)/xstate_netlist_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/xstate_netlist_bad.log; echo "the four-state netlist simulation passed a bad case"; exit 1; fi
+	@grep -q "^RTL: XSTATE PASS" $(CHECKS_DIR)/xstate_netlist_bad.log && grep -m 3 "netlist: XSTATE FAIL at .*egress valid and frame" $(CHECKS_DIR)/xstate_netlist_bad.log \
+		|| { cat $(CHECKS_DIR)/xstate_netlist_bad.log; echo "the four-state netlist simulation failed on the bad case for another reason"; exit 1; }
+	@echo "the four-state netlist simulation failed on the bad case, as it must"
 
 check-targets:
 	python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)

@@ -99,6 +99,16 @@ module xc_xstate_tb;
 
   int frame_pulses;
 
+  // SIGNATURES
+  // Every output but scan_out folds into one word a domain, so that a run of the netlist can be
+  // held to the RTL's cycle by cycle. The RTL ties scan_out low, and the netlist's shows a flop.
+  logic [31:0] clk_signature = '0;
+  logic [31:0] pclk_signature = '0;
+
+  function automatic logic [31:0] fold(logic [31:0] signature, logic [31:0] word);
+    return ({signature[26:0], signature[31:27]} ^ word) * 32'h0100_0193;
+  endfunction
+
   always @(negedge clk) begin
     if (ln_tx_frame === 1'b1 && ln_tx_valid === 1'b1) frame_pulses++;
     if (!rst_n && core_reset_clocks < 4) core_reset_clocks++;
@@ -111,6 +121,10 @@ module xc_xstate_tb;
       if ($isunknown(ln_w_tx_data)) fail($sformatf("ln_w_tx_data %h", ln_w_tx_data));
       if ($isunknown(ad_tx_data)) fail($sformatf("ad_tx_data %h", ad_tx_data));
       if ($isunknown(scan_out)) fail($sformatf("scan_out %b", scan_out));
+      clk_signature = fold(clk_signature, {28'd0, ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame});
+      clk_signature = fold(clk_signature, ln_e_tx_data);
+      clk_signature = fold(clk_signature, ln_w_tx_data);
+      clk_signature = fold(clk_signature, ad_tx_data);
     end
   end
 
@@ -122,6 +136,8 @@ module xc_xstate_tb;
       if ($isunknown({apb_ready, apb_slverr, apb_irq}))
         fail($sformatf("apb_ready %b apb_slverr %b apb_irq %b", apb_ready, apb_slverr, apb_irq));
       if (apb_ready === 1'b1 && $isunknown(apb_rdata)) fail($sformatf("apb_rdata %h with apb_ready", apb_rdata));
+      pclk_signature = fold(pclk_signature, {29'd0, apb_ready, apb_slverr, apb_irq});
+      if (apb_ready === 1'b1) pclk_signature = fold(pclk_signature, apb_rdata);
     end
   end
 
@@ -229,6 +245,7 @@ module xc_xstate_tb;
     while (clocks < RUN_CLOCKS) @(negedge clk);
     if (clk_checks < RUN_CLOCKS - 100 || pclk_checks < 100) fail("too few checks");
     if (frame_pulses < 2) fail($sformatf("%0d egress frame pulses, at least 2 expected", frame_pulses));
+    $display("XSTATE SIGNATURE clk %08h pclk %08h", clk_signature, pclk_signature);
     $display("XSTATE %s: %0d clk and %0d pclk checks, %0d APB transfers (%0d with slave error), %0d egress frame pulses, %0d unknown outputs",
              failures == 0 ? "PASS" : "FAIL", clk_checks, pclk_checks, transfers, errors, frame_pulses, failures);
     $finish;
