@@ -185,22 +185,54 @@ signoff-run:
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with its own corner alone, slow first, since that
-# session extracts the parasitics that both read.
+# session extracts the parasitics that all read. A last session with both corners writes the
+# chip's constraints, which state the mean clock arrival at each.
 VIEWS_DIR = $(BUILD_DIR)/views
+write_views = VIEW_CORNERS="$(1)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/views_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/views_$(2).log
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
-views: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib
+views: $(VIEWS_DIR)/func.sdc
 
 $(VIEWS_DIR)/xc_slow_1p08V_125C.lib: $(BUILD_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(call run_stage,views,$(BACKEND_THREADS))
+	$(call write_views,slow,slow)
 
-$(VIEWS_DIR)/xc_fast_1p32V_m40C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib $(BUILD_DIR)/final.gds
-	VIEW_CORNER=fast $(call run_stage,views,$(BACKEND_THREADS))
+$(VIEWS_DIR)/xc_fast_1p32V_m40C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib
+	$(call write_views,fast,fast)
+
+$(VIEWS_DIR)/func.sdc: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib constraints/shift.sdc $(BUILD_DIR)/final.gds signoff/cell_table.csv
+	$(call write_views,slow fast,constraints)
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/xc.gds
-	cp constraints/func.sdc constraints/shift.sdc signoff/cell_table.csv $(VIEWS_DIR)/
+	cp signoff/cell_table.csv $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# The views against the design, each other and the sign-off run of the same layout. The timer
+# reads each Liberty view as the block of a wrapper, and times the netlist with the parasitics
+# and the chip's constraints.
+check-views: views
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views --timeout $(CHECKS_TIMEOUT_S)
+
+# A copy of the views whose LEF has renamed pin ln_w_rx_data[7] and whose slow Liberty view has
+# lost ad_tx_valid.
+VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
+
+check-views-bad: views
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@for view in $(VIEWS_DIR)/*; do \
+		name=$$(basename $$view); \
+		if [ -f tests/cases/views_bad/$$name.sed ]; then sed -f tests/cases/views_bad/$$name.sed $$view > $(VIEWS_BAD_DIR)/$$name; \
+		else ln -s $$(realpath $$view) $(VIEWS_BAD_DIR)/$$name; fi; \
+	done
+	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views_bad.work --timeout $(CHECKS_TIMEOUT_S) > $(CHECKS_DIR)/views_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/views_bad.log; echo "the views check passed a bad case"; exit 1; fi
+	@grep -E "^FAIL LEF ports: .*missing ln_w_rx_data\[7\].*not in the design ln_w_rx_data\[77\]" $(CHECKS_DIR)/views_bad.log \
+		&& grep -E "^FAIL Liberty slow_1p08V_125C ports: .*missing ad_tx_valid" $(CHECKS_DIR)/views_bad.log \
+		|| { cat $(CHECKS_DIR)/views_bad.log; echo "the views check failed on the bad case for another reason"; exit 1; }
+	@echo "the views check failed on the bad case, as it must"
 
 # PROJECT CHECKS
 # Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the
@@ -215,7 +247,7 @@ SIGNOFF_REPORT ?= build/signoff/xc/report.json
 	check-targets check-targets-bad
 
 project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	check-targets check-targets-bad
+	check-targets check-targets-bad check-views check-views-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
