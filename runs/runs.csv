@@ -24,3 +24,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,2026-12-20,signoff,0.184,0.000,0.102,0,0,,first whole sign-off: placement regions, loose supply pins, unread inputs, mutants 18 of 30
 015,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,recorded whole sign-off after the supply fix: SIGNOFF PASS
 016,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,make signoff from a clean checkout of daaa96a: SIGNOFF PASS 30 checks with record; project scripts pass
+017,2026-12-20,route,-0.256,-0.256,0.086,0,,,padded RTL at the frozen outline: global route after repair
+017,2026-12-20,signoff,0.276,0.000,0.057,0,0,,padded RTL first layout: electrical fails on the rst_n port buffer
+017,2026-12-20,droute,0.008,0.000,0.048,0,0,,port buffers kept from buffer_ports on: extracted setup 0.008
+017,2026-12-20,eco,0.315,0.000,0.092,0,0,,ECO stage repairs setup to 0.3 ns: 1850 nets routed again
+017,2026-12-20,signoff,0.338,0.000,0.089,0,0,764770,whole run on that layout: all layout checks pass; bench bind and record open
+019,2026-12-20,drc,,,,,0,,kit's extra rules on the final layout: 862 rules and 0 markers in 46 min
