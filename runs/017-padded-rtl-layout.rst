@@ -43,12 +43,13 @@ Setup, global route, flow (ns)              -0.256          +0.484          +0.4
 Setup, detailed route, extracted (ns)       +0.219          +0.008          +0.008
 Setup, after the ECO stage, flow (ns)       +0.219          +0.008          +0.315
 Hold, after the ECO stage, flow (ns)        +0.056          +0.048          +0.092
-Setup, slow, sign-off (ns)                  +0.276          not run         see run 018
-Hold, fast, sign-off (ns)                   +0.057          not run         see run 018
+Setup, slow, sign-off (ns)                  +0.276          not run         +0.338
+Hold, fast, sign-off (ns)                   +0.057          not run         +0.089
 rst_n port buffer                           missing         present         present
 Router markers, antenna violations          0, 0            0, 0            0, 0
 ==========================================  ==============  ==============  ==============
 
+A whole sign-off run on the last layout passed every layout check, electrical included.
 Two runs of the same netlist at the same thread counts gave the same figures at every stage.
 Why global routing read the crossbar paths 0.48 ns better than the extracted layout in the
 second run, and 0.48 ns worse in the first, was not traced further; the ECO margin covers both.
