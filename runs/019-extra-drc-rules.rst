@@ -27,6 +27,12 @@ GDS against the database               0 missing shapes, 0 differing cells
 Time                                   46 minutes at 4 cores, the extra deck in six parts
 =====================================  ==========================================
 
+The stricter copy of the kit's antenna deck from the sign-off closing notes (a diode is credited
+only where it is joined below the metal being judged) was run by hand on the same GDS, with
+KLayout in batch mode on one core. It executed the rules Ant.a to Ant.i in 20 minutes and wrote a
+report with 0 items. The copy of the deck was made in the build folder and is not kept in the
+project.
+
 No marker was found, so nothing in the flow changed. Density was not checked, as in every run of
 the block. A first attempt on the layout of commit ``7373849`` was stopped after 31 minutes, once
 that layout was superseded, and gave no result.
