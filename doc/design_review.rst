@@ -95,6 +95,15 @@ First review
      - ``test=regroom`` (16 sessions, invalid and equal copies), ``test=sessions`` (timeout with a
        copy in AIS)
 
+R13's hold-back rule reaches the generator through its copy of the session flag (``g1_armed`` in
+``xc_ptr_engine``), and one mutant of that flag cannot be caught by any input sequence. The flag
+loads in the clock that ends a generator beat and is read only in the clock that ends the next
+beat. A beat always takes exactly two clocks, because ``phase`` alternates while the step is
+``GEN_SLOTS`` and nothing else loads the flag. A mutant that inverts the flag's output, the hold
+path of its own register included, inverts the stored value once in the clock between and once
+more at the read, so every decision sees the value that was loaded. We keep it as a listed miss
+of the mutant check.
+
 Second review
 -------------
 

@@ -303,7 +303,10 @@ Clocks, resets and modes
 
 Each reset acts alone. The crossings are the APB request and acknowledge handshake (return to
 zero, with the held address, data and read data qualified by the synchronized request or
-acknowledge), the interrupt level, and each reset synchronized into the other domain. Each reset
+acknowledge), the interrupt level, and each reset synchronized into the other domain. The APB
+side takes ``apb_addr``, ``apb_wdata`` and ``apb_write`` once per transfer, at the first ``pclk``
+edge of the access phase, so a transfer acts on the values of its setup phase and ignores any
+change during its wait states. Each reset
 holds both sides of the handshake in reset. The core takes an APB request only if the
 synchronized request is still high, and the APB reset synchronized into ``clk`` still inactive,
 three clocks after it first saw the request. It registers the address and data in ``clk`` at the

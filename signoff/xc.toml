@@ -118,5 +118,13 @@ what = "unread_input"
 names = ["apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no register has a writable bit above bit 8, so the upper write-data bits of the APB bus are not read"
 
+# The clock gate check is bound onto the kit's gate cells inside the design, which the main bench
+# may not do, so it runs as a bench of its own.
+[[extra_bench]]
+top = "xc_tb"
+files = ["tb/xc_tb.sv", "tb/xc_tb_gate_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=gates"]
+
 [decks]
 extra_rules = false

@@ -104,6 +104,7 @@ bit          release_exact;
 int          assert_cyc;
 int          drop_frame = -1;         // frame whose sys_frame is left out
 realtime     clk_edge_time;
+realtime     clk_fall_time;
 logic [7:0]  fill [SLOTS];
 logic [7:0]  hold [SLOTS];
 
@@ -444,6 +445,7 @@ always @(posedge clk)
 
 always @(negedge clk) begin
   clk_edge_time = $realtime;
+  clk_fall_time = $realtime;
   if ($time > 0) begin
     cyc += 1;
     check_outputs();
@@ -517,6 +519,10 @@ bit          pair_write [2];
 logic [11:0] pair_addr [2];
 logic [31:0] pair_data [2];
 bit          req_expect;
+bit          req_moved;
+bit          moved_write;
+logic [11:0] moved_addr;
+logic [31:0] moved_data;
 logic [31:0] res_rdata;
 bit          res_err;
 bit          res_aborted;
@@ -554,6 +560,12 @@ task automatic apb_transfer();
   waited = 0;
   forever begin
     @(negedge pclk);
+    // A moved transfer changes address, data and direction once the access phase has begun.
+    if (req_moved && waited == 0) begin
+      apb_write = moved_write;
+      apb_addr = moved_addr;
+      apb_wdata = moved_data;
+    end
     if (presetn !== 1'b1) begin
       res_aborted = 1;
       break;
@@ -701,6 +713,18 @@ task automatic apb_pair(input bit write0, input logic [11:0] addr0, input logic 
   pair_addr = '{addr0, addr1};
   pair_data = '{data0, data1};
   apb_call(K_PAIR, 0, 12'h0, 32'h0, 32'h0, 0);
+endtask
+
+// Transfer checked against its setup phase, with other values driven during its wait states.
+task automatic apb_moved(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                         input bit late_write, input logic [11:0] late_addr,
+                         input logic [31:0] late_data);
+  moved_write = late_write;
+  moved_addr = late_addr;
+  moved_data = late_data;
+  req_moved = 1;
+  apb_call(write ? K_WRITE : K_READ, write, addr, data, 32'hFFFF_FFFF, 0);
+  req_moved = 0;
 endtask
 
 // Transfer whose slverr is given by the test; an expected slverr also needs zero read data.

@@ -432,6 +432,11 @@ task automatic test_regroom();
   end
   for (int e = 125; e < 128 + zero; e++)
     rd(a_active(e));
+
+  // armed again on moved slots, whose two entries are now equal, so no session has valid copies
+  for (int i = 0; i < 16 + zero; i++)
+    wr(a_session(i), 32'h100 | egress_of[(i + 5) % 16]);
+  read_sessions(16);
   wait_at(15, 10);
 
   // a session counts as moved when its egress slot leaves copy A for copy B at that boundary
@@ -479,6 +484,11 @@ task automatic test_commit_rules();
   bring_up();
   wait_at(1, 10);
   wr(A_IRQ, 1);
+  rd(A_IRQ);
+  // address, data and direction changed in the wait states
+  apb_moved(1, A_TIMEOUT, 32'd41, 1, A_IRQ, 32'h2);
+  apb_moved(0, A_CONFIG, 32'h0, 1, A_TIMEOUT, 32'h7);
+  rd(A_TIMEOUT);
   rd(A_IRQ);
   apb_pair(1, A_TIMEOUT, 32'd40, 0, A_TIMEOUT, 32'h0);
   apb_pair(0, A_ID, 32'h0, 0, A_CONFIG, 32'h0);
@@ -589,8 +599,15 @@ task automatic test_commit_rules();
 endtask
 
 // SESSIONS: re-arm by a standby write, and the commit timeout with sessions left behind: one
-// with a copy in AIS, one with invalid copies on a disconnect, and a late second session on a
-// slot whose first session is ready.
+// with a copy in AIS, one with invalid copies on a disconnect, and a late session on a slot
+// whose eleven other sessions are ready. The late session has the lowest number, so it comes
+// first in the generator's query of that slot.
+
+localparam int LATE_SESSION = 0;
+localparam int MOVE_SESSION = 12;
+localparam int AIS_SESSION = 13;
+localparam int REARM_SESSION = 14;
+localparam int INVALID_SESSION = 15;
 
 task automatic test_sessions();
   logic [31:0] word;
@@ -623,6 +640,8 @@ task automatic test_sessions();
   plan[90] = 90;
   test_mode_start = 1;
   bring_up();
+  if (sb_sessions < 16)
+    fail("fewer than 16 sessions");
   first_commit();
 
   wait_at(7, 40);
@@ -632,12 +651,13 @@ task automatic test_sessions();
   wr(a_standby(86), 87);
   wr(a_standby(90), 91);
   wr(a_standby(88), 200);
-  for (int n = 0; n < 4 + zero; n++)
-    wr(a_session(n), 32'h100 | (80 + 2 * n));
-  wr(a_session(4), 32'h100 | 90);
-  wr(a_session(5), 32'h100 | 88);
-  for (int n = 0; n < 6 + zero; n++)
-    rd(a_session(n));
+  for (int n = 1; n < MOVE_SESSION + zero; n++)
+    wr(a_session(n), 32'h100 | 82);
+  wr(a_session(MOVE_SESSION), 32'h100 | 80);
+  wr(a_session(AIS_SESSION), 32'h100 | 86);
+  wr(a_session(REARM_SESSION), 32'h100 | 90);
+  wr(a_session(INVALID_SESSION), 32'h100 | 88);
+  read_sessions(16);
   watch(80, 80, 8);
   watch(82, 82, 8);
   watch(84, 84, 8);
@@ -645,21 +665,20 @@ task automatic test_sessions();
 
   // re-arm: copy B reloaded after one counted frame
   wait_at(9, 40);
-  rd(a_session(4));
+  rd(a_session(REARM_SESSION));
   wr(a_standby(90), 92);
-  rd(a_session(4));
+  rd(a_session(REARM_SESSION));
   wr(A_TIMEOUT, 2);
   wait_at(9, 400);
-  wr(a_session(6), 32'h100 | 82);
+  wr(a_session(LATE_SESSION), 32'h100 | 82);
   wr(A_COMMIT, 1);
   wait_at(9, 600);
-  rd(a_session(4));
+  rd(a_session(REARM_SESSION));
   for (int f = 10; f <= 12 + zero; f++) begin
     wait_at(f, 20);
     rd(A_COMMIT);
     wait_at(f, 600);
-    for (int n = 0; n < 7 + zero; n++)
-      rd(a_session(n));
+    read_sessions(16);
   end
 
   // timeout: the ready sessions moved, the others left behind
@@ -667,8 +686,7 @@ task automatic test_sessions();
   rd(A_COMMIT);
   rd(A_STATUS);
   rd(A_LAST);
-  for (int n = 0; n < 7 + zero; n++)
-    rd(a_session(n));
+  read_sessions(16);
   for (int s = 80; s < 92 + zero; s += 2) begin
     rd(a_active(s));
     rd(a_standby(s));
@@ -774,6 +792,33 @@ task automatic apb_reset_pulse(input int cycles);
   irq_quiet_until = pcyc + 6;
 endtask
 
+// A write cut by presetn three pclk cycles into its access phase, 30 ns after its request rose.
+// The core takes a request only three clocks after it first sees it through the synchronizer,
+// so this write must not be made. The bus is idle for ten cycles before, so that the handshake
+// of the last transfer has ended and the request rises at the second edge of the access phase.
+task automatic apb_reset_cut_write(input logic [11:0] addr, input logic [31:0] data);
+  logic [31:0] rdata;
+  bit err;
+  bit aborted;
+  repeat (10) @(negedge pclk);
+  fork
+    begin
+      apb_xfer(1, addr, data, 0, rdata, err, aborted);
+      if (!aborted)
+        fail($sformatf("write to %03h completed although presetn cut it", addr));
+    end
+    begin
+      wait (apb_enable === 1'b1);
+      #1;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+      irq_quiet_until = pcyc + 6;
+    end
+  join
+endtask
+
 // Read ID in the first pclk cycle after the APB reset ends.
 task automatic apb_reset_then_read(input int cycles);
   logic [31:0] rdata;
@@ -864,6 +909,8 @@ task automatic test_model();
   wait_at(8, 80);
   apb_reset_then_read(8);
   rd(A_COMMIT);
+  apb_reset_cut_write(A_TIMEOUT, 32'h5);
+  rd(A_TIMEOUT);
   wait_at(11, 20);
   if (last_taken_frame != 11)
     fail("model did not take the commit at frame 11");
@@ -957,6 +1004,17 @@ task automatic test_model();
     $display("no errored byte on the equal move with a justification in the swap frame");
 endtask
 
+// GATES: a short run of ordinary traffic for the bench that binds the clock gate check in
+
+task automatic test_gates();
+  paths_default();
+  plan_default();
+  bring_up();
+  first_commit();
+  rd(a_standby(0));
+  wait_at(7, 300);
+endtask
+
 // RUN SELECTION
 
 initial begin : run
@@ -968,6 +1026,7 @@ initial begin : run
     "model": frames_limit = 16;
     "workload": frames_limit = 19;
     "regroom": frames_limit = 17;
+    "gates": frames_limit = 9;
     default: frames_limit = 16;
   endcase
   void'($value$plusargs("frames=%d", frames_limit));
@@ -977,6 +1036,7 @@ initial begin : run
     "commit_rules": test_commit_rules();
     "sessions": test_sessions();
     "model": test_model();
+    "gates": test_gates();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_run();
