@@ -1,4 +1,4 @@
-include = ["signoff/xc.limits.toml", "signoff/xc.faults_flow.toml"]
+include = ["signoff/xc.limits.toml", "signoff/xc.faults_design.toml", "signoff/xc.faults_flow.toml"]
 design = "design.json"
 
 [files]
