@@ -30,7 +30,7 @@ $(REF_NETLIST): $(REF_RTL_FILES) $(REF_SDC) $(REF_SYNTHESIS_SCRIPT) tools/refere
 	@test -n "$(REF_RTL_FILES)" || { echo "ref-synth: no RTL files in design.json"; exit 1; }
 	mkdir -p $(@D)
 	THREADS=$(REF_THREADS) gatesyn $(REF_SYNTHESIS_SCRIPT) $(@D) $(REF_SDC) $(REF_RTL_FILES) > $(@D)/synth.log 2>&1 || { rm -f $@; tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(@D)/synth.log
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(@D)/synth.log
 
 ref-bench: $(REF_NETLIST)
 	python3 scripts/run_reference_bench.py --simulator "$(REF_SIMULATOR)" --threads $(REF_THREADS) --design $(REF_DESIGN) --netlist $(REF_NETLIST) --work $(REF_DIR)/bench $(REF_BENCH_ARGS)

@@ -7,10 +7,14 @@ BACKEND_THREADS ?= 8
 SYNTHESIS = gatesyn
 SYNTHESIS_SCRIPT = tools/synth.tcl
 synthesize = THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+# The synthesis log's summary line: cells, registers, area and the estimated slack.
+SYNTHESIS_SUMMARY = FLOW-040
 
 LAYOUT = laypnr
 layout = $(LAYOUT) -no_init -no_splash -exit -threads
 export LAYOUT_OPTIONS = tools/layout_options.tcl
+# The router's messages for gcell edges with more wires than free tracks.
+ROUTE_OVERFLOW = GRT-901[46]
 
 # The router writes no picture, so the open timer's session draws it. Fewer colours keep the
 # PNG small.
