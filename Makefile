@@ -47,7 +47,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT) tools/tools.m
 	mkdir -p $(BUILD_DIR)
 	$(synthesize) $(BUILD_DIR) flat $(FUNC_SDC) $(RTL_FILES) > $(BUILD_DIR)/synth.log 2>&1 || { tail -30 $(BUILD_DIR)/synth.log; exit 1; }
 	$(synthesize) $(BUILD_DIR) units $(FUNC_SDC) $(RTL_FILES) > $(BUILD_DIR)/synth_units.log 2>&1 || { tail -30 $(BUILD_DIR)/synth_units.log; exit 1; }
-	@grep -E "FLOW-040" $(BUILD_DIR)/synth.log
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(BUILD_DIR)/synth.log
 	@cat $(BUILD_DIR)/units.rpt
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
@@ -75,8 +75,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pins.odb flow/place.tcl flow/scan_stitc
 	@grep -E "^Placed:" $(BUILD_DIR)/place.log
 
 # CLOCK TREE AND ROUTING
-# Global routing must end with no gcell edge that has more wires than free tracks (GRT-9014,
-# GRT-9016).
+# Global routing must end with no gcell edge that has more wires than free tracks.
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(call run_stage,cts,$(BACKEND_THREADS))
 	@grep -E "^Clock tree:" $(BUILD_DIR)/cts.log
@@ -84,7 +83,7 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call run_stage,route,$(BACKEND_THREADS))
 	@grep -E "^Global route:" $(BUILD_DIR)/route.log
-	@! grep -E "GRT-901[46]" $(BUILD_DIR)/route.log || { rm -f $@; exit 1; }
+	@! grep -E "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/route.log || { rm -f $@; exit 1; }
 
 $(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/7_route.odb flow/droute.tcl $(FLOW_COMMON)
 	$(call run_stage,droute,$(BACKEND_THREADS))

@@ -4,12 +4,9 @@ Routing room at the RAM channels
 The first global route of the placed and clocked design ended with overflow, all of it at the
 RAM column.
 
-::
-
-    [WARNING GRT-9016] 4012 gcell edges exceed the adjusted capacity by 10778 tracks, and 150 have
-    more wires than free tracks; the tightest area is near (1094.4, 849.6) um.
-    [INFO GRT-9011] Tightest area (1094.4, 849.6) (1123.2, 878.4) um: 140% of what detailed
-    routing can fill; 2.9% of the die is above 100%.
+The router reported overflow on 4012 gcell edges, 150 of them with more wires than free tracks,
+and its tightest area near (1094.4, 849.6) um at 140% of what detailed routing can fill. Its
+log lines are kept with the tools notes (``tools/logs/010-ram-channel-routing.txt``).
 
 The congestion report put two thirds of the overflow on horizontal edges at the west ends
 (mouths) of the channels between facing RAMs, and most of the rest on vertical edges in the

@@ -3,10 +3,9 @@ Global routing after repair
 
 Repair on global routes is routed incrementally, and that update left a few crowded edges.
 
-::
-
-    [INFO GRT-0752] Incremental routing of 1 nets left an overflow of 2.
-    [WARNING GRT-9014] 6 gcell edges have more wires than free tracks.
+The incremental route of one repaired net left an overflow of 2, and 6 gcell edges with more
+wires than free tracks. The router's log lines are kept with the tools notes
+(``tools/logs/011-incremental-global-route.txt``).
 
 A full global route of the repaired netlist ended with no such edge, but it took other ways for
 nets that met before. The worst setup path gained a 0.36 pF net behind an inv_1, and clock nets
@@ -26,4 +25,4 @@ Fix
 
 Only the first global route is made in full; repair and antenna diodes are routed
 incrementally. The crowded edges went away once the channels had room for their nets
-(run 010). The route stage fails if any GRT-9014 or GRT-9016 message is left.
+(run 010). The route stage fails if the router reports any edge over its free tracks.
