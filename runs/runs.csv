@@ -30,3 +30,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,2026-12-20,eco,0.315,0.000,0.092,0,0,,ECO stage repairs setup to 0.3 ns: 1850 nets routed again
 017,2026-12-20,signoff,0.338,0.000,0.089,0,0,764770,whole run on that layout: all layout checks pass; bench bind and record open
 019,2026-12-20,drc,,,,,0,,kit's extra rules on the final layout: 862 rules and 0 markers in 46 min
+018,2026-12-20,signoff,0.338,0.000,0.089,0,0,764768,recorded whole sign-off at the frozen outline: SIGNOFF PASS 30 checks, 16 of 16 faults

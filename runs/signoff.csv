@@ -5,16 +5,16 @@ xc,bench_latency_extra_cycles,5
 xc,bench_sessions_per_commit,16
 xc,bench_workload_from_ns,891908
 xc,bench_workload_to_ns,1.07862e+06
-xc,cell_area_um2,771358
+xc,cell_area_um2,764768
 xc,core_area_um2,2.15342e+06
 xc,die_area_um2,2.25542e+06
 xc,excepted_endpoints,11576
 xc,exceptions,16
-xc,hold_slack_ns,0.093223
+xc,hold_slack_ns,0.088863
 xc,max_delays_ns,25
 xc,period_ns,7.3486
-xc,power_mw,43.7742
-xc,setup_slack_ns,0.769444
-xc,synth_cells,38499
+xc,power_mw,44.0406
+xc,setup_slack_ns,0.338471
+xc,synth_cells,38552
 xc,timed_endpoints,35914
-xc,wire_length_um,3.6368e+06
+xc,wire_length_um,3.53242e+06
