@@ -3,75 +3,134 @@ Integration notes
 
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
-interface note; its function and budgets are in the Hanau-XC specification.
+interface note, and its function and budgets are in the Hanau-XC specification. Figures come from
+the release run of the README (run 020) unless a line says otherwise.
+
+Outline and placement
+---------------------
+
+- The die is 1847.28 x 1220.94 um (2.255 mm2) with its origin at the lower left corner. The core
+  starts at (10.08, 11.34) um and is 1797.12 x 1198.26 um.
+- The line ports are on the north edge over the store and crossbar, the add/drop ports on the
+  south edge, and the APB, timing, scan, clock and reset pins on the west edge. The east edge has
+  no pins, because the RAM column stands there. North and south pins are on Metal2, west pins on
+  Metal3.
+- The block may be placed as drawn (N), mirrored (FN, FS) or turned by 180 degrees (S). A turn by
+  90 degrees would lay the block's TopMetal1 straps parallel to the chip's TopMetal2 and must not
+  be used. Mirroring moves the pin edges with it, so the chip's floorplan must follow.
+- Chip cells must keep 10 um from the block's edges, which leaves room for the pins' access and
+  the chip's own buffers at them.
+- The block uses Metal1 to Metal5 for its signals, and its LEF blocks those layers over the whole
+  die. TopMetal1 over the block holds the supply straps, so the chip places a routing blockage on
+  TopMetal1 over the block and uses it only for the vias down to the straps. TopMetal2 is left to
+  the chip.
+
+Supply
+------
+
+- The supply pins are 24 ``VDD`` and 24 ``VSS`` straps on TopMetal1, 2.2 um wide, running north
+  to south from y = 11.1 um to y = 1210.2 um. ``VDD`` straps are centred at x = 61.48 + 75.6 k um
+  and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
+- The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
+  block's RAMs are fed through Metal5 straps of a macro grid under these straps.
+- Power at the workload run is 44.0 mW at the typical corner (clock tree 9.7 mW, RAMs 4.5 mW).
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.81 mV
+  (0.07%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+  it, so the chip keeps its own grid's share under the remaining 2.9%.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Mean arrival, slow (1.08 V, 125 C)
+     - Mean arrival, fast (1.32 V, -40 C)
+   * - ``clk``
+     - 136.08 MHz (7.3486 ns)
+     - 2.375 ns
+     - 0.965 ns
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 0.832 ns
+     - 0.358 ns
+
+- The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
+  skew over all registers of ``clk`` is 0.394 ns, and the port registers lie within 0.121 ns of
+  the mean.
+- Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
+  outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
+  APB 8 ns of ``pclk``. The chip balances its registers at these ports to the block's mean
+  arrival, which is the insertion delay that the Liberty views give.
+- ``clk`` and ``pclk`` are asynchronous, and every crossing between them is inside the block.
+
+Resets, modes and test
+----------------------
+
+- ``rst_n`` and ``presetn`` assert asynchronously and are released inside the block through a
+  synchronizer in each clock domain. Either can be applied alone.
+- Functional mode holds ``scan_en`` and ``test_mode`` low. In shift mode both are high, both
+  clocks run at 25 MHz (40 ns), and the scan budgets are 10 ns each way. With ``test_mode`` high
+  the reset pins reach every register of their domain directly.
+- Scan has 12 chains, from ``scan_in[i]`` to ``scan_out[i]``. The order within a chain follows
+  placement and is given by the scan data connections in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0, 1, 2, 4, 5, 6, 8, 9
+     - ``clk``
+     - 508
+   * - 3, 7, 10
+     - ``clk``
+     - 509
+   * - 11
+     - ``pclk``
+     - 68
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout into ``build/xc/views/``:
+``make views`` writes the hand-off views from the final layout into ``build/xc/views/``, and
+``make check-views`` holds them to each other and to the sign-off run of the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - How to read it
    * - layout
      - ``xc.gds``
-     - merged with the kit's cells and the eight SRAMs
+     - merged with the kit's cells and the eight RAMs, top cell ``xc``
    * - abstract
      - ``xc.lef``
-     - pins, obstructions on Metal1 to Metal5, supply pins on TopMetal1
+     - size equal to the die, signal pins with their antenna figures, obstructions on Metal1 to
+       Metal5, supply pins on TopMetal1
    * - timing
      - ``xc_slow_1p08V_125C.lib``, ``xc_fast_1p32V_m40C.lib``
-     - each written in a session with one corner loaded
+     - each written with one corner loaded. Arcs count from the clock pins and carry no on-chip
+       variation, so the chip applies its own derate. They cover functional mode only.
    * - netlist
      - ``xc.v``
-     - the final netlist with scan, clock trees and fill left out
+     - the final netlist with the kit's cells, the RAMs, scan and clock trees, without fill
    * - parasitics
      - ``xc_slow.spef``, ``xc_fast.spef``
-     - from the final layout
+     - extracted once from the final layout, each corner with its own capacitance unit
    * - constraints
      - ``func.sdc``, ``shift.sdc``
-     - the block's own, for a flat run at the chip level
+     - self-contained, for a flat run with the netlist and SPEF. Each names the register nearest
+       the mean arrival as the reference of every port budget and states the arrival at each corner.
    * - cell table
      - ``cell_table.csv``
      - memory and clock-gate cells of both kits with their instance paths
 
-Floor and pins
---------------
-
-- The block is a landscape rectangle of 1.5:1. The line ports are on the north edge over the
-  store and crossbar, the add/drop ports on the south edge, and the APB, timing, scan, clock and
-  reset pins on the west edge. The east edge has no pins, because the RAM column stands there.
-- Signals use Metal1 to Metal5. The block's supply pins (``VDD``, ``VSS``) are TopMetal1 straps.
-  TopMetal2 is left to the chip, which joins the block's straps from it.
-- The tributary mappers that drive the add/drop lanes sit across the die, so the add/drop ports
-  have 4.8 ns of the period outside the block and 2.3 ns inside. The line ports have 3.3 ns
-  outside.
-
-Clocks and resets
------------------
-
-- ``clk`` (136.08 MHz) and ``pclk`` (50 MHz) are asynchronous. Port budgets count from the mean
-  arrival of the block's clock at its registers, and the block keeps its port registers near that
-  mean, so the chip balances its own registers to the block's insertion delay, which the Liberty
-  views give.
-- ``rst_n`` and ``presetn`` assert asynchronously and are released inside the block. Either can
-  be applied alone.
-- The only crossings are inside the block.
-
-Test
-----
-
-Scan has 12 chains: 0 to 10 in ``clk``, 11 in ``pclk``. In shift mode ``scan_en`` and ``test_mode``
-are high and both clocks run at 40 ns. The scan budgets are 10 ns each way in shift mode. With
-``test_mode`` high the reset pins reach every register of their domain directly.
-
-Power
------
-
-The requirement bounds static IR drop at 3% on each rail for the block. At the chip level the
-drop of the chip's grid down to the block's TopMetal1 straps adds to the block's own, so the chip
-must share out its limit between the two levels. The block's own figure, fed on its TopMetal1
-straps, is in the README's table.
+In the Liberty views ``rst_n`` and ``presetn`` have recovery arcs and no hold, ``scan_en`` and
+``test_mode`` have no arcs, and ``apb_wdata[31:9]`` is not read. The check compares the arcs with
+sign-off's port paths within 10% of the mean arrival plus 0.05 ns, and the flat run with the
+netlist, SPEF and chip SDCs with sign-off's slacks within 2% of the period.

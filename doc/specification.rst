@@ -68,7 +68,7 @@ Units
      - the RAM and clock-gate wrappers are the only kit-specific files
 
 ``SESSIONS`` is 16, the lowest value that the commit of 16 sessions at once allows. At that
-value synthesis gives 34,818 logic cells (38,499 with buffers and ties), of which the crossbar
+value synthesis gives 34,978 logic cells (38,552 with buffers and ties), of which the crossbar
 takes about 15,400 and the sessions about 13,200. The plan's 32,000 cells is therefore corrected
 to about 35,000, and nothing is added to reach a size.
 
