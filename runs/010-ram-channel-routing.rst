@@ -34,15 +34,15 @@ nets between channels, over the horizontal tracks per um that global routing lea
 and Metal5. The die also gets a 30 um corridor east of the column, outside the core, for the
 nets between channels.
 
-=======================================  ===========  ============  ============  ============
-Figure (first global route)              Before       Nets x 1.0    Nets x 1.5    Nets x 2.0
-=======================================  ===========  ============  ============  ============
-Channels, insert/map/capture/state (um)  53/68/49/49  60/87/76/49   91/129/113/57 121/170/151/76
-Edges over adjusted capacity             4012         4916          877           column too tall
-Edges over free tracks                   150          0             0
-Setup before repair (ns)                 -1.132       -0.708        -0.078
-Setup after repair (ns)                  not run      -0.129        +0.688
-=======================================  ===========  ============  ============  ============
+=======================================  ===========  ==============  ==============  ===============
+Figure (first global route)              Before       Nets x 1.0      Nets x 1.5      Nets x 2.0
+=======================================  ===========  ==============  ==============  ===============
+Channels, insert/map/capture/state (um)  53/68/49/49  60/87/76/49     91/129/113/57   121/170/151/76
+Edges over adjusted capacity             4012         4916            877             column too tall
+Edges over free tracks                   150          0               0
+Setup before repair (ns)                 -1.132       -0.708          -0.078
+Setup after repair (ns)                  not run      -0.129          +0.688
+=======================================  ===========  ==============  ==============  ===============
 
 The column takes 1068 um of the 1198 um core at 1.5. The slacks are from estimates at the slow
 corner with the platform's wire values, before run 012 changed them.

@@ -10,49 +10,71 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** The block is signed off: a whole run of the sign-off command on the routed layout of
-commit `7373849` gave `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
-record not applicable), and the project's own scripts pass on the same layout (run 015). The RTL
-is frozen at commit `d6d79cf`: since then only the testbench, the documents and the layout flow
-have changed, and a later RTL change needs a reason from a report, a review or a failing test.
-`make signoff` was then run from a clean checkout of commit `daaa96a` with an empty build folder:
-it rebuilt the layout to GDS and the hand-off views, and its sign-off run gave `SIGNOFF PASS xc: 30
-passed`, the recorded figures included, with every project script passing and failing on its bad
-case and the sky130 netlist passing all five bench runs. It took 33 minutes. The block is one flat level, so no flat timing across levels applies. Open items are listed
-at the end.
+**Status.** Release 1.0, at commit `4b959a4`. A whole run of the sign-off command with
+`--record` on the layout that this commit builds gave `SIGNOFF PASS` (30 checks passed; frozen,
+rebuilt, levels and record not applicable), with the die-area goal in, 16 of 16 planted faults
+caught, and the equivalence proofs free of don't-care values (run 018). The release run,
+`signoff run signoff/xc.toml --release`, gave `SIGNOFF PASS xc: 31 passed` with nothing open
+(run 020), and the kit's extra DRC rules found no marker on the same layout (run 019).
+
+`make signoff` from a clean clone of `4b959a4` with an empty build folder rebuilt the layout and
+the views (the DEF equal to the recorded one byte for byte), and its sign-off run gave `SIGNOFF
+PASS` with the record; the scan, four-state, target and views checks passed and failed on their
+bad cases. It then stopped after 61 minutes at the sky130 reference bench, whose run
+`test=commit_rules` fails on the sky130 netlist: a new case changes the APB address in the wait
+states and assumes that the previous transfer's handshake has ended, which at the reference's
+slower clock it has not (run 020). `make signoff` therefore does not pass end to end on this
+commit. The miss stands in `signoff/pending` and first under the open items, and the release
+is not signed off in that respect.
+
+Setup is limited by the crossbar's select paths, from the map controller's select registers
+through the 144:1 selectors, whose weak gates drive long wires (run 018); hold by a scan input's
+port budget at the fast corner. The block is one flat level, so no flat timing across levels
+applies.
+
+The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
+reference reported three array reads in the map controller and the pointer engine that could
+index past their 12-lane arrays, so each now reads a view padded to 16 lanes. The outline was
+then frozen at the size that 46% starting utilization at 1.5:1 gave, and the floorplan sets it
+as fixed figures.
 
 ## Targets and results
 
-Figures come from the recorded sign-off run (`runs/signoff.csv`, layout of commit `7373849`) and,
-where sign-off does not measure them, from `make check-targets`, `make scan-sim`,
-`make xstate-sim`, `make reference` and `make check-cell-table` on the same layout.
+Figures come from the recorded sign-off run (`runs/signoff.csv`, run 018) and, where sign-off
+does not measure them, from `make check-targets`, `make check-views`, `make scan-sim`,
+`make xstate-sim-netlist`, `make reference` and `make check-cell-table` on the same layout.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.769 ns (func), +3.402 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.093 ns (fast), +0.263 ns (slow) | sign-off `slack` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.338 ns (func), +3.415 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.089 ns (fast), +0.210 ns (slow) | sign-off `slack` |
 | APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; crossings bounded at 5 ns, 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
 | Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist | sign-off `slack`, `make scan-sim` |
-| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.119 ns of it | sign-off `sdc`, `clocks` |
-| Outline | rectangle, 1.5:1 | 1847.28 x 1220.94 um die (1.513:1), core 1797.12 x 1198.26 um (1.500:1) | `make check-targets` |
-| Starting utilization | 46% | 45.97% at the floorplan; 54.5% placed and routed | `make check-targets`, sign-off `placement` |
-| Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets` |
+| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.121 ns of it | sign-off `sdc`, `clocks` |
+| Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
+| Starting utilization | 46% | 46.10% at the floorplan; 54.2% placed and routed | `make check-targets`, sign-off `placement` |
+| Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.07% (0.82 mV) at 43.8 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Static IR drop per rail | 3% | 0.07% (0.81 mV) at 44.0 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,659 of 5,659 flops in 12 chains; 142 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers (main rules), LVS clean | sign-off `drc`, `lvs` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 35,657 cells; every bench run passes on its netlist | `make reference` (run 008) |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules in every run, and with the kit's extra rules once (run 019); LVS clean | sign-off `drc`, `lvs` |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 4 of 5 bench runs pass on its netlist; `test=commit_rules` fails (open item) | `make reference` (run 020) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 142 gates each | `make check-cell-table` |
-| Size | about 32,000 cells | 34,818 logic cells (38,499 with buffers and ties) at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; 99.5% lines, 98.3% branches | sign-off `mutants`, `coverage` |
+| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,978 logic cells, 38,552 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20; 99.5% lines, 98.3% branches | sign-off `mutants`, `coverage` |
+| Planted faults | every one caught | 16 of 16 (14 design faults for R1 to R5 and S1 to S6, one crossing, one floorplan) | sign-off `faults` |
+| Equivalence | synthesized and placed netlists | both proved with unknown reference values free | `make equiv-synth`, `make equiv-place` |
+| Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim`, `make xstate-sim-netlist` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
-gave 34,818 logic cells, above the plan's 32,000, so the planned size is corrected to about
-35,000 cells and nothing was added. The sky130 RAM has only a typical timing view, so the sky130
-reference's RAM timing is an estimate.
+gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
+about 35,000 cells and nothing was added. The specification's limits give 64,000 cells as the
+size check's ceiling, twice the estimate, because synthesis settings alone move the count by
+half. The sky130 RAM has only a typical timing view, so the sky130 reference's RAM timing is an
+estimate.
 
 ## Building and testing
 
@@ -62,13 +84,14 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, the testbench with mutants and coverage, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
+| `make check` | the test command: model tests, the testbench with mutants and coverage, the flow through global placement, equivalence and its bad case, the early sign-off run and the floorplan check |
 | `make synth floorplan scan grid pins place` | synthesis and layout through global placement, one database a stage |
 | `make cts route droute fill eco gds` | clock tree, global and detailed routing, fill, the ECO stage and the merged GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the cell table |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, the chip's SDC for each mode and the cell table |
+| `make check-views` | the views against each other, the design and the sign-off run of the same layout |
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
-| `make project-checks` | scan shift simulation, four-state run and target check, each with its bad case |
-| `make signoff` | the level from a clean build folder to GDS, the whole sign-off run and the project's own scripts |
+| `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, target check and views check, each with its bad case |
+| `make signoff` | the level from a clean build folder to GDS and the views, the whole sign-off run, the project's own scripts and the equivalence proofs |
 
 ## Documents
 
@@ -81,20 +104,29 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 
 ## Open items
 
-- The kit's extra DRC rules are left out of routine sign-off runs (`[decks] extra_rules = false`).
-  They ran for over 40 minutes on one core in the first whole run and were stopped; the stricter
-  antenna deck of the closing notes was not run.
-- The locked limits give a planned size of 64,000 cells, twice the requirements' 32,000 (listed
-  in `signoff/pending`). The design passes the size check against either figure.
-- The equivalence proof of the synthesized and placed netlists runs with unknown RTL values as
-  don't-care, because three RTL array reads can index past their arrays' ends in cycles whose
-  result is never used.
-- Three mutants of the general draw survive: the APB held-address capture outside IDLE (no legal
-  APB3 stimulus changes the address within a transfer), a fill clock gate's inverted clock (not
-  visible without delays) and the generator's session flag (`g1_armed`), whose effect other logic
-  appears to mask. The control draw's survivor is the session query in the top.
-- The four-state run covers the RTL only, and the scan simulation covers shifting only, with no
-  capture and no timing.
+- The sky130 reference netlist fails the bench run `test=commit_rules`, in the two APB transfers
+  that change address, data and direction during their wait states. The slave takes them once
+  the previous transfer's handshake with the core has ended, which at 77.76 MHz comes after the
+  moved transfer's first access edge; the case and the specification's sentence on when the
+  values are taken leave that condition out. IHP passes the case in every run. `make signoff`
+  stops at this step.
+- The mutant of the generator's session flag (`g1_armed`) survives, and no input sequence can
+  catch it: the flag loads at the end of one two-clock generator beat and is read only at the
+  end of the next, so an inverted output inverts it twice. The analysis is by hand and stands in
+  the review table after R13. The mutant check passes with it.
+- The fill clock gate's inverted-clock mutant is caught only by the extra bench (`test=gates`),
+  whose checker is bound to the kit's gate cell; a release counts the main bench alone, where it
+  survives. The checker does not cover the sky130 gate cell.
+- A review draw of the mutants (`--seed 2`) left three survivors without a test: bit 12 of the
+  interpreter's state in its cleared branch, session 10's `copy_a` bit 4 in the range compare, and
+  the pointer engine's abort while idle (it needs an early `sys_frame` one valid cycle after a
+  walk starts).
+- The scan simulation covers shifting only, with no capture and no timing, and the netlist
+  four-state run has no timing either. The four-state bench takes no commit, so crossbar data,
+  H-byte insertion and the page swap are not exercised in four states.
+- The Liberty views carry no on-chip variation and model functional mode only; the chip applies
+  its own derate (see the integration notes).
 - The IR figure assumes that the chip feeds every TopMetal1 strap of the block from its own
   TopMetal2 grid; the chip's own drop adds to it.
-
+- Synthesis warns about resets ANDed with the other domain's synchronized reset in the
+  crossing logic; both inputs are released in the local clock, and the warning is left as is.
