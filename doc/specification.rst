@@ -304,9 +304,12 @@ Clocks, resets and modes
 Each reset acts alone. The crossings are the APB request and acknowledge handshake (return to
 zero, with the held address, data and read data qualified by the synchronized request or
 acknowledge), the interrupt level, and each reset synchronized into the other domain. The APB
-side takes ``apb_addr``, ``apb_wdata`` and ``apb_write`` once per transfer, at the first ``pclk``
-edge of the access phase, so a transfer acts on the values of its setup phase and ignores any
-change during its wait states. Each reset
+side takes ``apb_addr``, ``apb_wdata`` and ``apb_write`` once per transfer, at the first
+``pclk`` edge of the access phase at which the previous transfer's handshake has ended. Until
+then the transfer is held in wait states, during which APB3 keeps these signals stable, so a
+transfer acts on the values of its setup phase. The handshake has ended at every ``pclk`` edge
+later than three ``clk`` periods and four ``pclk`` periods after that transfer's ``apb_ready``
+rose. Each reset
 holds both sides of the handshake in reset. The core takes an APB request only if the
 synchronized request is still high, and the APB reset synchronized into ``clk`` still inactive,
 three clocks after it first saw the request. It registers the address and data in ``clk`` at the

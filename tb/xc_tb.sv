@@ -526,6 +526,7 @@ logic [31:0] moved_data;
 logic [31:0] res_rdata;
 bit          res_err;
 bit          res_aborted;
+realtime     ready_time;              // falling pclk edge that saw the last apb_ready
 
 task automatic apb_call(input int kind, input bit write, input logic [11:0] addr, input logic [31:0] data,
                         input logic [31:0] mask, input bit now);
@@ -571,6 +572,7 @@ task automatic apb_transfer();
       break;
     end
     if (apb_ready === 1'b1) begin
+      ready_time = $realtime;
       res_rdata = apb_rdata;
       res_err = apb_slverr;
       @(negedge pclk);
@@ -722,6 +724,13 @@ task automatic apb_moved(input bit write, input logic [11:0] addr, input logic [
   moved_write = late_write;
   moved_addr = late_addr;
   moved_data = late_data;
+
+  // The slave takes the values at the first access-phase edge once the previous handshake has
+  // ended, which is at most three clk and four pclk periods after apb_ready rose (half a pclk
+  // period before ready_time). The bus idles until the first access-phase edge, two and a half
+  // pclk periods after a start at a falling edge, is one clk and one pclk period past that bound.
+  while ($realtime + 2.5 * pclk_period < ready_time + 4.0 * clk_period + 4.5 * pclk_period)
+    @(negedge pclk);
   req_moved = 1;
   apb_call(write ? K_WRITE : K_READ, write, addr, data, 32'hFFFF_FFFF, 0);
   req_moved = 0;
