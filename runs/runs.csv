@@ -33,3 +33,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-20,signoff,0.338,0.000,0.089,0,0,764768,recorded whole sign-off at the frozen outline: SIGNOFF PASS 30 checks, 16 of 16 faults
 020,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run: SIGNOFF PASS 31 checks with nothing open
 020,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 4b959a4: sign-off PASS; sky130 reference bench fails test=commit_rules
+021,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run after the bench fix: SIGNOFF PASS 31 checks with nothing open
+021,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 8abe359: passes end to end in 31 min; sky130 reference bench 5 of 5

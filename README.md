@@ -10,22 +10,19 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.0, at commit `4b959a4`. A whole run of the sign-off command with
+**Status.** Release 1.0, at commit `8abe359`. A whole run of the sign-off command with
 `--record` on the layout that this commit builds gave `SIGNOFF PASS` (30 checks passed; frozen,
 rebuilt, levels and record not applicable), with the die-area goal in, 16 of 16 planted faults
 caught, and the equivalence proofs free of don't-care values (run 018). The release run,
 `signoff run signoff/xc.toml --release`, gave `SIGNOFF PASS xc: 31 passed` with nothing open
-(run 020), and the kit's extra DRC rules found no marker on the same layout (run 019).
+(run 021), and the kit's extra DRC rules found no marker on the same layout (run 019).
 
-`make signoff` from a clean clone of `4b959a4` with an empty build folder rebuilt the layout and
-the views (the DEF equal to the recorded one byte for byte), and its sign-off run gave `SIGNOFF
-PASS` with the record; the scan, four-state, target and views checks passed and failed on their
-bad cases. It then stopped after 61 minutes at the sky130 reference bench, whose run
-`test=commit_rules` fails on the sky130 netlist: a new case changes the APB address in the wait
-states and assumes that the previous transfer's handshake has ended, which at the reference's
-slower clock it has not (run 020). `make signoff` therefore does not pass end to end on this
-commit. The miss stands in `signoff/pending` and first under the open items, and the release
-is not signed off in that respect.
+`make signoff` from a clean clone of `8abe359` with an empty build folder passed end to end in
+31 minutes (run 021). It rebuilt the layout and the views (the DEF equal to the recorded one
+byte for byte), its sign-off run gave `SIGNOFF PASS` with the record, the scan, four-state,
+target and views checks passed and failed on their bad cases, the sky130 reference netlist
+passed all five bench runs, and the cell-table and equivalence checks passed and failed on their
+bad cases. The RTL is that of run 018, and the clean build gave its layout byte for byte.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
 through the 144:1 selectors, whose weak gates drive long wires (run 018); hold by a scan input's
@@ -61,7 +58,7 @@ does not measure them, from `make check-targets`, `make check-views`, `make scan
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,659 of 5,659 flops in 12 chains; 142 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
 | DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules in every run, and with the kit's extra rules once (run 019); LVS clean | sign-off `drc`, `lvs` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 4 of 5 bench runs pass on its netlist; `test=commit_rules` fails (open item) | `make reference` (run 020) |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 021) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 142 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,978 logic cells, 38,552 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20; 99.5% lines, 98.3% branches | sign-off `mutants`, `coverage` |
@@ -104,12 +101,6 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 
 ## Open items
 
-- The sky130 reference netlist fails the bench run `test=commit_rules`, in the two APB transfers
-  that change address, data and direction during their wait states. The slave takes them once
-  the previous transfer's handshake with the core has ended, which at 77.76 MHz comes after the
-  moved transfer's first access edge; the case and the specification's sentence on when the
-  values are taken leave that condition out. IHP passes the case in every run. `make signoff`
-  stops at this step.
 - The mutant of the generator's session flag (`g1_armed`) survives, and no input sequence can
   catch it: the flag loads at the end of one two-clock generator beat and is read only at the
   end of the next, so an inverted output inverts it twice. The analysis is by hand and stands in
