@@ -93,7 +93,8 @@ First review
        back the rest.
      - Copies come from the page entries and must differ; at the timeout the ready sessions move.
      - ``test=regroom`` (16 sessions, invalid and equal copies), ``test=sessions`` (timeout with a
-       copy in AIS)
+       copy in AIS), ``test=commit_rules`` (every session armed with copies on both sides of
+       code 144)
 
 R13's hold-back rule reaches the generator through its copy of the session flag (``g1_armed`` in
 ``xc_ptr_engine``), and one mutant of that flag cannot be caught by any input sequence. The flag

@@ -595,7 +595,46 @@ task automatic test_commit_rules();
   rd(A_COMMIT);
   rd(A_LAST);
   rd(a_active(24));
+
+  arm_across_range();
   wait_at(14, 300);
+endtask
+
+// Copies on either side of code 144 for every session. Codes 128 to 143 and 144 to 159 differ
+// only in bit 4, so each copy's range compare is tried on that bit both ways.
+task automatic arm_across_range();
+  int upper;
+  int above;
+  int lower;
+  int slot [3];
+  upper = -1;
+  above = -1;
+  lower = -1;
+  for (int e = 0; e < SLOTS + zero; e++) begin
+    if (sb_active[e] >= 128 && sb_active[e] < 144 && upper < 0)
+      upper = e;
+    if (sb_active[e] >= 144 && sb_active[e] < 160 && above < 0)
+      above = e;
+    if (sb_active[e] < 128 && lower < 0)
+      lower = e;
+  end
+  if (upper < 0 || above < 0 || lower < 0) begin
+    fail("active page has no entries for the session range cases");
+    return;
+  end
+
+  // copies 128 to 143, copy A above 143, copy B above 143
+  wr(a_standby(upper), sb_active[upper] ^ 8'd1);
+  wr(a_standby(above), 8'd5);
+  wr(a_standby(lower), 8'd150);
+  slot = '{upper, above, lower};
+  for (int k = 0; k < 3 + zero; k++)
+    for (int n = 0; n < sb_sessions + zero; n++) begin
+      wr(a_session(n), 32'h100 | slot[k]);
+      rd(a_session(n));
+    end
+  for (int n = 0; n < sb_sessions + zero; n++)
+    wr(a_session(n), 32'h0);
 endtask
 
 // SESSIONS: re-arm by a standby write, and the commit timeout with sessions left behind: one
