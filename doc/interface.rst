@@ -155,7 +155,9 @@ frame. Until the first ``sys_frame`` after a core reset the block is not aligned
 interpreted, no commit is taken and every egress slot sends path AIS. Once aligned, the block
 keeps counting when a ``sys_frame`` is missing: the counters wrap after 9,720 valid cycles as if it
 had come, and the egress frame pulse follows. A ``sys_frame`` at any other valid cycle restarts
-the count at row 0, column 0, t = 0.
+the count at row 0, column 0, t = 0. When it cuts a group short, each egress lane carries, in the
+12 egress valid cycles before the next egress frame pulse, bytes that its own slots select from
+the last whole ingress group, in an order that is not defined.
 
 Egress slot ``s = 12*l + t`` of egress group ``g`` carries the byte of ingress slot
 ``map[s]`` of ingress group ``g``, where ``map`` is the active connection page. Codes 144 to 255

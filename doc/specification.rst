@@ -222,7 +222,10 @@ pointer 0 and age 0.
 
 The walk starts at ingress group 272 and takes two clocks a slot, about 14 groups. A
 ``sys_frame`` that comes early, while a walk runs, stops the walks of that frame, and no commit is
-taken in it.
+taken in it. The walk starts in the second clock after slot 0 of group 272 is sampled, and a
+``sys_frame`` sampled in the clock between does not stop it. That can happen only when slot 1
+comes in the clock right after slot 0. The interpreter and generator walks then run to their end
+in the new frame, on the H1 and H2 of the frame that was cut short.
 
 The interpreter also gives each session the state, pointer and J1 group of the slots that it
 watches, as the walk passes them.

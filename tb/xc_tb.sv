@@ -103,6 +103,10 @@ int          sample_from = 3;         // first drive that the core samples, coun
 bit          release_exact;
 int          assert_cyc;
 int          drop_frame = -1;         // frame whose sys_frame is left out
+int          restart_frame = -1;      // frame cut short by an early sys_frame in group 272
+int          restart_t;               // valid cycle of group 272 that carries it
+bit          restart_cut;             // ingress group 0 of a frame that cut a group short
+bit          last_valid;
 realtime     clk_edge_time;
 realtime     clk_fall_time;
 logic [7:0]  fill [SLOTS];
@@ -141,6 +145,8 @@ int          exp_egroup [RING];
 int          exp_t [RING];
 int          exp_stamp [RING];
 logic [7:0]  exp_ref [RING][12];
+bit          exp_loose [RING];        // any byte that the lane's slots select from the held group
+logic [255:0] exp_allowed [RING][12];
 logic [95:0] last_tx;
 bit          rst_low_seen;
 
@@ -307,6 +313,17 @@ function automatic void check_outputs();
   if (ln_tx_frame !== exp_frame[index])
     fail($sformatf("egress frame pulse %b, expected %b (egress frame %0d group %0d t %0d)",
                    ln_tx_frame, exp_frame[index], exp_eframe[index], exp_egroup[index], exp_t[index]));
+  if (exp_loose[index]) begin
+    if (exp_valid[index] && ln_tx_valid === 1'b1)
+      for (int l = 0; l < 12; l++)
+        if ($isunknown(seen[95 - 8 * l -: 8]) || !exp_allowed[index][l][seen[95 - 8 * l -: 8]])
+          fail($sformatf("egress lane %0d after an early sys_frame: %02h is not selected by any slot of the lane",
+                         l, seen[95 - 8 * l -: 8]));
+    if (ln_tx_valid !== 1'b1 && seen !== last_tx)
+      fail("egress data changed while egress valid is low");
+    last_tx = seen;
+    return;
+  end
   if (exp_valid[index])
     for (int l = 0; l < 12; l++)
       egress_slot_byte(index, l, seen[95 - 8 * l -: 8], exp_data[index][95 - 8 * l -: 8], ln_tx_valid === 1'b1);
@@ -342,7 +359,7 @@ function automatic void measure_latency(logic [95:0] seen);
   for (int back = 3; back <= 9; back++) begin
     int index;
     index = (cyc - back) % RING;
-    if (exp_stamp[index] == cyc - back && exp_valid[index] && exp_data[index] === seen) begin
+    if (exp_stamp[index] == cyc - back && exp_valid[index] && !exp_loose[index] && exp_data[index] === seen) begin
       found += 1;
       delay = back;
     end
@@ -358,6 +375,7 @@ endfunction
 
 function automatic void drive_inputs();
   bit valid;
+  bit follows;
   int index;
   int frame;
   int group;
@@ -371,8 +389,23 @@ function automatic void drive_inputs();
   cadence += 1;
   sys_valid <= valid;
   sys_frame <= 1'b0;
+  follows = last_valid;
+  last_valid = valid;
+  exp_loose[index] = 0;
   if (!valid)
     return;
+
+  // early sys_frame
+  if (st_frame == restart_frame && st_group == 272 && st_t == restart_t) begin
+    if (restart_t == 1 && !follows)
+      fail("early sys_frame at group 272 t 1 is not in the clock after t 0");
+    restart_cut = restart_t != 0;
+    st_frame += 1;
+    st_group = 0;
+    st_t = 0;
+  end
+  if (st_group != 0)
+    restart_cut = 0;
 
   frame = st_frame;
   group = st_group;
@@ -384,7 +417,9 @@ function automatic void drive_inputs();
       sb_aligned = 1;
   end
   if (t == 0) begin
-    hold = fill;
+    // The hold bank loads only at t = 11, so a group cut short leaves the last whole group held.
+    if (!restart_cut)
+      hold = fill;
     if (group == 1 && sb_aligned) begin
       int taken_before;
       taken_before = commits_taken;
@@ -407,6 +442,17 @@ function automatic void drive_inputs();
   exp_data[index] = sb_egress(exp_egroup[index], t, hold);
   for (int l = 0; l < 12; l++)
     exp_ref[index][l] = watch_on[12 * l + t] ? hold[watch_ref[12 * l + t]] : 8'h00;
+  exp_loose[index] = restart_cut;
+  if (restart_cut)
+    for (int k = 0; k < 12; k++) begin
+      logic [95:0] other;
+      other = sb_egress(exp_egroup[index], k, hold);
+      for (int l = 0; l < 12; l++) begin
+        if (k == 0)
+          exp_allowed[index][l] = '0;
+        exp_allowed[index][l][other[95 - 8 * l -: 8]] = 1'b1;
+      end
+    end
 
   for (int l = 0; l < 12; l++) begin
     fill[12 * l + t] = ingress_byte(12 * l + t, frame, group);
@@ -424,8 +470,10 @@ function automatic void drive_inputs();
     if (group == 271) begin
       for (int s = 0; s < SLOTS; s++)
         sb_h2[s] = fill[s];
-      if (sb_walk(frame))
-        irq_hold = 1;
+      // An early sys_frame in group 272 stops the walks, unless it comes before the walk starts.
+      if (frame != restart_frame || restart_t == 1)
+        if (sb_walk(frame))
+          irq_hold = 1;
     end
   end
 

@@ -480,6 +480,9 @@ task automatic test_commit_rules();
   plan[25] = 64;
   test_mode_start = 1;
   drop_frame = 10;
+  // increments in the frames of the early sys_frame cases
+  path_action(plan[0], 14, ACT_INC, 0);
+  path_action(plan[1], 15, ACT_INC, 0);
   ndf_cases(4);
   bring_up();
   wait_at(1, 10);
@@ -597,7 +600,7 @@ task automatic test_commit_rules();
   rd(a_active(24));
 
   arm_across_range();
-  wait_at(14, 300);
+  early_frames(14, plan[0], plan[1]);
 endtask
 
 // Copies on either side of code 144 for every session. Codes 128 to 143 and 144 to 159 differ
@@ -635,6 +638,30 @@ task automatic arm_across_range();
     end
   for (int n = 0; n < sb_sessions + zero; n++)
     wr(a_session(n), 32'h0);
+endtask
+
+// EARLY FRAME PULSE
+// A sys_frame at t = 3 of group 272 stops the walks of its frame. Frames of this run start on the
+// first valid cycle of the cadence, so the next one starts on the last, where t = 1 comes in the
+// clock right after t = 0. A sys_frame there does not stop the walk, which runs on into the new
+// frame. Each of the two frames carries an increment on its own source, and the POINTER reads
+// show which walks ran.
+task automatic early_frames(input int frame, input int stopped_source, input int running_source);
+  if (st_frame != frame || st_group > 260)
+    fail("early sys_frame cases start too late in the frame");
+  restart_frame = frame;
+  restart_t = 3;
+  wait_at(frame + 1, 100);
+  rd(a_pointer(stopped_source));
+  rd(a_pointer(running_source));
+  rd(A_STATUS);
+  restart_frame = frame + 1;
+  restart_t = 1;
+  wait_at(frame + 2, 100);
+  rd(a_pointer(stopped_source));
+  rd(a_pointer(running_source));
+  rd(A_STATUS);
+  rd(A_COMMIT);
 endtask
 
 // SESSIONS: re-arm by a standby write, and the commit timeout with sessions left behind: one
@@ -1065,6 +1092,7 @@ initial begin : run
     "model": frames_limit = 16;
     "workload": frames_limit = 19;
     "regroom": frames_limit = 17;
+    "commit_rules": frames_limit = 17;
     "gates": frames_limit = 9;
     default: frames_limit = 16;
   endcase
