@@ -105,6 +105,14 @@ path of its own register included, inverts the stored value once in the clock be
 more at the read, so every decision sees the value that was loaded. We keep it as a listed miss
 of the mutant check.
 
+A mutant that forces bit 12 of the interpreter's decode register (``d_state`` in
+``xc_ptr_interp``) to 1 in its flush branch cannot be caught either. The flush acts in every clock
+outside the interpreter walk and clears ``d_valid`` in the same branch. The first advance of a walk
+loads ``d_state`` from the state RAM and passes the forced value on to ``out_state`` with
+``out_valid`` low, and the next advance replaces it. In between, the value reaches only the state
+RAM's write-data pins, in clocks in which the RAM is not enabled. The RAM write and the walk
+broadcast to the sessions both wait for ``out_valid``. This mutant stays a listed miss as well.
+
 Second review
 -------------
 
