@@ -36,3 +36,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run after the bench fix: SIGNOFF PASS 31 checks with nothing open
 021,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 8abe359: passes end to end in 31 min; sky130 reference bench 5 of 5
 022,2026-12-21,bench,,,,,,,second mutant draw (seed 2): 28 of 30 and 19 of 20 before the new cases; 29 of 30 and 20 of 20 after
+023,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run with the new bench cases: SIGNOFF PASS 31 checks with nothing open
+023,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 15c534b: passes end to end in 28 min; sky130 reference bench 5 of 5

@@ -10,15 +10,15 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.0, at commit `8abe359`. A whole run of the sign-off command with
+**Status.** Release 1.0, at commit `15c534b`. A whole run of the sign-off command with
 `--record` on the layout that this commit builds gave `SIGNOFF PASS` (30 checks passed; frozen,
 rebuilt, levels and record not applicable), with the die-area goal in, 16 of 16 planted faults
 caught, and the equivalence proofs free of don't-care values (run 018). The release run,
 `signoff run signoff/xc.toml --release`, gave `SIGNOFF PASS xc: 31 passed` with nothing open
-(run 021), and the kit's extra DRC rules found no marker on the same layout (run 019).
+(run 023), and the kit's extra DRC rules found no marker on the same layout (run 019).
 
-`make signoff` from a clean clone of `8abe359` with an empty build folder passed end to end in
-31 minutes (run 021). It rebuilt the layout and the views (the DEF equal to the recorded one
+`make signoff` from a clean clone of `15c534b` with an empty build folder passed end to end in
+28 minutes (run 023). It rebuilt the layout and the views (the DEF equal to the recorded one
 byte for byte), its sign-off run gave `SIGNOFF PASS` with the record, the scan, four-state,
 target and views checks passed and failed on their bad cases, the sky130 reference netlist
 passed all five bench runs, and the cell-table and equivalence checks passed and failed on their
@@ -37,8 +37,9 @@ as fixed figures.
 
 ## Targets and results
 
-Figures come from the recorded sign-off run (`runs/signoff.csv`, run 018) and, where sign-off
-does not measure them, from `make check-targets`, `make check-views`, `make scan-sim`,
+Figures come from the recorded sign-off run (`runs/signoff.csv`, run 018), the bench's
+coverage, mutant and reference figures from the release run and clean build of run 023, and,
+where sign-off does not measure them, from `make check-targets`, `make check-views`, `make scan-sim`,
 `make xstate-sim-netlist`, `make reference` and `make check-cell-table` on the same layout.
 
 | Target (requirements) | Limit | Measured | Source |
@@ -58,10 +59,10 @@ does not measure them, from `make check-targets`, `make check-views`, `make scan
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,659 of 5,659 flops in 12 chains; 142 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
 | DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules in every run, and with the kit's extra rules once (run 019); LVS clean | sign-off `drc`, `lvs` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 021) |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 023) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 142 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,978 logic cells, 38,552 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20; 99.5% lines, 98.3% branches | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20 (28 of 30 by the main bench alone, as a release counts); 99.7% lines, 98.7% branches | sign-off `mutants`, `coverage` (runs 022 and 023) |
 | Planted faults | every one caught | 16 of 16 (14 design faults for R1 to R5 and S1 to S6, one crossing, one floorplan) | sign-off `faults` |
 | Equivalence | synthesized and placed netlists | both proved with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim`, `make xstate-sim-netlist` |
@@ -108,10 +109,14 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 - The fill clock gate's inverted-clock mutant is caught only by the extra bench (`test=gates`),
   whose checker is bound to the kit's gate cell; a release counts the main bench alone, where it
   survives. The checker does not cover the sky130 gate cell.
-- A review draw of the mutants (`--seed 2`) left three survivors without a test: bit 12 of the
-  interpreter's state in its cleared branch, session 10's `copy_a` bit 4 in the range compare, and
-  the pointer engine's abort while idle (it needs an early `sys_frame` one valid cycle after a
-  walk starts).
+- A second draw of the mutants (`--seed 2`) gives 29 of 30 and 20 of 20 (run 022). Its
+  survivor forces bit 12 of the interpreter's decode register in its flush branch and reaches no
+  output; the analysis stands in the review table after R13.
+- Early `sys_frame` cases run only at t = 1 and t = 3 of group 272. A cut later in the
+  interpreter walk or during the generator walk is not run. From reading the RTL, not from a
+  run: a walk that runs on across a cut at t = 1 and decides to take a commit may leave NDF ages
+  that hold the next frame's commit back for up to three frames; the specification does not
+  state the outcome.
 - The scan simulation covers shifting only, with no capture and no timing, and the netlist
   four-state run has no timing either. The four-state bench takes no commit, so crossbar data,
   H-byte insertion and the page swap are not exercised in four states.
