@@ -7,6 +7,8 @@ module xc_xstate_tb;
   localparam realtime PCLK_PERIOD = 20.0;
   localparam int RUN_CLOCKS = 20000;  // past the first frame of 17,010 clocks
   localparam logic [31:0] ID_VALUE = 32'h5843_0100;
+  localparam int SLOTS = 144;
+  localparam int FRAME_CYCLES = 9720;  // valid cycles
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -73,21 +75,66 @@ module xc_xstate_tb;
     failures++;
   endfunction
 
+  int unknowns;
+
+  function automatic void unknown(string text);
+    unknowns++;
+    fail(text);
+  endfunction
+
   // INGRESS
   // Four valid cycles in every seven clocks and random bytes. A frame pulse is sent once after
-  // each core reset, and the block then counts frames by itself.
+  // each core reset, and the block then counts frames by itself. The last four groups are kept for
+  // the egress check.
   int cadence;
   bit frame_due;
+  int ingress_position = -1;           // valid cycles since the last frame pulse
+  int ingress_frame;
+  logic [7:0] ingress_bytes [4][SLOTS];
+
+  // Egress slot 11 of a group leaves after the first slots of the group two on have come in, so
+  // the groups are kept four deep, counted across frames.
+  function automatic int group_entry(int frame, int group);
+    return (810 * frame + group) % 4;
+  endfunction
 
   always @(negedge clk) begin
+    logic [2:0][31:0] port_data;
+    logic [7:0] lane_byte;
+    bit valid;
+    int group;
+    int slot;
+
     clocks++;
     cadence = (cadence + 1) % 7;
-    sys_valid <= cadence inside {0, 2, 4, 5};
+    valid = cadence inside {0, 2, 4, 5};
+    sys_valid <= valid;
     sys_frame <= cadence == 0 && frame_due;
+    port_data[0] = $urandom;
+    port_data[1] = $urandom;
+    port_data[2] = $urandom;
+
+    if (cadence == 0 && frame_due) begin
+      ingress_position = 0;
+      ingress_frame = 0;
+    end else if (valid && ingress_position >= 0) begin
+      ingress_position = (ingress_position + 1) % FRAME_CYCLES;
+      if (ingress_position == 0) ingress_frame++;
+    end
     if (cadence == 0) frame_due = 1'b0;
-    ln_e_rx_data <= $urandom;
-    ln_w_rx_data <= $urandom;
-    ad_rx_data <= $urandom;
+
+    if (valid && ingress_position >= 0) begin
+      group = ingress_position / 12;
+      for (int lane = 0; lane < 12; lane++) begin
+        slot = 12 * lane + ingress_position % 12;
+        lane_byte = port_data[lane / 4][8 * (3 - lane % 4) +: 8];
+        ingress_bytes[group_entry(ingress_frame, group)][slot] = lane_byte;
+      end
+    end
+
+    ln_e_rx_data <= port_data[0];
+    ln_w_rx_data <= port_data[1];
+    ad_rx_data <= port_data[2];
   end
 
   // CHECKS
@@ -116,11 +163,11 @@ module xc_xstate_tb;
     if (core_acted) begin
       clk_checks++;
       if ($isunknown({ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame}))
-        fail($sformatf("egress valid and frame %b", {ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame}));
-      if ($isunknown(ln_e_tx_data)) fail($sformatf("ln_e_tx_data %h", ln_e_tx_data));
-      if ($isunknown(ln_w_tx_data)) fail($sformatf("ln_w_tx_data %h", ln_w_tx_data));
-      if ($isunknown(ad_tx_data)) fail($sformatf("ad_tx_data %h", ad_tx_data));
-      if ($isunknown(scan_out)) fail($sformatf("scan_out %b", scan_out));
+        unknown($sformatf("egress valid and frame %b", {ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame}));
+      if ($isunknown(ln_e_tx_data)) unknown($sformatf("ln_e_tx_data %h", ln_e_tx_data));
+      if ($isunknown(ln_w_tx_data)) unknown($sformatf("ln_w_tx_data %h", ln_w_tx_data));
+      if ($isunknown(ad_tx_data)) unknown($sformatf("ad_tx_data %h", ad_tx_data));
+      if ($isunknown(scan_out)) unknown($sformatf("scan_out %b", scan_out));
       clk_signature = fold(clk_signature, {28'd0, ln_tx_valid, ln_tx_frame, ad_tx_valid, ad_tx_frame});
       clk_signature = fold(clk_signature, ln_e_tx_data);
       clk_signature = fold(clk_signature, ln_w_tx_data);
@@ -134,10 +181,65 @@ module xc_xstate_tb;
     if (apb_acted && core_acted) begin
       pclk_checks++;
       if ($isunknown({apb_ready, apb_slverr, apb_irq}))
-        fail($sformatf("apb_ready %b apb_slverr %b apb_irq %b", apb_ready, apb_slverr, apb_irq));
-      if (apb_ready === 1'b1 && $isunknown(apb_rdata)) fail($sformatf("apb_rdata %h with apb_ready", apb_rdata));
+        unknown($sformatf("apb_ready %b apb_slverr %b apb_irq %b", apb_ready, apb_slverr, apb_irq));
+      if (apb_ready === 1'b1 && $isunknown(apb_rdata)) unknown($sformatf("apb_rdata %h with apb_ready", apb_rdata));
       pclk_signature = fold(pclk_signature, {29'd0, apb_ready, apb_slverr, apb_irq});
       if (apb_ready === 1'b1) pclk_signature = fold(pclk_signature, apb_rdata);
+    end
+  end
+
+  // EGRESS DATA
+  // Once the egress frame pulse has been seen after a core reset, every egress byte is held to
+  // the ingress byte that the bench's copy of the active page selects.
+  int egress_position = -1;
+  int egress_frame;
+  int active_map [SLOTS];
+  int egress_bytes;
+
+  function automatic logic [7:0] expected_byte(int slot, int group);
+    int code;
+    code = active_map[slot];
+    if (code >= SLOTS) return 8'hFF;
+    return ingress_bytes[group_entry(egress_frame, group)][code];
+  endfunction
+
+  always @(negedge clk) begin
+    logic [2:0][31:0] port_data;
+    logic [7:0] seen;
+    logic [7:0] expected;
+    int group;
+    int slot;
+
+    if (!rst_n) begin
+      egress_position = -1;
+      for (int s = 0; s < SLOTS; s++) active_map[s] = 255;
+    end else if (ln_tx_valid === 1'b1) begin
+      if (ln_tx_frame === 1'b1) begin
+        egress_frame = egress_position < 0 ? 0 : egress_frame + 1;
+        egress_position = 0;
+      end else if (egress_position >= 0) begin
+        egress_position++;
+        if (egress_position == FRAME_CYCLES) begin
+          fail($sformatf("no egress frame pulse after egress frame %0d", egress_frame));
+          egress_position = -1;
+        end
+      end
+
+      if (egress_position >= 0) begin
+        port_data[0] = ln_e_tx_data;
+        port_data[1] = ln_w_tx_data;
+        port_data[2] = ad_tx_data;
+        group = egress_position / 12;
+        for (int lane = 0; lane < 12; lane++) begin
+          slot = 12 * lane + egress_position % 12;
+          seen = port_data[lane / 4][8 * (3 - lane % 4) +: 8];
+          expected = expected_byte(slot, group);
+          if (!$isunknown(seen) && seen !== expected)
+            fail($sformatf("egress frame %0d group %0d slot %0d from %0d: %02h, %02h expected",
+                           egress_frame, group, slot, active_map[slot], seen, expected));
+          egress_bytes++;
+        end
+      end
     end
   end
 
@@ -246,8 +348,8 @@ module xc_xstate_tb;
     if (clk_checks < RUN_CLOCKS - 100 || pclk_checks < 100) fail("too few checks");
     if (frame_pulses < 2) fail($sformatf("%0d egress frame pulses, at least 2 expected", frame_pulses));
     $display("XSTATE SIGNATURE clk %08h pclk %08h", clk_signature, pclk_signature);
-    $display("XSTATE %s: %0d clk and %0d pclk checks, %0d APB transfers (%0d with slave error), %0d egress frame pulses, %0d unknown outputs",
-             failures == 0 ? "PASS" : "FAIL", clk_checks, pclk_checks, transfers, errors, frame_pulses, failures);
+    $display("XSTATE %s: %0d clk and %0d pclk checks, %0d APB transfers (%0d with slave error), %0d egress frame pulses, %0d egress bytes checked, %0d unknown outputs",
+             failures == 0 ? "PASS" : "FAIL", clk_checks, pclk_checks, transfers, errors, frame_pulses, egress_bytes, unknowns);
     $finish;
   end
 
