@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures come from
-the release runs (runs 020, 021 and 023, all on the same layout) unless a line says otherwise.
+the release runs (runs 020, 021, 023 and 024, all on the same layout) unless a line says otherwise.
 
 Outline and placement
 ---------------------

@@ -38,3 +38,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 022,2026-12-21,bench,,,,,,,second mutant draw (seed 2): 28 of 30 and 19 of 20 before the new cases; 29 of 30 and 20 of 20 after
 023,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run with the new bench cases: SIGNOFF PASS 31 checks with nothing open
 023,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 15c534b: passes end to end in 28 min; sky130 reference bench 5 of 5
+024,2026-12-21,bench,,,,,,,four-state run through two commits with NDF: 0 unknown outputs in RTL and routed netlist; two scratch faults caught
+024,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run on 7fb611a: SIGNOFF PASS 31 checks; make signoff from a clean clone passes end to end in 30 min

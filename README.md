@@ -10,19 +10,19 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.0, at commit `15c534b`. A whole run of the sign-off command with
+**Status.** Release 1.0, at commit `7fb611a`. A whole run of the sign-off command with
 `--record` on the layout that this commit builds gave `SIGNOFF PASS` (30 checks passed; frozen,
 rebuilt, levels and record not applicable), with the die-area goal in, 16 of 16 planted faults
 caught, and the equivalence proofs free of don't-care values (run 018). The release run,
 `signoff run signoff/xc.toml --release`, gave `SIGNOFF PASS xc: 31 passed` with nothing open
-(run 023), and the kit's extra DRC rules found no marker on the same layout (run 019).
+(runs 023 and 024), and the kit's extra DRC rules found no marker on the same layout (run 019).
 
-`make signoff` from a clean clone of `15c534b` with an empty build folder passed end to end in
-28 minutes (run 023). It rebuilt the layout and the views (the DEF equal to the recorded one
+`make signoff` from a clean clone of `7fb611a` with an empty build folder passed end to end in
+30 minutes (run 024). It rebuilt the layout and the views (the DEF equal to the recorded one
 byte for byte), its sign-off run gave `SIGNOFF PASS` with the record, the scan, four-state,
 target and views checks passed and failed on their bad cases, the sky130 reference netlist
 passed all five bench runs, and the cell-table and equivalence checks passed and failed on their
-bad cases. The RTL is that of run 018, and the clean build gave its layout byte for byte.
+bad cases. The RTL is that of run 018.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
 through the 144:1 selectors, whose weak gates drive long wires (run 018); hold by a scan input's
@@ -33,12 +33,15 @@ The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`
 reference reported three array reads in the map controller and the pointer engine that could
 index past their 12-lane arrays, so each now reads a view padded to 16 lanes. The outline was
 then frozen at the size that 46% starting utilization at 1.5:1 gave, and the floorplan sets it
-as fixed figures.
+as fixed figures. Later commits changed the bench and stated in the specification and the
+interface note what the RTL already did: when the APB slave takes a moved transfer's values
+(run 021), and what an early `sys_frame` in group 272 does to the walk and the egress bytes
+(run 022).
 
 ## Targets and results
 
 Figures come from the recorded sign-off run (`runs/signoff.csv`, run 018), the bench's
-coverage, mutant and reference figures from the release run and clean build of run 023, and,
+coverage, mutant and reference figures from the release runs and clean builds of runs 023 and 024, and,
 where sign-off does not measure them, from `make check-targets`, `make check-views`, `make scan-sim`,
 `make xstate-sim-netlist`, `make reference` and `make check-cell-table` on the same layout.
 
@@ -59,13 +62,13 @@ where sign-off does not measure them, from `make check-targets`, `make check-vie
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,659 of 5,659 flops in 12 chains; 142 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
 | DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules in every run, and with the kit's extra rules once (run 019); LVS clean | sign-off `drc`, `lvs` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 023) |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (runs 023 and 024) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 142 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,978 logic cells, 38,552 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20 (28 of 30 by the main bench alone, as a release counts); 99.7% lines, 98.7% branches | sign-off `mutants`, `coverage` (runs 022 and 023) |
 | Planted faults | every one caught | 16 of 16 (14 design faults for R1 to R5 and S1 to S6, one crossing, one floorplan) | sign-off `faults` |
 | Equivalence | synthesized and placed netlists | both proved with unknown reference values free | `make equiv-synth`, `make equiv-place` |
-| Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim`, `make xstate-sim-netlist` |
+| Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's, through two commits with NDF and every egress byte checked against the active page | `make xstate-sim`, `make xstate-sim-netlist` (run 024) |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
@@ -118,8 +121,8 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
   that hold the next frame's commit back for up to three frames; the specification does not
   state the outcome.
 - The scan simulation covers shifting only, with no capture and no timing, and the netlist
-  four-state run has no timing either. The four-state bench takes no commit, so crossbar data,
-  H-byte insertion and the page swap are not exercised in four states.
+  four-state run has no timing either. The four-state run takes two commits (run 024) but no
+  justification, no session that becomes ready and no reset during a commit.
 - The Liberty views carry no on-chip variation and model functional mode only; the chip applies
   its own derate (see the integration notes).
 - The IR figure assumes that the chip feeds every TopMetal1 strap of the block from its own
