@@ -320,6 +320,98 @@ first of those clocks, so a request cut short by ``presetn`` is either made as i
 A started map access completes. The core bounds its wait for an idle map cycle at 1024 clocks and
 then acknowledges with an error.
 
+Clock gating
+------------
+
+Release 1.0 gated only the slot store (132 fill bytes and 8 hold planes) and two registers of the
+map controller, 142 gates. Its workload power showed the 16 sessions' 1,712 flops and the
+pointer engine's 804 clocked every cycle (about 5.7 uW a flop), although almost all of them load
+only a few times a frame. Release 1.1 therefore adds gates to the sessions, the pointer engine and
+the map controller's register port.
+
+Every new gate is an ``xc_clock_gate`` (the kit's gate with a test enable) with its test enable
+on ``scan_en``, as the existing ones. Its enable is the OR of every condition under which a
+register behind it can take a new value, taken from the existing register code, so each
+register keeps its own load conditions and the gate only removes clocks in which it would hold.
+Where a group's conditions are spread over a walk, the enable is the walk's state decode plus a
+flag that is set in the clock after the walk, so the clock that leaves the walk still clears the
+group's valid bits. The RAM output registers are loaded from pins that change only after an
+enabled RAM clock, so their gate opens in the clock after each RAM access, from a registered copy
+of the RAM enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (per instance)
+     - Registers
+     - Enable
+     - Known
+   * - session control (16)
+     - ``slot``, ``armed``, ``count``, ``moved``, ``copy_a``, ``copy_b``, ``move_decided``
+       (29 flops)
+     - arm write, commit done, standby reload of the session's slot, evaluation clock (I2
+       group 270, t = 0), generator broadcast of the session's slot
+     - same clock, from registers through a compare of 8 or 10 bits
+   * - session copy A and copy B (32)
+     - walk latch and J1 capture of one copy (39 flops)
+     - restart, walk hit on the copy's source, J1 hit
+     - same clock, from registers through a compare of 8 or 10 bits
+   * - capture output (1)
+     - ``cap_q`` (96)
+     - capture RAM enabled in the previous clock
+     - a clock ahead
+   * - interpreter state output (1)
+     - ``istate_q`` (31)
+     - state RAM enabled in the previous clock
+     - a clock ahead
+   * - insert output, one per RAM (2)
+     - ``ins_q_byte`` and ``ins_q_en`` of lanes 0 to 5 and of lanes 6 to 11 (54 each)
+     - that insert RAM enabled in the previous clock
+     - a clock ahead
+   * - active entry (1)
+     - ``entry_active`` (96)
+     - active page read done
+     - same clock, from the map controller's done register
+   * - standby entry (1)
+     - ``entry_standby``, ``wb_mask`` (108)
+     - standby page read done, a generator decision, write-back done
+     - same clock
+   * - interpreter walk (1)
+     - interpreter pipeline with its H1 byte and the walk broadcast (150)
+     - step is INTERP, or it was INTERP in the clock before
+     - a clock ahead (decode of the step register)
+   * - generator walk (1)
+     - generator pipeline, decision stage and session broadcast (86)
+     - step is GEN_SLOTS, or it was GEN_SLOTS in the clock before
+     - a clock ahead
+   * - commit counters (1)
+     - walk counts, last-commit counts, commit done and partial (50)
+     - step is GEN_START or GEN_SLOTS, a page swap, commit done or partial set
+     - same clock
+   * - map register port (1)
+     - held request, lane, slot, data and wait count (29)
+     - request accepted, access issued, time-out, a request pending
+     - same clock
+
+These are 58 new gates, 200 in all, for 2,466 flops (44% of them). The pointer engine keeps its
+step machine, map port, commit decision, pointer read port, insertion flags and NDF age register
+on the free clock (79 flops), and the map controller its access pipeline, page swap, sweep and
+standby copy (21 flops), because each such group is small or loads nearly every clock. Six flops
+are new: the four registered RAM enables and the two walk flags.
+
+- Commit. The commit's own registers (commit done, the generator broadcast, the session's arm
+  and count) are all in the enables above, so a commit loads and clears exactly as before.
+- Resets. Every gated flop keeps its asynchronous reset, which acts without a clock. A core
+  reset alone clears the flops and the walk flags, so the gates stay closed until the next
+  enable. An APB reset alone reaches the core only through the crossing and the session
+  writes, which are enables.
+- Shift. ``scan_en`` opens every gate, so each chain shifts through every gated flop at every
+  clock. The chains, their count and their domains stay as they are. In capture
+  (``scan_en = 0``) each gate passes the functional enable.
+- Timing. The gate's enable is checked against the clock at the gate, which runs ahead of the
+  flops behind it by the subtree below the gate. The session enables come through the deepest
+  logic, a compare and an OR of five terms, against a period of 7.35 ns.
+
 Floorplan
 ---------
 
