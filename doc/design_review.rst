@@ -162,3 +162,56 @@ Second review
      - A standby write after arming made a session approve a source it never compared.
      - Such a write reloads copy B and clears the session's count.
      - ``test=regroom``, ``test=sessions`` (re-arm by a standby write)
+
+Clock gating review
+-------------------
+
+Release 1.1 adds 58 clock gates (see Clock gating in the specification). The changed plan was
+reviewed from the requirements and that plan alone, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - moderate
+     - If the interpreter walk ended with its last read, slot 143's state write and walk
+       broadcast would load two or three clocks after the step, behind a closed gate, and a
+       session armed on slot 143 would latch the previous frame's walk.
+     - None needed in the design: both walks drain inside their own step (two beats past slot 143
+       and past lane 11), and every register of the walk groups loads only while the step holds.
+       The plan now says so. The flag for the clock after the step clears the valid bits.
+     - every bench run on the gated RTL, early ``sys_frame`` at t = 1 and t = 3 of group 272
+       (``test=commit_rules``)
+   * - C2
+     - moderate
+     - If "pending" meant only the held-request flag, the clock that first sees a request would be
+       gated, and a second map write would repeat the first one's lane, slot and data.
+     - None needed: the address and data are registered at that clock in the crossing unit, which
+       stays on the free clock. The map port loads them when it accepts the request, which is in
+       the enable. The plan's wording is corrected.
+     - ``test=sessions`` and ``test=model`` (back-to-back map writes)
+   * - C3
+     - minor
+     - The plan's "commit done set" read as a held flag, which would clock 464 session flops every
+       cycle until software cleared it.
+     - ``commit_done`` is a one-clock pulse after the page swap. The plan's wording is corrected.
+     - ``test=sessions`` (commit of 16 sessions)
+   * - C4
+     - minor
+     - The only IHP gate cell reaches 150 ps of output slew at about 35 fF, so a gate driving its
+       flops directly breaks the clock-pin slew.
+     - None in the RTL: the tree builder puts a subtree behind every gate with the tree's fanout
+       and slew bounds, as for the 142 gates of release 1.0. Sign-off's clock-pin slew check
+       covers it.
+     - sign-off ``electrical`` on the release 1.1 layout
+   * - C5
+     - minor
+     - "200 in all, for 2,466 flops" counted only the new gates' flops.
+     - Reworded: the 58 new gates serve 2,466 flops, all 200 about 4,700.
+     - none needed

@@ -386,14 +386,19 @@ of the RAM enable.
      - a clock ahead
    * - commit counters (1)
      - walk counts, last-commit counts, commit done and partial (50)
-     - step is GEN_START or GEN_SLOTS, a page swap, commit done or partial set
+     - step is GEN_START or GEN_SLOTS, a page swap, or the one-clock commit done or partial
+       pulse still set
      - same clock
    * - map register port (1)
      - held request, lane, slot, data and wait count (29)
-     - request accepted, access issued, time-out, a request pending
+     - request accepted or pending (an issued access and a time-out are only seen while it is
+       pending)
      - same clock
 
-These are 58 new gates, 200 in all, for 2,466 flops (44% of them). The pointer engine keeps its
+These are 58 new gates, 200 in all. The new gates serve 2,466 flops (44% of all flops), and all
+200 about 4,700 (83%). Both walks drain their pipelines inside their own step (the interpreter
+walk runs two beats past slot 143, the generator walk two past lane 11), so the clock after the
+step only clears valid bits. The pointer engine keeps its
 step machine, map port, commit decision, pointer read port, insertion flags and NDF age register
 on the free clock (79 flops), and the map controller its access pipeline, page swap, sweep and
 standby copy (21 flops), because each such group is small or loads nearly every clock. Six flops
@@ -409,8 +414,11 @@ are new: the four registered RAM enables and the two walk flags.
   clock. The chains, their count and their domains stay as they are. In capture
   (``scan_en = 0``) each gate passes the functional enable.
 - Timing. The gate's enable is checked against the clock at the gate, which runs ahead of the
-  flops behind it by the subtree below the gate. The session enables come through the deepest
-  logic, a compare and an OR of five terms, against a period of 7.35 ns.
+  flops behind it by the subtree below the gate (about 0.9 ns for the largest). The session
+  enables come through the deepest logic, a compare and an OR of five terms, about 3.5 ns at the
+  slow corner against some 5.6 ns available.
+- Tree. A gate drives only the subtree that the tree builder puts behind it, with the same
+  fanout and slew bounds as the rest of the tree, so no buffer is written into the RTL.
 
 Floorplan
 ---------
