@@ -3,6 +3,9 @@
 # chains 0 to 10 shift in clk and chain 11 in pclk.
 
 set chain_clocks {clk 11 pclk 1}
+# The scan-enable tree's leaves drive eight pins within a few tens of microns, which a buf_2
+# does well inside the 40 ns shift period.
+set tree_leaf_buffer sg13g2_buf_2
 set tree_buffer sg13g2_buf_4
 set tree_fanout 8
 
@@ -88,21 +91,25 @@ proc remove_unread {net} {
     }
 }
 
-# Splits pins by the median of x or y, in turn, until each group fits one buffer.
+# Splits pins by x or y, in turn, until each group fits one buffer. The first part takes a whole
+# number of full groups, so every group but one is full. Split at the median, 5,860 pins gave
+# 1,024 groups of five or six.
 proc split_groups {pins size {by_x 1}} {
     if {[llength $pins] <= $size} { return [list $pins] }
     set index [expr {$by_x ? 1 : 2}]
     set sorted [lsort -integer -index $index $pins]
-    set half [expr {[llength $sorted] / 2}]
+    set groups [expr {([llength $sorted] + $size - 1) / $size}]
+    set half [expr {$groups / 2 * $size}]
     concat [split_groups [lrange $sorted 0 $half-1] $size [expr {!$by_x}]] \
         [split_groups [lrange $sorted $half end] $size [expr {!$by_x}]]
 }
 
 # A buffer tree from root_net to the pins, built level by level from the pins up.
-proc build_tree {root_net pins prefix master fanout} {
+proc build_tree {root_net pins prefix leaf_master master fanout} {
     set level 0
     set count 0
     while {[llength $pins] > $fanout} {
+        set cell [expr {$level == 0 ? $leaf_master : $master}]
         set parents {}
         set index 0
         foreach group [split_groups $pins $fanout] {
@@ -117,7 +124,7 @@ proc build_tree {root_net pins prefix master fanout} {
             }
             set x [expr {$sum_x / [llength $group]}]
             set y [expr {$sum_y / [llength $group]}]
-            set buffer [add_buffer "${prefix}_${level}_$index" $master $root_net $net $x $y]
+            set buffer [add_buffer "${prefix}_${level}_$index" $cell $root_net $net $x $y]
             lappend parents [list [$buffer findITerm A] $x $y]
             incr index
             incr count
@@ -237,7 +244,7 @@ foreach inst $flops {
     $sce disconnect
     lappend pins [list $sce {*}[centre $inst]]
 }
-set tree_buffers [build_tree $enable_net $pins scan_en_tree $tree_buffer $tree_fanout]
+set tree_buffers [build_tree $enable_net $pins scan_en_tree $tree_leaf_buffer $tree_buffer $tree_fanout]
 
 # Repair would otherwise rebuild the tree out of inverters and break its fanout limit.
 set_dont_touch [get_cells scan_en_tree_*]
