@@ -19,7 +19,7 @@ endif
 
 export BUILD_DIR FUNC_SDC NETLIST
 
-STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_fill 10_eco final
+STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_fill 10_eco_slow 10_eco final
 PLACED = $(BUILD_DIR)/5_place.def
 EARLY_DIR ?= build/signoff/xc.early
 
@@ -75,15 +75,24 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pins.odb flow/place.tcl flow/scan_stitc
 	@grep -E "^Placed:" $(BUILD_DIR)/place.log
 
 # CLOCK TREE AND ROUTING
-# Global routing must end with no gcell edge that has more wires than free tracks.
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+# Hold is repaired after the tree and after global routing in a session for each corner, fast
+# first. Global routing must end with no gcell edge that has more wires than free tracks.
+run_hold = HOLD_STAGE=$(1) HOLD_CORNER=$(2) $(layout) $(BACKEND_THREADS) flow/hold.tcl > $(BUILD_DIR)/hold_$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/hold_$(1)_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/hold_$(1)_$(2).log; \
+	grep -E "^Hold:" $(BUILD_DIR)/hold_$(1)_$(2).log
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_COMMON)
 	$(call run_stage,cts,$(BACKEND_THREADS))
 	@grep -E "^Clock tree:" $(BUILD_DIR)/cts.log
+	@$(call run_hold,6_cts,fast)
+	@$(call run_hold,6_cts,slow)
 
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/hold.tcl $(FLOW_COMMON)
 	$(call run_stage,route,$(BACKEND_THREADS))
 	@grep -E "^Global route:" $(BUILD_DIR)/route.log
-	@! grep -E "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/route.log || { rm -f $@; exit 1; }
+	@$(call run_hold,7_route,fast)
+	@$(call run_hold,7_route,slow)
+	@! grep -E "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/route.log $(BUILD_DIR)/hold_7_route_*.log || { rm -f $@; exit 1; }
 
 $(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/7_route.odb flow/droute.tcl $(FLOW_COMMON)
 	$(call run_stage,droute,$(BACKEND_THREADS))
@@ -95,8 +104,13 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/8_droute.odb flow/fill.tcl $(FLOW_COMMON)
 	$(call run_stage,fill,$(BACKEND_THREADS))
 	@grep -E "^Fill:" $(BUILD_DIR)/fill.log
 
+# The ECO runs a pass for each corner: setup, limits and hold at the slow one, then hold at the
+# fast one.
 $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_fill.odb flow/eco.tcl $(FLOW_COMMON)
-	$(call run_stage,eco,$(BACKEND_THREADS))
+	ECO_CORNER=slow ECO_FROM=9_fill ECO_TO=10_eco_slow $(call run_stage,eco,$(BACKEND_THREADS))
+	@grep -E "^ECO:" $(BUILD_DIR)/eco.log
+	mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_slow.log
+	ECO_CORNER=fast ECO_FROM=10_eco_slow ECO_TO=10_eco $(call run_stage,eco,$(BACKEND_THREADS))
 	@grep -E "^ECO:" $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/10_eco.odb

@@ -3,6 +3,7 @@ set ::clock_tree_built 0
 open_stage 5_place 1 {slow fast}
 file delete $build/6_cts.settings
 set_dont_use $dont_use_cells
+set_data_transition
 
 # PORT REGISTER REGIONS
 # The regions held the port registers at their pins through global placement. Later stages only
@@ -17,14 +18,18 @@ foreach region [[block] getRegions] {
 estimate_parasitics -placement
 
 # CLOCK TREES
-# The cells' fanout limit of 8 binds the tree too, so no leaf buffer drives more than 8 sinks,
-# and long root wires are buffered every 160 um. The RAMs' clock pins are sinks of the register
-# tree like any flop. Bounds on skew and slew, where the tree builder takes them, come from the
-# tools' options.
+# The cells' fanout limit of 8 binds the tree too, so no leaf buffer drives more than 8 sinks.
+# Trunk wires are buffered every 600 um, where a Metal4 run adds some 20 ps and keeps the slew of
+# a buf_8 far below the leaves' 150 ps; at 160 um the trunk alone took 11 stages across the die.
+# The tree is built of buffers only: inverters served mainly as finer delay steps behind the
+# gates, and a buffer tree of the same reach needs 40% fewer cells (the derivation is in the
+# specification, Clock tree). The RAMs' clock pins are sinks of the register tree like any flop.
+# Bounds on skew and slew, where the tree builder takes them, come from the tools' options.
 set tree_fanout 8
-set tree_distance 160
+set tree_distance 600
+set tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size $tree_fanout -distance_between_buffers $tree_distance \
-    {*}[tool_options clock_tree_synthesis]
+    -buf_list $tree_cells {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $build/6_cts_tree.rpt
 
 # CONSTRAINTS BEHIND THE TREE
@@ -35,15 +40,14 @@ estimate_parasitics -placement
 set ram_clock_pins [set_ram_hold_margin]
 
 # REPAIR AT BOTH CORNERS
+# Hold is repaired in sessions of one corner each (flow/hold.tcl). With both corners loaded, the
+# fast corner takes the slow corner's latency up to each clock gate, and release 1.0 got some
+# 1,700 hold cells for misses that sign-off, one corner at a time, does not see (run 025).
 repair_design
 repair_timing -setup
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 connect_supplies
-set hold_cells [expr {[llength [[block] getInsts]] - [dict size $before_hold]}]
-set ram_cells [llength [ram_hold_cells $before_hold]]
 
 clear_ram_hold_margin
 
@@ -96,13 +100,11 @@ report_stage_timing $build/6_cts_timing.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "Clock tree: setup %.3f ns, hold %.3f ns, total negative slack %.2f ns, %d cells added by hold repair, %d of them on RAM inputs" \
-    $setup $hold $tns $hold_cells $ram_cells]
+puts [format "Clock tree: setup %.3f ns, hold %.3f ns before hold repair, total negative slack %.2f ns" \
+    $setup $hold $tns]
 record_setting 6_cts setup_ns [format %.3f $setup]
 record_setting 6_cts hold_ns [format %.3f $hold]
 record_setting 6_cts tns_ns [format %.3f $tns]
-record_setting 6_cts hold_cells $hold_cells
-record_setting 6_cts ram_hold_cells $ram_cells
 dict for {name value} $tree_figures {
     record_setting 6_cts $name [format %.3f $value]
 }

@@ -1,14 +1,21 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_stage 9_fill 1 {slow fast}
-file delete $build/10_eco.settings
+# Two passes, one corner each: the slow one repairs setup, limits and hold at that corner, the
+# fast one hold at its own. With both corners loaded, the fast corner takes the slow corner's
+# latency up to each clock gate and repairs hold misses that sign-off does not see.
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_stage $from 1 $corner
+file delete $build/$to.settings
 set_dont_use $dont_use_cells
+set_data_transition
 set_ram_hold_margin
 
 # ROUTED PARASITICS
 # The fill stage extracted them. Extracting here would drop the router's patches from the database
 # that this stage writes.
-read_corner_parasitics $build/9_fill
+read_corner_parasitics $build/$from $corner
 
 proc limit_violations {} {
     set count 0
@@ -23,19 +30,20 @@ proc eco_figures {} {
 }
 
 # SETUP MARGIN
-# Detailed routing has read up to 0.5 ns worse than global routing on the crossbar's select paths,
-# whose weak gates drive wires that the router lengthened, so the stage repairs every path that
-# meets the clock by less than 0.3 ns on the extracted parasitics.
-set setup_margin 0.3
+# The stage starts from extracted parasitics, so the margin only covers the nets that it routes
+# anew and the gap to sign-off. On release 1.0 the stage ended at +0.315 ns and sign-off read
+# +0.338 ns on the same layout (run 025), so 0.1 ns leaves four times that gap.
+set setup_margin 0.1
 
 lassign [eco_figures] setup hold limits
-puts [format "ECO: before, setup %.3f ns, hold %.3f ns with the RAM margin, %d limit violations" $setup $hold $limits]
-record_setting 10_eco setup_before_ns [format %.3f $setup]
-record_setting 10_eco hold_before_ns [format %.3f $hold]
-record_setting 10_eco limits_before $limits
+set setup_wanted [expr {$corner eq "slow" && $setup < $setup_margin}]
+puts [format "ECO: %s corner before, setup %.3f ns, hold %.3f ns with the RAM margin, %d limit violations" $corner $setup $hold $limits]
+record_setting $to setup_before_ns [format %.3f $setup]
+record_setting $to hold_before_ns [format %.3f $hold]
+record_setting $to limits_before $limits
 set changed_nets {}
 
-if {$setup < $setup_margin || $hold < 0 || $limits > 0} {
+if {$setup_wanted || $hold < 0 || $limits > 0} {
     # REPAIR
     # Fill cells make way for the repair and come back afterwards.
     remove_fillers
@@ -55,7 +63,7 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0} {
 
     global_route -start_incremental
     if {$limits > 0} { repair_design }
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+    if {$setup_wanted} { repair_timing -setup -setup_margin $setup_margin }
     repair_timing -hold -hold_margin $hold_margin
 
     # LEGAL PLACES
@@ -100,28 +108,28 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0} {
     global_route -end_incremental
 
     # ROUTING
-    detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
 
     # CLEAN-UP ROUNDS
     # Rerouted long nets can break the antenna rules again, and a few cut-spacing markers can stay
     # beside the RAM grid. Diodes go where the antenna check asks, the nets named in the markers
     # lose their wires, and the router runs again, up to three times.
     for {set round 1} {$round <= 3} {incr round} {
-        set markers [drc_markers $build/10_eco_drc.rpt]
+        set markers [drc_markers $build/${to}_drc.rpt]
         set antennas [check_antennas]
         puts "ECO: clean-up round $round, $markers routing markers, $antennas antenna violations"
         if {$markers == 0 && $antennas == 0} break
         if {$antennas > 0} {
             repair_antennas -ratio_margin 30
         }
-        foreach name [marked_nets $build/10_eco_drc.rpt] {
+        foreach name [marked_nets $build/${to}_drc.rpt] {
             set net [[block] findNet $name]
             if {$net eq "NULL" || [$net isSpecial]} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             lappend changed_nets $name
         }
-        detailed_route -output_drc $build/10_eco_drc.rpt -verbose 1
+        detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
     }
 
     # FILL
@@ -130,25 +138,25 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0} {
     check_placement
 }
 puts "ECO: [llength $changed_nets] nets routed anew"
-record_setting 10_eco changed_nets [llength $changed_nets]
+record_setting $to changed_nets [llength $changed_nets]
 
-save_stage 10_eco
+save_stage $to
 
 # CHECKS AND TIMING
-set violations [detailed_route_markers $build/10_eco_drc.rpt]
+set violations [detailed_route_markers $build/${to}_drc.rpt]
 set antennas [check_antennas]
-extract_corners $build/10_eco
+extract_corners $build/$to $corner
 lassign [eco_figures] setup hold limits
 clear_ram_hold_margin
-report_stage_timing $build/10_eco_timing.rpt
+report_stage_timing $build/${to}_timing.rpt $corner
 set sdc_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: after, setup %.3f ns, hold %.3f ns (%.3f with the RAM margin), %d limit violations, %d routing violations, %d antenna violations" \
-    $setup $sdc_hold $hold $limits $violations $antennas]
-record_setting 10_eco setup_ns [format %.3f $setup]
-record_setting 10_eco hold_ns [format %.3f $sdc_hold]
-record_setting 10_eco limits $limits
-record_setting 10_eco violations $violations
-record_setting 10_eco antenna_violations $antennas
+puts [format "ECO: %s corner after, setup %.3f ns, hold %.3f ns (%.3f with the RAM margin), %d limit violations, %d routing violations, %d antenna violations" \
+    $corner $setup $sdc_hold $hold $limits $violations $antennas]
+record_setting $to setup_ns [format %.3f $setup]
+record_setting $to hold_ns [format %.3f $sdc_hold]
+record_setting $to limits $limits
+record_setting $to violations $violations
+record_setting $to antenna_violations $antennas
 set ram_cells [ram_hold_cells_now]
 puts "ECO: $ram_cells hold cells on RAM inputs in the final layout"
-record_setting 10_eco ram_hold_cells $ram_cells
+record_setting $to ram_hold_cells $ram_cells

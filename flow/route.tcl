@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 open_stage 6_cts 1 {slow fast}
 file delete $build/7_route.settings
 set_dont_use $dont_use_cells
+set_data_transition
 set_ram_hold_margin
 
 # LAYERS
@@ -21,14 +22,12 @@ puts [format "Global route: setup %.3f ns before repair" $routed_setup]
 record_setting 7_route setup_before_repair_ns [format %.3f $routed_setup]
 
 # REPAIR ON GLOBAL ROUTES
+# Hold follows in sessions of one corner each (flow/hold.tcl), as after the clock tree.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-set ram_cells [llength [ram_hold_cells $before_hold]]
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 20
@@ -49,12 +48,11 @@ foreach inst [[block] getInsts] {
 }
 set core [[block] getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-puts [format "Global route: setup %.3f ns, hold %.3f ns, total negative slack %.2f ns, %d more hold cells on RAM inputs, utilization %.1f%%" \
-    $setup $hold $tns $ram_cells $utilization]
+puts [format "Global route: setup %.3f ns, hold %.3f ns before hold repair, total negative slack %.2f ns, utilization %.1f%%" \
+    $setup $hold $tns $utilization]
 record_setting 7_route setup_ns [format %.3f $setup]
 record_setting 7_route hold_ns [format %.3f $hold]
 record_setting 7_route tns_ns [format %.3f $tns]
-record_setting 7_route ram_hold_cells $ram_cells
 record_setting 7_route area_um2 [format %.0f $area]
 record_setting 7_route utilization_pct [format %.1f $utilization]
 

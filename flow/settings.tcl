@@ -71,9 +71,25 @@ proc set_kit_cut_resistances {} {
     }
 }
 
-# Estimates take the platform's wire values with the same cut resistances and capacitance scales.
+# DATA TRANSITION
+# Repair holds data nets to 0.8 ns at the slow corner. Release 1.0 left 283 nets of the crossbar's
+# select and data logic between 1.0 and 1.8 ns, where the single-strength gates that they drive
+# lost most of the setup margin (run 025). Liberty's own limit is 2.5 ns.
+set data_transition 0.8
+proc set_data_transition {} {
+    global data_transition
+    set_max_transition $data_transition [current_design]
+}
+
+# Estimates take the platform's wire values with the same cut resistances and capacitance scales,
+# but each layer's capacitance as fitted to the extraction of release 1.0's routed layout (18,462
+# nets, run 025). The platform gives Metal1 no capacitance and Metal5 0.62 of the extracted, so
+# repair on global routes saw long Metal5 nets of the crossbar's select logic about 1.4 times too
+# light, and detailed routing then lost up to 0.5 ns on them.
+set layer_capacitance {Metal1 8.87e-5 Metal2 9.95e-5 Metal3 1.540e-4 Metal4 1.580e-4 Metal5 1.391e-4}
+
 proc set_corner_rc {corners} {
-    global platform corner_capacitance cut_resistances
+    global platform corner_capacitance cut_resistances layer_capacitance
     set file [open $platform/setRC.tcl]
     set text [read $file]
     close $file
@@ -82,6 +98,9 @@ proc set_corner_rc {corners} {
         set scale [dict get $corner_capacitance $corner]
         foreach {line layer resistance capacitance} [regexp -all -inline -line \
                 {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+            if {[dict exists $layer_capacitance $layer]} {
+                set capacitance [dict get $layer_capacitance $layer]
+            }
             set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$scene
         }
         foreach {line kind resistance capacitance} [regexp -all -inline -line \
@@ -96,25 +115,30 @@ proc set_corner_rc {corners} {
 
 # Extracts the routed design into STEM.spef, and reads it back at each corner with its capacitance
 # scale. The database must be written before, since extraction drops the router's patches.
-proc extract_corners {stem} {
+proc extract_corners {stem {corners {slow fast}}} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $stem.spef
-    read_corner_parasitics $stem
+    read_corner_parasitics $stem $corners
 }
 
-proc read_corner_parasitics {stem} {
+proc read_corner_parasitics {stem {corners {slow fast}}} {
     global corner_capacitance
     set file [open $stem.spef]
     set text [read $file]
     close $file
-    dict for {corner scale} $corner_capacitance {
+    foreach corner $corners {
+        set scale [dict get $corner_capacitance $corner]
         set at [string first "*C_UNIT 1 PF" $text]
         if {$at < 0} { error "$stem.spef has no capacitance unit of 1 PF" }
         set file [open $stem.$corner.spef w]
         puts -nonewline $file [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
         close $file
-        read_spef -corner $corner $stem.$corner.spef
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $stem.$corner.spef
+        } else {
+            read_spef $stem.$corner.spef
+        }
     }
 }
 
@@ -220,13 +244,15 @@ proc port_flops {port} {
 
 # HOLD MARGINS
 # Hold repair keeps 0.05 ns in hand everywhere, since 0.03 left 0.2 ps at sign-off on a scan
-# input. The RAMs' inputs get 0.05 ns of clock uncertainty on top of the clocks' 0.05 ns, so
-# their margin is 0.1 ns, because hold into the RAMs reads worse at sign-off than in the flow.
-# Only the repair sees this; the SDC keeps 0.05 ns.
+# input. The RAMs' inputs get 0.02 ns of clock uncertainty on top of the clocks' 0.05 ns, since
+# the flow's hold slack at the RAM pins came within -0.015 to +0.010 ns of sign-off's on release
+# 1.0 (run 025). Only the repair sees this; the SDC keeps 0.05 ns.
 set hold_margin 0.05
+set ram_hold_margin 0.02
 proc set_ram_hold_margin {} {
+    global ram_hold_margin
     set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-    set_clock_uncertainty -hold [expr {0.05 + 0.05}] $pins
+    set_clock_uncertainty -hold [expr {0.05 + $ram_hold_margin}] $pins
     return $pins
 }
 
@@ -315,13 +341,16 @@ proc detailed_route_markers {report} {
     drc_markers $report
 }
 
-# Setup at the slow corner, hold at the fast one, and the limits.
-proc report_stage_timing {report} {
+# Setup at the slow corner, hold at the fast one, and the limits. A session of one corner reports
+# both at that corner.
+proc report_stage_timing {report {corners {slow fast}}} {
+    set setup_corner [expr {[llength $corners] > 1 ? [list -corner slow] : {}}]
+    set hold_corner [expr {[llength $corners] > 1 ? [list -corner fast] : {}}]
     report_worst_slack -max -digits 3 > $report
     report_worst_slack -min -digits 3 >> $report
     report_tns -digits 3 >> $report
-    report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
-    report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay max {*}$setup_corner -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min {*}$hold_corner -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
