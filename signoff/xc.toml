@@ -1,10 +1,14 @@
 include = ["signoff/xc.limits.toml", "signoff/xc.faults_design.toml", "signoff/xc.faults_flow.toml"]
 design = "design.json"
 
+# A layout built in another folder under build/ is judged with -D build=FOLDER.
+[vars]
+build = "xc"
+
 [files]
-synth = "build/xc/synth.v"
-def = "build/xc/final.def"
-gds = "build/xc/final.gds"
+synth = "build/$build/synth.v"
+def = "build/$build/final.def"
+gds = "build/$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -81,6 +85,17 @@ output_ns = [0.0, 8.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# RELEASE 1.1 GOALS
+# Release 1.0 (commit 7fb611a) gave 44.0 mW at the workload.
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+# Release 1.0 gave 764,768 um2 of standard cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 764768
 
 [power]
 workload = "test=workload"
