@@ -350,6 +350,7 @@ module xc #(
     xc_session u_unit (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .arm_write      (arm_write[n]),
       .arm_value      (arm_value),
       .arm_slot       (arm_slot),

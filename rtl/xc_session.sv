@@ -2,6 +2,7 @@
 module xc_session (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // SESSION WRITE AND STANDBY SNOOP
   input  logic             arm_write,
@@ -57,6 +58,8 @@ module xc_session (
   logic [7:0] j1_b;
   logic       confirmed_a;
   logic       confirmed_b;
+  logic       control_enable;
+  logic       control_clk;
 
   always_comb begin
     copies_valid = (copy_a != copy_b) & (copy_a < SLOTS) & (copy_b < SLOTS);
@@ -69,10 +72,22 @@ module xc_session (
     ready        = count == 2'd3;
   end
 
+  // CONTROL CLOCK GATE
+  assign control_enable = arm_write | commit_done | reload_b | evaluate
+                          | (gen_slot_valid & (gen_slot == slot));
+
+  xc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // COPIES
   xc_session_copy u_copy_a (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .source        (copy_a),
     .restart       (restart_a),
     .walk_valid    (walk_valid),
@@ -92,6 +107,7 @@ module xc_session (
   xc_session_copy u_copy_b (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .source        (copy_b),
     .restart       (restart_b),
     .walk_valid    (walk_valid),
@@ -110,7 +126,7 @@ module xc_session (
 
   // ARM, COUNT AND DISARM
   // Session writes are refused while a commit is pending, so an arm never meets commit_done.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot   <= '0;
       armed  <= 1'b0;
@@ -143,7 +159,7 @@ module xc_session (
   end
 
   // The generator names every egress slot once in the walk of a taken commit.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       move_decided <= 1'b0;
     end else if (gen_slot_valid && gen_slot == slot) begin

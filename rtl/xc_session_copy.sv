@@ -2,6 +2,7 @@
 module xc_session_copy (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       source,         // ingress slot of the copy
   input  logic             restart,        // copy (re)loaded, forget what was latched
   input  logic             walk_valid,
@@ -30,6 +31,7 @@ module xc_session_copy (
   logic       walk_hit;
   logic       j1_hit;
   logic [7:0] lane_byte;
+  logic       copy_clk;
 
   // SOURCE POSITION
   // source = 12*lane + t, so source/4 = 3*lane + t/4.
@@ -64,10 +66,18 @@ module xc_session_copy (
     confirmed = normal & (used_pointer == pointer);
   end
 
+  // CLOCK GATE
+  xc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (restart | walk_hit | j1_hit),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
   // WALK LATCH AND J1 CAPTURE
   // A restart clears the state and the pointer used, so a frame counts only after a walk and a
   // capture that both came after the copy was loaded.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       normal       <= 1'b0;
       pointer      <= '0;
