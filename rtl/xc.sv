@@ -276,6 +276,7 @@ module xc #(
   xc_ptr_engine u_ptr_engine (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .i1_valid            (i1_valid),
     .i1_frame            (i1_frame),
     .i1_t                (i1_t),

@@ -2,6 +2,7 @@
 module xc_ptr_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             i1_valid,
   input  logic             i1_frame,
@@ -314,6 +315,22 @@ module xc_ptr_engine (
     end
   end
 
+  // WALK TAILS
+  // Each walk gate stays open for one clock after its step, because that clock still clears the
+  // walk's valid bits.
+  logic interpreter_tail;
+  logic generator_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interpreter_tail <= 1'b0;
+      generator_tail   <= 1'b0;
+    end else begin
+      interpreter_tail <= step == INTERP;
+      generator_tail   <= step == GEN_SLOTS;
+    end
+  end
+
   // INTERPRETER PIPELINE
   logic       ip_valid;
   logic [7:0] ip_slot;
@@ -322,8 +339,16 @@ module xc_ptr_engine (
   logic       interp_valid;
   logic [7:0] interp_slot;
   logic [30:0] interp_state;
+  logic       interpreter_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  xc_clock_gate u_interpreter_gate (
+    .clk         (clk),
+    .enable      ((step == INTERP) | interpreter_tail),
+    .test_enable (scan_en),
+    .gated_clk   (interpreter_clk)
+  );
+
+  always_ff @(posedge interpreter_clk or negedge rst_n) begin
     if (!rst_n) begin
       ip_valid <= 1'b0;
       ip_slot  <= '0;
@@ -345,7 +370,7 @@ module xc_ptr_engine (
   end
 
   xc_ptr_interp u_interp (
-    .clk       (clk),
+    .clk       (interpreter_clk),
     .rst_n     (rst_n),
     .advance   (advance & (step == INTERP)),
     .flush     (step != INTERP),
@@ -367,7 +392,7 @@ module xc_ptr_engine (
     .group   (j1_group)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge interpreter_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_valid    <= 1'b0;
       walk_slot     <= '0;
@@ -397,10 +422,18 @@ module xc_ptr_engine (
   logic [1:0] new_state;
   logic [9:0] new_pointer;
   logic [1:0] new_age;
+  logic       generator_clk;
 
   assign query_slot = issue_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  xc_clock_gate u_generator_gate (
+    .clk         (clk),
+    .enable      ((step == GEN_SLOTS) | generator_tail),
+    .test_enable (scan_en),
+    .gated_clk   (generator_clk)
+  );
+
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       g1_valid    <= 1'b0;
       g1_lane     <= '0;
@@ -479,7 +512,7 @@ module xc_ptr_engine (
 
   assign decide = advance & (step == GEN_SLOTS) & g1_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       gd_valid   <= 1'b0;
       gd_lane    <= '0;
@@ -508,15 +541,36 @@ module xc_ptr_engine (
   // ENTRY BUFFER AND WRITE-BACKS
   // A slot that stays behind gets its active entry, and a move onto a LOP source gets code 255,
   // both written into the standby entry after the 12 lanes of the word are decided.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+  logic standby_clk;
+
+  xc_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      ((step == READ_ACTIVE) & gen_done),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_active  <= '0;
+      entry_active <= '0;
+    end else if (step == READ_ACTIVE && gen_done) begin
+      entry_active <= gen_rdata;
+    end
+  end
+
+  xc_clock_gate u_standby_gate (
+    .clk         (clk),
+    .enable      (((step == READ_STANDBY) & gen_done) | decide | ((step == WRITE_BACK) & gen_done)),
+    .test_enable (scan_en),
+    .gated_clk   (standby_clk)
+  );
+
+  always_ff @(posedge standby_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_standby <= '0;
       wb_mask       <= '0;
     end else begin
-      if (step == READ_ACTIVE && gen_done) begin
-        entry_active <= gen_rdata;
-      end
       if (step == READ_STANDBY && gen_done) begin
         entry_standby <= gen_rdata;
       end
@@ -583,8 +637,17 @@ module xc_ptr_engine (
   logic [7:0] count_sessions;
   logic [7:0] count_slots;
   logic [7:0] count_ndf;
+  logic       counter_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  xc_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      ((step == GEN_START) | (step == GEN_SLOTS) | page_swapped | commit_done |
+                  commit_partial),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_sessions      <= '0;
       count_slots         <= '0;
@@ -616,7 +679,7 @@ module xc_ptr_engine (
   end
 
   // SESSION BROADCAST
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_slot_valid <= 1'b0;
       gen_slot       <= '0;
@@ -813,21 +876,84 @@ module xc_ptr_engine (
   );
 
   // RAM OUTPUT REGISTERS
-  // Loaded every clock straight from the pins, and valid in the clock after a read.
+  // Loaded straight from the pins, and valid in the clock after a read. A RAM's outputs change
+  // only after a clock in which it was enabled, so its register loads only in the clock after
+  // one, from a registered copy of the enable.
+  logic       capture_access;
+  logic       istate_access;
+  logic [1:0] insert_access;
+  logic       capture_clk;
+  logic       istate_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_q      <= '0;
-      istate_q   <= '0;
-      ndf_age_q  <= '0;
-      ins_q_byte <= '0;
-      ins_q_en   <= '0;
+      capture_access <= 1'b0;
+      istate_access  <= 1'b0;
+      insert_access  <= '0;
+      ndf_age_q      <= '0;
     end else begin
-      cap_q      <= {cap_read_data[1][47:0], cap_read_data[0][47:0]};
-      istate_q   <= istate_read_data[30:0];
-      ndf_age_q  <= gstate_read_data[19:18];
-      ins_q_byte <= {ins_read_data[1][47:0], ins_read_data[0][47:0]};
-      ins_q_en   <= {ins_read_data[1][53:48], ins_read_data[0][53:48]};
+      capture_access <= cap_enable;
+      istate_access  <= istate_enable;
+      insert_access  <= ins_enable;
+      ndf_age_q      <= gstate_read_data[19:18];
     end
+  end
+
+  xc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_access),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_q <= '0;
+    end else begin
+      cap_q <= {cap_read_data[1][47:0], cap_read_data[0][47:0]};
+    end
+  end
+
+  xc_clock_gate u_istate_gate (
+    .clk         (clk),
+    .enable      (istate_access),
+    .test_enable (scan_en),
+    .gated_clk   (istate_clk)
+  );
+
+  always_ff @(posedge istate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      istate_q <= '0;
+    end else begin
+      istate_q <= istate_read_data[30:0];
+    end
+  end
+
+  // One gate per insert RAM, as the generator writes one RAM at a time.
+  for (genvar r = 0; r < 2; r++) begin : g_insert_output
+    logic            insert_clk;
+    logic [5:0][7:0] q_byte;
+    logic [5:0]      q_en;
+
+    xc_clock_gate u_insert_gate (
+      .clk         (clk),
+      .enable      (insert_access[r]),
+      .test_enable (scan_en),
+      .gated_clk   (insert_clk)
+    );
+
+    always_ff @(posedge insert_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q_byte <= '0;
+        q_en   <= '0;
+      end else begin
+        q_byte <= ins_read_data[r][47:0];
+        q_en   <= ins_read_data[r][53:48];
+      end
+    end
+
+    assign ins_q_byte[6*r +: 6] = q_byte;
+    assign ins_q_en[6*r +: 6]   = q_en;
   end
 
   // INSERTION
