@@ -68,6 +68,7 @@ module xc_map_ctrl (
   logic             sel_load;
   logic             sel_clk;
   logic             capture_clk;
+  logic             port_clk;
   logic             gen_issued;
   logic             acc_issued;
   logic [11:0][7:0] capture;
@@ -301,7 +302,14 @@ module xc_map_ctrl (
   // REGISTER PORT
   // The request is decoded into lane and slot when taken, and waits at most 1024 clocks for an
   // idle cycle before it ends with an error.
-  always_ff @(posedge clk or negedge rst_n) begin
+  xc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (acc_accept | acc_pending),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_pending     <= 1'b0;
       acc_wait        <= '0;
