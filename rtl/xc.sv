@@ -276,6 +276,7 @@ module xc #(
   xc_ptr_engine u_ptr_engine (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .i1_valid            (i1_valid),
     .i1_frame            (i1_frame),
     .i1_t                (i1_t),
@@ -350,6 +351,7 @@ module xc #(
     xc_session u_unit (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .arm_write      (arm_write[n]),
       .arm_value      (arm_value),
       .arm_slot       (arm_slot),
