@@ -3,7 +3,6 @@ set ::clock_tree_built 0
 open_stage 5_place 1 {slow fast}
 file delete $build/6_cts.settings
 set_dont_use $dont_use_cells
-set_data_transition
 
 # PORT REGISTER REGIONS
 # The regions held the port registers at their pins through global placement. Later stages only

@@ -3,7 +3,6 @@ open_stage 4_pins
 file delete $build/5_place.settings
 
 set_dont_use $dont_use_cells
-set_data_transition
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. scan_en and test_mode are under case analysis,

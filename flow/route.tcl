@@ -26,6 +26,12 @@ record_setting 7_route setup_before_repair_ns [format %.3f $routed_setup]
 global_route -start_incremental
 repair_design
 repair_timing -setup
+
+# AREA AND POWER RECOVERY
+# Paths that meet the clock by more than 0.3 ns give their spare slack back as smaller cells and
+# fewer buffers. On release 1.1's first layout this took 12,800 um2 out at global route, and the
+# 0.3 ns covers what detailed routing may still take (run 026).
+repair_timing -recover_power 100 -setup_margin 0.3
 detailed_placement
 global_route -end_incremental
 

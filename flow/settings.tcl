@@ -72,9 +72,11 @@ proc set_kit_cut_resistances {} {
 }
 
 # DATA TRANSITION
-# Repair holds data nets to 0.8 ns at the slow corner. Release 1.0 left 283 nets of the crossbar's
-# select and data logic between 1.0 and 1.8 ns, where the single-strength gates that they drive
-# lost most of the setup margin (run 025). Liberty's own limit is 2.5 ns.
+# Repair holds data nets to 0.8 ns at the slow corner from global routing on. Release 1.0 left 283
+# nets of the crossbar's select and data logic between 1.0 and 1.8 ns, where the single-strength
+# gates that they drive lost most of the setup margin (run 025). Liberty's own limit is 2.5 ns.
+# Placement's estimate reads these nets 1.5 to 2.4 times too fast, so the limit would only buy
+# buffers there.
 set data_transition 0.8
 proc set_data_transition {} {
     global data_transition
