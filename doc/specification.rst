@@ -420,6 +420,54 @@ are new: the four registered RAM enables and the two walk flags.
 - Tree. A gate drives only the subtree that the tree builder puts behind it, with the same
   fanout and slew bounds as the rest of the tree, so no buffer is written into the RTL.
 
+Clock tree
+----------
+
+The core clock enters at the middle of the west edge and reaches about 5,900 sinks: 5,665 flops,
+200 clock gates and the 8 RAMs, over a core of 1,797 by 1,198 um. The tree is derived from these
+loads as follows.
+
+- Leaves. The kit's fanout limit of 8 binds clock nets too, so a leaf drives at most 8 sinks. Eight
+  flop clock pins are 23.5 fF, and a cluster of eight flops adds some 100 um of wire (about 15 fF),
+  so a leaf net is near 40 fF. A buf_2 or buf_4 drives that within the 150 ps that sign-off allows
+  at the clock pins at typical; the tree aims at 150 ps at the slow corner, which is stricter.
+- Levels. About 740 leaves need three levels of eight above them (92, 12 and 2 nets) and the root.
+  The upper levels span hundreds of microns and take buf_8 and buf_16.
+- Trunk. A buffer every 600 um keeps the trunk to two or three stages across the 1.8 mm core. A
+  600 um Metal4 span is about 95 fF and 380 ohm, which adds some 20 ps and keeps a buf_8's output
+  slew well under the leaves' aim. Release 1.0 buffered every 160 um, so its trunk alone took 11
+  stages and its paths 25 to 30 cells.
+- Gated branches. A gate is one sink of the tree above it and the root of a subtree below it, built
+  to the same fanout and slew bounds. The tree balances gated against free branches.
+- Cells. The tree is built of buffers only. The 833 inverters of release 1.0 served mostly as finer
+  delay steps below the gates (665 of them) and as trunk repeaters (168). They are not needed:
+  on the release 1.0 netlist a buffer tree with 600 um spans took 1,088 cells and 1.62 ns of
+  insertion at the slow corner, against 1,866 cells and 2.37 ns (run 025).
+- Targets. Mean insertion at most 1.7 ns at the slow corner and 0.8 ns at the fast one, and skew
+  within 0.12 ns as built (the tree builder's bound), so that the port registers stay near the
+  mean arrival. Routing adds to the skew that sign-off reads.
+
+Hold, transition and setup margins
+----------------------------------
+
+- Hold is repaired after the tree and after global routing in a session with one corner loaded,
+  fast then slow. With both corners loaded, the fast corner took the slow corner's latency up to
+  each clock gate, so a path between gated branches looked up to 0.4 ns short of hold. Release 1.0
+  got 2,276 hold cells that way, 1,380 of them on paths from the fill bank to the hold bank, and
+  sign-off saw only four endpoints below 0.05 ns without the last 951 of them (run 025).
+- Repair keeps 0.05 ns of hold in hand, and 0.07 ns at the RAM inputs. The extra 0.02 ns at the
+  RAMs is the largest difference between the flow's hold slack and sign-off's seen on them (-0.015
+  to +0.010 ns), where release 1.0 took 0.05 ns.
+- Data nets are held to 0.8 ns of transition at the slow corner. The crossbar's single-strength
+  gates slow steeply beyond 1 ns of input slew, and release 1.0 left 283 nets between 1.0 and
+  1.8 ns.
+- The estimate on global routes takes each layer's capacitance as fitted to the extraction of the
+  release 1.0 layout. The platform's values gave Metal1 none and Metal5 0.62 of the extracted, so
+  long select nets looked light and detailed routing lost up to 0.5 ns on them.
+- The ECO stage repairs setup to 0.1 ns on extracted parasitics. It starts from the extracted
+  layout, so the margin only covers the nets that it routes anew and the flow-to-sign-off gap,
+  which was 0.023 ns on release 1.0 (ECO +0.315 ns, sign-off +0.338 ns).
+
 Floorplan
 ---------
 
@@ -462,7 +510,8 @@ about 6.8 ns of logic and wire.
      - capture register within 50 um of the RAM pins
    * - RAM input hold
      - 1.0 ns at slow, 0.39 ns at fast
-     - delay cells on about 800 inputs, room for them in the channels
+     - delay cells on the inputs that need them (444 in run 025's flow trial), room for them in
+       the channels
    * - Add/drop input or output
      - 7.35 - 4.8 - 0.22 = 2.33 ns
      - I1 and E2 of lanes 8 to 11 within 150 um of the south pins
