@@ -81,9 +81,9 @@ run_hold = HOLD_STAGE=$(1) HOLD_CORNER=$(2) $(layout) $(BACKEND_THREADS) flow/ho
 	|| { tail -20 $(BUILD_DIR)/hold_$(1)_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/hold_$(1)_$(2).log; \
 	grep -E "^Hold:" $(BUILD_DIR)/hold_$(1)_$(2).log
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/scan_order.tcl flow/hold.tcl $(FLOW_COMMON)
 	$(call run_stage,cts,$(BACKEND_THREADS))
-	@grep -E "^Clock tree:" $(BUILD_DIR)/cts.log
+	@grep -E "^(Scan order|Clock tree):" $(BUILD_DIR)/cts.log
 	@$(call run_hold,6_cts,fast)
 	@$(call run_hold,6_cts,slow)
 

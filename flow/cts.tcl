@@ -30,6 +30,7 @@ set tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 clock_tree_synthesis -sink_clustering_size $tree_fanout -distance_between_buffers $tree_distance \
     -buf_list $tree_cells {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $build/6_cts_tree.rpt
+source flow/scan_order.tcl
 
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1

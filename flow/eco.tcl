@@ -43,7 +43,9 @@ record_setting $to hold_before_ns [format %.3f $hold]
 record_setting $to limits_before $limits
 set changed_nets {}
 
-if {$setup_wanted || $hold < 0 || $limits > 0} {
+# Hold below the repair's own margin is repaired here too, since the flow and sign-off differ by
+# up to 0.02 ns on extracted parasitics.
+if {$setup_wanted || $hold < $hold_margin || $limits > 0} {
     # REPAIR
     # Fill cells make way for the repair and come back afterwards.
     remove_fillers
