@@ -213,5 +213,16 @@ reviewed from the requirements and that plan alone, in the same way.
    * - C5
      - minor
      - "200 in all, for 2,466 flops" counted only the new gates' flops.
-     - Reworded: the 58 new gates serve 2,466 flops, all 200 about 4,700.
+     - Reworded: the 58 new gates serve 2,466 flops, all 200 serve 4,866 of 5,665.
      - none needed
+   * - C6
+     - moderate
+     - Found after the review, by comparing the gated RTL with release 1.0 in a simulation from
+       random flop values: with ``rst_n`` low from time zero there is no falling edge, so a gated
+       flop is reset only by a clock, which its closed gate withholds. Sessions came up armed and
+       the egress was all ones; the workload, regroom and model runs failed. Hardware and the
+       netlists are not affected, since the reset is level-sensitive there.
+     - Every new gate also opens while ``rst_n`` is low, as the select gate of release 1.0 does.
+       The function outside reset is unchanged.
+     - the same comparison from random and all-ones starts (every port equal to release 1.0's at
+       every clock edge); sign-off ``gatesim`` from random and all-ones starts

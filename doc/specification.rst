@@ -53,13 +53,16 @@ Units
      - 12 selectors of 144:1 for each of the 8 bit planes, registered (X)
    * - Map control
      - ``xc_map_ctrl``
-     - map RAMs, page read ahead of the crossbar, reset sweep, standby writes, page swap and copy
+     - map RAMs, page read ahead of the crossbar, reset sweep, standby writes, page swap and copy,
+       clock gates on the select, capture and register-port registers
    * - Pointer engine
      - ``xc_ptr_engine``
-     - capture, insert and state RAMs, interpreter and generator walks, commit decision
+     - capture, insert and state RAMs, interpreter and generator walks, commit decision, nine
+       clock gates (see Clock gating)
    * - Regrooming sessions
      - ``xc_session`` (SESSIONS copies)
-     - copy A and copy B pointer and J1 checks, three-frame readiness
+     - copy A and copy B pointer and J1 checks, three-frame readiness, a clock gate for the
+       control registers and one for each copy
    * - APB slave and crossing
      - ``xc_apb``, ``xc_cdc_*``
      - APB3 slave in ``pclk``, return-to-zero handshake into ``clk``, register file
@@ -365,7 +368,7 @@ of the RAM enable.
      - state RAM enabled in the previous clock
      - a clock ahead
    * - insert output, one per RAM (2)
-     - ``ins_q_byte`` and ``ins_q_en`` of lanes 0 to 5 and of lanes 6 to 11 (54 each)
+     - insert byte and enable registers of lanes 0 to 5 and of lanes 6 to 11 (54 each)
      - that insert RAM enabled in the previous clock
      - a clock ahead
    * - active entry (1)
@@ -396,7 +399,7 @@ of the RAM enable.
      - same clock
 
 These are 58 new gates, 200 in all. The new gates serve 2,466 flops (44% of all flops), and all
-200 about 4,700 (83%). Both walks drain their pipelines inside their own step (the interpreter
+200 serve 4,866 of the 5,665 flops (86%) in the synthesized netlist. Both walks drain their pipelines inside their own step (the interpreter
 walk runs two beats past slot 143, the generator walk two past lane 11), so the clock after the
 step only clears valid bits. The pointer engine keeps its
 step machine, map port, commit decision, pointer read port, insertion flags and NDF age register
@@ -407,8 +410,9 @@ are new: the four registered RAM enables and the two walk flags.
 - Commit. The commit's own registers (commit done, the generator broadcast, the session's arm
   and count) are all in the enables above, so a commit loads and clears exactly as before.
 - Resets. Every gated flop keeps its asynchronous reset, which acts without a clock. A core
-  reset alone clears the flops and the walk flags, so the gates stay closed until the next
-  enable. An APB reset alone reaches the core only through the crossing and the session
+  reset alone clears the flops and the walk flags. Every new gate also opens while the core
+  reset is asserted, as the select gate of release 1.0 does, so that a simulation that starts in
+  reset, with no falling edge of ``rst_n``, still loads the reset values on the clock. An APB reset alone reaches the core only through the crossing and the session
   writes, which are enables.
 - Shift. ``scan_en`` opens every gate, so each chain shifts through every gated flop at every
   clock. The chains, their count and their domains stay as they are. In capture

@@ -301,10 +301,10 @@ module xc_map_ctrl (
 
   // REGISTER PORT
   // The request is decoded into lane and slot when taken, and waits at most 1024 clocks for an
-  // idle cycle before it ends with an error.
+  // idle cycle before it ends with an error. The gate opens in reset, as the select gate does.
   xc_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (acc_accept | acc_pending),
+    .enable      (acc_accept | acc_pending | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

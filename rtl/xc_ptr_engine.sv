@@ -317,7 +317,8 @@ module xc_ptr_engine (
 
   // WALK TAILS
   // Each walk gate stays open for one clock after its step, because that clock still clears the
-  // walk's valid bits.
+  // walk's valid bits. Every gate of the engine also opens in reset, so that a simulation that
+  // starts in reset loads the reset values.
   logic interpreter_tail;
   logic generator_tail;
 
@@ -343,7 +344,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_interpreter_gate (
     .clk         (clk),
-    .enable      ((step == INTERP) | interpreter_tail),
+    .enable      ((step == INTERP) | interpreter_tail | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (interpreter_clk)
   );
@@ -428,7 +429,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_generator_gate (
     .clk         (clk),
-    .enable      ((step == GEN_SLOTS) | generator_tail),
+    .enable      ((step == GEN_SLOTS) | generator_tail | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (generator_clk)
   );
@@ -546,7 +547,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      ((step == READ_ACTIVE) & gen_done),
+    .enable      (((step == READ_ACTIVE) & gen_done) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -561,7 +562,8 @@ module xc_ptr_engine (
 
   xc_clock_gate u_standby_gate (
     .clk         (clk),
-    .enable      (((step == READ_STANDBY) & gen_done) | decide | ((step == WRITE_BACK) & gen_done)),
+    .enable      (((step == READ_STANDBY) & gen_done) | decide | ((step == WRITE_BACK) & gen_done) |
+                  ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (standby_clk)
   );
@@ -642,7 +644,7 @@ module xc_ptr_engine (
   xc_clock_gate u_counter_gate (
     .clk         (clk),
     .enable      ((step == GEN_START) | (step == GEN_SLOTS) | page_swapped | commit_done |
-                  commit_partial),
+                  commit_partial | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -901,7 +903,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_access),
+    .enable      (capture_access | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -916,7 +918,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_istate_gate (
     .clk         (clk),
-    .enable      (istate_access),
+    .enable      (istate_access | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (istate_clk)
   );
@@ -937,7 +939,7 @@ module xc_ptr_engine (
 
     xc_clock_gate u_insert_gate (
       .clk         (clk),
-      .enable      (insert_access[r]),
+      .enable      (insert_access[r] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (insert_clk)
     );

@@ -73,8 +73,9 @@ module xc_session (
   end
 
   // CONTROL CLOCK GATE
+  // The gate opens in reset too, so that a simulation that starts in reset loads the reset values.
   assign control_enable = arm_write | commit_done | reload_b | evaluate
-                          | (gen_slot_valid & (gen_slot == slot));
+                          | (gen_slot_valid & (gen_slot == slot)) | ~rst_n;
 
   xc_clock_gate u_control_gate (
     .clk         (clk),

@@ -67,9 +67,10 @@ module xc_session_copy (
   end
 
   // CLOCK GATE
+  // The gate opens in reset too, so that a simulation that starts in reset loads the reset values.
   xc_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (restart | walk_hit | j1_hit),
+    .enable      (restart | walk_hit | j1_hit | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
