@@ -222,7 +222,10 @@ reviewed from the requirements and that plan alone, in the same way.
        flop is reset only by a clock, which its closed gate withholds. Sessions came up armed and
        the egress was all ones; the workload, regroom and model runs failed. Hardware and the
        netlists are not affected, since the reset is level-sensitive there.
-     - Every new gate also opens while ``rst_n`` is low, as the select gate of release 1.0 does.
-       The function outside reset is unchanged.
-     - the same comparison from random and all-ones starts (every port equal to release 1.0's at
-       every clock edge); sign-off ``gatesim`` from random and all-ones starts
+     - Every new gate also stays open until the clock after the reset is released, from a flop
+       that the reset clears, as the select gate of release 1.0 opens in reset. The first fix
+       put ``rst_n`` itself into the enables, which hung the reset tree on 58 gates: global
+       routing then read -3.56 ns before repair and overflowed, so the flop took its place.
+     - a scratch comparison from random start values (every port equal to release 1.0's at every
+       clock edge in the workload, regroom, sessions and commit_rules runs, and the model run
+       passing); sign-off ``gatesim`` from random and all-ones starts

@@ -404,15 +404,18 @@ walk runs two beats past slot 143, the generator walk two past lane 11), so the 
 step only clears valid bits. The pointer engine keeps its
 step machine, map port, commit decision, pointer read port, insertion flags and NDF age register
 on the free clock (79 flops), and the map controller its access pipeline, page swap, sweep and
-standby copy (21 flops), because each such group is small or loads nearly every clock. Six flops
-are new: the four registered RAM enables and the two walk flags.
+standby copy (21 flops), because each such group is small or loads nearly every clock. Twenty-four
+flops are new: the four registered RAM enables, the two walk flags and 18 reset-release flags.
 
 - Commit. The commit's own registers (commit done, the generator broadcast, the session's arm
   and count) are all in the enables above, so a commit loads and clears exactly as before.
 - Resets. Every gated flop keeps its asynchronous reset, which acts without a clock. A core
-  reset alone clears the flops and the walk flags. Every new gate also opens while the core
-  reset is asserted, as the select gate of release 1.0 does, so that a simulation that starts in
-  reset, with no falling edge of ``rst_n``, still loads the reset values on the clock. An APB reset alone reaches the core only through the crossing and the session
+  reset alone clears the flops and the walk flags. Every new gate also stays open until the
+  clock after the core reset is released, as the select gate of release 1.0 opens in reset, so
+  that a simulation that starts in reset, with no falling edge of ``rst_n``, still loads the
+  reset values on the clock. The open term comes from a flop in each session, in the pointer
+  engine and in the map controller, which is cleared by the reset and set by the first clock
+  after it, so the reset tree does not reach the gates' enables. An APB reset alone reaches the core only through the crossing and the session
   writes, which are enables.
 - Shift. ``scan_en`` opens every gate, so each chain shifts through every gated flop at every
   clock. The chains, their count and their domains stay as they are. In capture

@@ -301,10 +301,21 @@ module xc_map_ctrl (
 
   // REGISTER PORT
   // The request is decoded into lane and slot when taken, and waits at most 1024 clocks for an
-  // idle cycle before it ends with an error. The gate opens in reset, as the select gate does.
+  // idle cycle before it ends with an error. The gate stays open until the clock after reset, as
+  // the select gate opens in reset, from a flop that keeps the reset tree off its enable.
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
   xc_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (acc_accept | acc_pending | ~rst_n),
+    .enable      (acc_accept | acc_pending | ~released),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

@@ -315,20 +315,24 @@ module xc_ptr_engine (
     end
   end
 
-  // WALK TAILS
+  // WALK TAILS AND RESET RELEASE
   // Each walk gate stays open for one clock after its step, because that clock still clears the
-  // walk's valid bits. Every gate of the engine also opens in reset, so that a simulation that
-  // starts in reset loads the reset values.
+  // walk's valid bits. Every gate of the engine also stays open until the clock after reset, so
+  // that a simulation that starts in reset, with no falling edge of rst_n, still loads the reset
+  // values. A flop rather than rst_n itself keeps the reset tree off the gates' enables.
   logic interpreter_tail;
   logic generator_tail;
+  logic released;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interpreter_tail <= 1'b0;
       generator_tail   <= 1'b0;
+      released         <= 1'b0;
     end else begin
       interpreter_tail <= step == INTERP;
       generator_tail   <= step == GEN_SLOTS;
+      released         <= 1'b1;
     end
   end
 
@@ -344,7 +348,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_interpreter_gate (
     .clk         (clk),
-    .enable      ((step == INTERP) | interpreter_tail | ~rst_n),
+    .enable      ((step == INTERP) | interpreter_tail | ~released),
     .test_enable (scan_en),
     .gated_clk   (interpreter_clk)
   );
@@ -429,7 +433,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_generator_gate (
     .clk         (clk),
-    .enable      ((step == GEN_SLOTS) | generator_tail | ~rst_n),
+    .enable      ((step == GEN_SLOTS) | generator_tail | ~released),
     .test_enable (scan_en),
     .gated_clk   (generator_clk)
   );
@@ -547,7 +551,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (((step == READ_ACTIVE) & gen_done) | ~rst_n),
+    .enable      (((step == READ_ACTIVE) & gen_done) | ~released),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -563,7 +567,7 @@ module xc_ptr_engine (
   xc_clock_gate u_standby_gate (
     .clk         (clk),
     .enable      (((step == READ_STANDBY) & gen_done) | decide | ((step == WRITE_BACK) & gen_done) |
-                  ~rst_n),
+                  ~released),
     .test_enable (scan_en),
     .gated_clk   (standby_clk)
   );
@@ -644,7 +648,7 @@ module xc_ptr_engine (
   xc_clock_gate u_counter_gate (
     .clk         (clk),
     .enable      ((step == GEN_START) | (step == GEN_SLOTS) | page_swapped | commit_done |
-                  commit_partial | ~rst_n),
+                  commit_partial | ~released),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -903,7 +907,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_access | ~rst_n),
+    .enable      (capture_access | ~released),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -918,7 +922,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_istate_gate (
     .clk         (clk),
-    .enable      (istate_access | ~rst_n),
+    .enable      (istate_access | ~released),
     .test_enable (scan_en),
     .gated_clk   (istate_clk)
   );
@@ -939,7 +943,7 @@ module xc_ptr_engine (
 
     xc_clock_gate u_insert_gate (
       .clk         (clk),
-      .enable      (insert_access[r] | ~rst_n),
+      .enable      (insert_access[r] | ~released),
       .test_enable (scan_en),
       .gated_clk   (insert_clk)
     );

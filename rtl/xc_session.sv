@@ -72,10 +72,23 @@ module xc_session (
     ready        = count == 2'd3;
   end
 
+  // RESET RELEASE
+  // The gates stay open until the clock after reset, so that a simulation that starts in reset,
+  // with no falling edge of rst_n, still loads the reset values. A flop rather than rst_n itself
+  // keeps the reset tree off the gates' enables.
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
   // CONTROL CLOCK GATE
-  // The gate opens in reset too, so that a simulation that starts in reset loads the reset values.
   assign control_enable = arm_write | commit_done | reload_b | evaluate
-                          | (gen_slot_valid & (gen_slot == slot)) | ~rst_n;
+                          | (gen_slot_valid & (gen_slot == slot)) | ~released;
 
   xc_clock_gate u_control_gate (
     .clk         (clk),
@@ -89,6 +102,7 @@ module xc_session (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .released      (released),
     .source        (copy_a),
     .restart       (restart_a),
     .walk_valid    (walk_valid),
@@ -109,6 +123,7 @@ module xc_session (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .released      (released),
     .source        (copy_b),
     .restart       (restart_b),
     .walk_valid    (walk_valid),

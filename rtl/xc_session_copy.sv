@@ -3,6 +3,7 @@ module xc_session_copy (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             released,       // clock after reset seen
   input  logic [7:0]       source,         // ingress slot of the copy
   input  logic             restart,        // copy (re)loaded, forget what was latched
   input  logic             walk_valid,
@@ -67,10 +68,9 @@ module xc_session_copy (
   end
 
   // CLOCK GATE
-  // The gate opens in reset too, so that a simulation that starts in reset loads the reset values.
   xc_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (restart | walk_hit | j1_hit | ~rst_n),
+    .enable      (restart | walk_hit | j1_hit | ~released),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
