@@ -141,5 +141,10 @@ files = ["tb/xc_tb.sv", "tb/xc_tb_gate_check.sv"]
 inc = ["tb"]
 plusargs = ["+test=gates"]
 
+# Every session armed with either copy in AIS or LOP on equal pointers and J1 bytes, never ready.
+[[extra_bench]]
+top = "xc_session_state_tb"
+files = ["tests/bench/xc_session_state_tb.sv"]
+
 [decks]
 extra_rules = false
