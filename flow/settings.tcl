@@ -84,11 +84,28 @@ proc set_data_transition {} {
 }
 
 # Estimates take the platform's wire values with the same cut resistances and capacitance scales,
-# but each layer's capacitance as fitted to the extraction of release 1.0's routed layout (18,462
-# nets, run 025). The platform gives Metal1 no capacitance and Metal5 0.62 of the extracted, so
-# repair on global routes saw long Metal5 nets of the crossbar's select logic about 1.4 times too
-# light, and detailed routing then lost up to 0.5 ns on them.
+# with two corrections on Metal1 to Metal5. Each layer's resistance is the kit's sheet resistance
+# at the layer's minimum width, as sign-off extracts it: the platform gives Metal1 8.5 ohm/um and
+# Metal2 2.5 ohm/um, where the kit gives 0.84 and 0.5, and long clock nets of the tree then read up
+# to 1.1 ns late on global routes (run 026). Each layer's capacitance is fitted to the extraction
+# of release 1.0's routed layout (18,462 nets, run 025). The platform gives Metal1 none and Metal5
+# 0.62 of the extracted, so repair on global routes saw long Metal5 nets of the crossbar's select
+# logic about 1.4 times too light, and detailed routing then lost up to 0.5 ns on them.
 set layer_capacitance {Metal1 8.87e-5 Metal2 9.95e-5 Metal3 1.540e-4 Metal4 1.580e-4 Metal5 1.391e-4}
+
+# Sheet resistance over minimum width from the technology LEF, in kilohm per micron. The platform's
+# RC set-up overwrites the layers' resistance in the database, so the LEF is read itself.
+proc kit_resistance {name} {
+    global platform
+    set file [open $platform/lef/sg13g2_tech.lef]
+    set text [read $file]
+    close $file
+    set pattern [format {\nLAYER %s\s.*?\n\s*WIDTH\s+(\S+)\s*;.*?RESISTANCE RPERSQ\s+(\S+)\s*;} $name]
+    if {![regexp $pattern $text -> width sheet]} {
+        error "no width or sheet resistance of $name in the technology LEF"
+    }
+    expr {$sheet / $width / 1000.0}
+}
 
 proc set_corner_rc {corners} {
     global platform corner_capacitance cut_resistances layer_capacitance
@@ -102,6 +119,7 @@ proc set_corner_rc {corners} {
                 {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
             if {[dict exists $layer_capacitance $layer]} {
                 set capacitance [dict get $layer_capacitance $layer]
+                set resistance [kit_resistance $layer]
             }
             set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$scene
         }
