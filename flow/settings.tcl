@@ -85,9 +85,11 @@ proc set_data_transition {} {
 
 # Estimates take the platform's wire values with the same cut resistances and capacitance scales,
 # with two corrections on Metal1 to Metal5. Each layer's resistance is the kit's sheet resistance
-# at the layer's minimum width, as sign-off extracts it: the platform gives Metal1 8.5 ohm/um and
-# Metal2 2.5 ohm/um, where the kit gives 0.84 and 0.5, and long clock nets of the tree then read up
-# to 1.1 ns late on global routes (run 026). Each layer's capacitance is fitted to the extraction
+# at the layer's minimum width, as sign-off extracts it, and so is the resistance of the wires
+# that placement and the clock tree estimate (that of Metal2 to Metal5, all equal). The platform
+# gives Metal1 8.5 ohm/um and Metal2 2.5 ohm/um where the kit gives 0.84 and 0.5: on global routes
+# long clock nets then read up to 1.1 ns late, and a tree balanced with the platform's wires was
+# 0.35 ns out of balance, which hold repair padded on some 600 endpoints (run 026). Each layer's capacitance is fitted to the extraction
 # of release 1.0's routed layout (18,462 nets, run 025). The platform gives Metal1 none and Metal5
 # 0.62 of the extracted, so repair on global routes saw long Metal5 nets of the crossbar's select
 # logic about 1.4 times too light, and detailed routing then lost up to 0.5 ns on them.
@@ -125,7 +127,7 @@ proc set_corner_rc {corners} {
         }
         foreach {line kind resistance capacitance} [regexp -all -inline -line \
                 {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
-            set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$scene
+            set_wire_rc -$kind -resistance [kit_resistance Metal3] -capacitance [expr {$capacitance * $scale}] {*}$scene
         }
         dict for {layer ohms} $cut_resistances {
             set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] {*}$scene
