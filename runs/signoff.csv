@@ -5,16 +5,16 @@ xc,bench_latency_extra_cycles,5
 xc,bench_sessions_per_commit,16
 xc,bench_workload_from_ns,891908
 xc,bench_workload_to_ns,1.07862e+06
-xc,cell_area_um2,764768
+xc,cell_area_um2,756276
 xc,core_area_um2,2.15342e+06
 xc,die_area_um2,2.25542e+06
-xc,excepted_endpoints,11576
+xc,excepted_endpoints,11624
 xc,exceptions,16
-xc,hold_slack_ns,0.088863
+xc,hold_slack_ns,0.049581
 xc,max_delays_ns,25
 xc,period_ns,7.3486
-xc,power_mw,44.0406
-xc,setup_slack_ns,0.338471
-xc,synth_cells,38552
-xc,timed_endpoints,35914
-xc,wire_length_um,3.53242e+06
+xc,power_mw,25.8077
+xc,setup_slack_ns,0.652674
+xc,synth_cells,38435
+xc,timed_endpoints,36138
+xc,wire_length_um,3.99373e+06
