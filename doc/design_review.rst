@@ -195,7 +195,8 @@ reviewed from the requirements and that plan alone, in the same way.
      - None needed: the address and data are registered at that clock in the crossing unit, which
        stays on the free clock. The map port loads them when it accepts the request, which is in
        the enable. The plan's wording is corrected.
-     - ``test=sessions`` and ``test=model`` (back-to-back map writes)
+     - every bench run: bring-up writes the standby entries of all provisioned slots back to
+       back, and the egress then carries them
    * - C3
      - minor
      - The plan's "commit done set" read as a held flag, which would clock 464 session flops every

@@ -450,9 +450,14 @@ loads as follows.
   delay steps below the gates (665 of them) and as trunk repeaters (168). They are not needed:
   on the release 1.0 netlist a buffer tree with 600 um spans took 1,088 cells and 1.62 ns of
   insertion at the slow corner, against 1,866 cells and 2.37 ns (run 025).
-- Targets. Mean insertion at most 1.7 ns at the slow corner and 0.8 ns at the fast one, and skew
-  within 0.12 ns as built (the tree builder's bound), so that the port registers stay near the
-  mean arrival. Routing adds to the skew that sign-off reads.
+- Targets. Two or three trunk stages, four levels of fanout and, on gated branches, the gate and
+  its subtree make about eight stages of some 0.2 ns at the slow corner, so the target is a mean
+  insertion of at most 1.9 ns at the slow corner and 0.8 ns at the fast one, against 2.4 and
+  1.0 ns in release 1.0. Skew is bounded at 0.12 ns as built (the tree builder's bound), so that
+  the port registers stay near the mean arrival; routing adds to the skew that sign-off reads.
+- Estimates. The tree is balanced with wire estimates that take the kit's resistance (see Hold,
+  transition and setup margins). With the platform's four to five times higher figure, the tree
+  came out 0.35 ns out of balance once routed.
 
 Hold, transition and setup margins
 ----------------------------------
@@ -462,15 +467,19 @@ Hold, transition and setup margins
   each clock gate, so a path between gated branches looked up to 0.4 ns short of hold. Release 1.0
   got 2,276 hold cells that way, 1,380 of them on paths from the fill bank to the hold bank, and
   sign-off saw only four endpoints below 0.05 ns without the last 951 of them (run 025).
-- Repair keeps 0.05 ns of hold in hand, and 0.07 ns at the RAM inputs. The extra 0.02 ns at the
+- Repair keeps 0.05 ns of hold in hand, and 0.07 ns at the RAM inputs, also in the ECO stage's
+  fast pass on extracted parasitics. The extra 0.02 ns at the
   RAMs is the largest difference between the flow's hold slack and sign-off's seen on them (-0.015
   to +0.010 ns), where release 1.0 took 0.05 ns.
 - Data nets are held to 0.8 ns of transition at the slow corner. The crossbar's single-strength
   gates slow steeply beyond 1 ns of input slew, and release 1.0 left 283 nets between 1.0 and
   1.8 ns.
 - The estimate on global routes takes each layer's capacitance as fitted to the extraction of the
-  release 1.0 layout. The platform's values gave Metal1 none and Metal5 0.62 of the extracted, so
-  long select nets looked light and detailed routing lost up to 0.5 ns on them.
+  release 1.0 layout, and its resistance from the kit's sheet resistance at minimum width (0.84
+  ohm/um on Metal1, 0.52 on Metal2 to Metal5); placement and the tree estimate their wires with
+  the same resistance. The platform's values gave Metal1 no capacitance and Metal5 0.62 of the
+  extracted, so long select nets looked light and detailed routing lost up to 0.5 ns on them,
+  and its resistances of 8.5 and 2.5 ohm/um on Metal1 and Metal2 put 1.15 ns on a RAM's clock.
 - The ECO stage repairs setup to 0.1 ns on extracted parasitics. It starts from the extracted
   layout, so the margin only covers the nets that it routes anew and the flow-to-sign-off gap,
   which was 0.023 ns on release 1.0 (ECO +0.315 ns, sign-off +0.338 ns).
@@ -555,5 +564,6 @@ Every flop is a scan flop with a reset. Chains are split by clock domain, about 
 stage. The reset synchronizers pass the reset pin straight through while ``test_mode`` is set, so
 shifting data through their flops never resets a domain. The clock gates are the kit's gate with
 a test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1), driven by ``scan_en``. Flops are
-swapped after the floorplan and stitched by location after the first global placement, and a
-shift simulation flushes every chain.
+swapped after the floorplan and stitched by location after the first global placement. Once the
+clock tree is built, each chain keeps its flops and its two end flops and takes the others leaf by
+leaf, so that few hops see the skew between leaves. A shift simulation flushes every chain.
