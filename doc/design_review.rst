@@ -214,7 +214,7 @@ reviewed from the requirements and that plan alone, in the same way.
    * - C5
      - minor
      - "200 in all, for 2,466 flops" counted only the new gates' flops.
-     - Reworded: the 58 new gates serve 2,466 flops, all 200 serve 4,866 of 5,665.
+     - Reworded: the 58 new gates serve 2,466 flops, all 200 serve 4,866 of 5,683.
      - none needed
    * - C6
      - moderate

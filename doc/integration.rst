@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
-interface note, and its function and budgets are in the Hanau-XC specification. Figures come from
-the release runs (runs 020, 021, 023 and 024, all on the same layout) unless a line says otherwise.
+interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
+of release 1.1, from its recorded sign-off run and release run (run 026, one layout), unless a line
+says otherwise.
 
 Outline and placement
 ---------------------
@@ -33,8 +34,10 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 44.0 mW at the typical corner (clock tree 9.7 mW, RAMs 4.5 mW).
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.81 mV
+- Power at the workload run is 25.8 mW at the typical corner (clock network 5.0 mW, RAMs 4.5 mW).
+  Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
+  the power follows the traffic and a commit's walks more than release 1.0's did.
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.87 mV
   (0.07%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
@@ -50,16 +53,17 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 2.375 ns
-     - 0.965 ns
+     - 1.794 ns
+     - 0.735 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.832 ns
-     - 0.358 ns
+     - 0.617 ns
+     - 0.266 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
-  skew over all registers of ``clk`` is 0.394 ns, and the port registers lie within 0.121 ns of
-  the mean.
+  skew over all registers of ``clk`` is 0.334 ns, and the port registers lie within 0.129 ns of
+  the mean. Release 1.0's arrivals were 2.375 and 0.965 ns, so a chip that balanced to release
+  1.0's views must balance again to these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
   outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
   APB 8 ns of ``pclk``. The chip balances its registers at these ports to the block's mean
@@ -75,7 +79,8 @@ Resets, modes and test
   clocks run at 25 MHz (40 ns), and the scan budgets are 10 ns each way. With ``test_mode`` high
   the reset pins reach every register of their domain directly.
 - Scan has 12 chains, from ``scan_in[i]`` to ``scan_out[i]``. The order within a chain follows
-  placement and is given by the scan data connections in the netlist.
+  placement and then the clock tree's leaves, and is given by the scan data connections in the
+  netlist. In shift mode ``scan_en`` opens all 200 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +88,12 @@ Resets, modes and test
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 2, 4, 5, 6, 8, 9
+   * - 0, 1, 3, 5, 7, 9
      - ``clk``
-     - 508
-   * - 3, 7, 10
+     - 510
+   * - 2, 4, 6, 8, 10
      - ``clk``
-     - 509
+     - 511
    * - 11
      - ``pclk``
      - 68

@@ -398,14 +398,14 @@ of the RAM enable.
        pending)
      - same clock
 
-These are 58 new gates, 200 in all. The new gates serve 2,466 flops (44% of all flops), and all
-200 serve 4,866 of the 5,665 flops (86%) in the synthesized netlist. Both walks drain their pipelines inside their own step (the interpreter
-walk runs two beats past slot 143, the generator walk two past lane 11), so the clock after the
-step only clears valid bits. The pointer engine keeps its
-step machine, map port, commit decision, pointer read port, insertion flags and NDF age register
-on the free clock (79 flops), and the map controller its access pipeline, page swap, sweep and
-standby copy (21 flops), because each such group is small or loads nearly every clock. Twenty-four
-flops are new: the four registered RAM enables, the two walk flags and 18 reset-release flags.
+These are 58 new gates, 200 in all. The new gates serve 2,466 flops (44% of all flops), and all 200
+serve 4,866 of the 5,683 flops (86%) in the synthesized netlist. Both walks drain their pipelines
+inside their own step (the interpreter walk runs two beats past slot 143, the generator walk two
+past lane 11), so the clock after the step only clears valid bits. The pointer engine keeps its step
+machine, map port, commit decision, pointer read port, insertion flags and NDF age register on the
+free clock (79 flops), and the map controller its access pipeline, page swap, sweep and standby copy
+(21 flops), because each such group is small or loads nearly every clock. Twenty-four flops are new:
+the four registered RAM enables, the two walk flags and 18 reset-release flags.
 
 - Commit. The commit's own registers (commit done, the generator broadcast, the session's arm
   and count) are all in the enables above, so a commit loads and clears exactly as before.
@@ -430,7 +430,7 @@ flops are new: the four registered RAM enables, the two walk flags and 18 reset-
 Clock tree
 ----------
 
-The core clock enters at the middle of the west edge and reaches about 5,900 sinks: 5,665 flops,
+The core clock enters at the middle of the west edge and reaches about 5,900 sinks: 5,683 flops,
 200 clock gates and the 8 RAMs, over a core of 1,797 by 1,198 um. The tree is derived from these
 loads as follows.
 

@@ -22,10 +22,10 @@ c      scan chains ordered by clock leaf, the ECO   748,449     695        +0.84
        repairing hold below its margin
 d      gates opened in reset by ``rst_n``           overflow    --         --      --      --
 e      gates opened in reset by a flop              760,176     1,657      flow    flow    --
-h      layer resistance from the kit on global      763,077     1,344      see     see     see
-       routes                                                              below   below   below
-k      wire resistance from the kit in placement    756,276     1,243      see     see     see
-       and the tree as well (release 1.1)                                  below   below   below
+h      layer resistance from the kit on global      763,080     1,344      +0.518  +0.091  25.65
+       routes
+k      wire resistance from the kit in placement    756,276     1,243      +0.653  +0.050  25.81
+       and the tree as well (release 1.1)
 =====  ===========================================  ==========  =========  ======  ======  ========
 
 - a. The gated RTL alone took power from 44.0 to 25.6 mW, but cell area rose to 778,285 um2,
@@ -50,7 +50,8 @@ k      wire resistance from the kit in placement    756,276     1,243      see  
 - h. The cause of e was the estimate, not the design: a 2.5 mm net of the clock tree, on Metal2
   and Metal3 at the platform's 2.5 and 1.5 ohm/um, put 1.15 ns on the RAM's clock at the fast
   corner, where the placement estimate had 0.8 ns. The kit's sheet resistance over minimum width
-  is 0.84 ohm/um on Metal1 and 0.52 on Metal2 to Metal5; with it the same path read 0.44 ns.
+  is 0.84 ohm/um on Metal1 and 0.52 on Metal2 to Metal5; with it the same path read 0.44 ns. Its
+  whole sign-off run with ``--record`` passed (25.65 mW, 763,080 um2).
 - k. The tree had still been balanced with the platform's wire resistance, and on global routes
   a RAM's clock arrived 0.35 ns after a gated launch flop, so hold repair there padded about 600
   endpoints. With the kit's resistance in the placement and tree estimate as well, the worst hold
@@ -66,3 +67,94 @@ What did not help
   route-stage hold of run e stayed the same, because the recovery had not removed them.
 - Hold repair on global routes with no margin instead of 0.05 ns: 853 cells instead of 950 on the
   layout of run h, since the endpoints missed hold outright.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Layout k was rebuilt in ``build/xc`` and judged by the whole sign-off run:
+
+::
+
+    signoff run signoff/xc.toml --record -j 8 --out build/signoff/xc
+
+    PASS  goals        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       16 of 16 items passed
+    figures: ... cell_area_um2=7.5628e+05 wire_length_um=3.9937e+06 power_mw=25.808
+             setup_slack_ns=0.65267 hold_slack_ns=0.049581 ...
+    SIGNOFF PASS xc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Power by group of cells, from sign-off's table of instances (``scripts/power_groups.py``):
+
+=================================  ==============  ==============
+Group                              1.0 (mW)        1.1 (mW)
+=================================  ==============  ==============
+Flops of the 16 sessions           9.78            0.11
+Flops of the pointer engine        4.65            0.65
+Flops of the map controller        1.09            0.89
+Flops of ports, store, crossbar    7.65            7.56
+and the rest
+Clock tree                         9.29            4.48
+Clock gates                        0.39            0.51
+RAMs                               4.47            4.46
+Other buffers and inverters        4.30            5.14
+Logic                              2.22            1.79
+Hold cells                         0.22            0.21
+All                                44.04           25.81
+=================================  ==============  ==============
+
+==========================================  ================  ================
+Figure                                      1.0               1.1
+==========================================  ================  ================
+Cell area (um2)                             764,768           756,276
+Setup, func, slow (ns)                      +0.338            +0.653
+Hold, fast / slow (ns)                      +0.089 / +0.210   +0.050 / +0.206
+Mean clock arrival, slow / fast (ns)        2.375 / 0.965     1.794 / 0.735
+Clock skew, sign-off (ns)                   0.394             0.334
+Tree as built, slow (ns)                    2.289 to 2.417    1.701 to 1.858
+Tree as built, fast (ns)                    0.941 to 1.024    0.650 to 0.757
+Tree cells (inverters)                      1,887 (833)       1,313 (0)
+Tree area (um2)                             21,686            21,343
+Tree wire, as built (mm)                    205               267
+Wire length (m)                             3.53              3.99
+Synthesized cells, registers                38,552, 5,659     38,435, 5,683
+==========================================  ================  ================
+
+Hold cells by class (``scripts/cell_classes.py``):
+
+=================================  =====  =====
+Class                              1.0    1.1
+=================================  =====  =====
+Scan hop between different leaves  366    67
+RAM input                          275    366
+From an input port                 132    244
+To an output port                  123    73
+Functional, flop to flop           1,380  493
+All                                2,276  1,243
+=================================  =====  =====
+
+Data buffers and inverters by the nets they serve, in um2:
+
+=================================  ======  ======
+Class                              1.0     1.1
+=================================  ======  ======
+Scan-enable tree                   16,983  7,945
+Select fan-out into the crossbar   19,623  17,710
+Hold bank to crossbar              9,671   11,846
+Resets                             8,735   7,904
+Ingress I2 to fill bank            6,909   7,726
+Ports                              4,153   4,048
+Long wires and other               18,866  24,953
+=================================  ======  ======
+
+Detailed routing lost 0.33 ns against global routing after repair (+0.896 to +0.571 ns), where
+release 1.0 lost 0.48 ns; after the hold repair on global routes the setup was +0.741 ns. The
+ECO stage started at +0.571 ns and its slow pass repaired 400 transition misses (224 nets routed
+anew) and ended at +0.597 ns; sign-off read +0.653 ns. The first four of these figures are the
+flow's own.
+
+What stays open: the RAM inputs and the input ports took more hold cells than in release 1.0,
+the repair on global routes still adds some 880 hold cells for endpoints that the tree stage had
+met, and data buffers other than the scan-enable tree grew by about 6,300 um2, mostly on long
+wires and other nets; the 0.8 ns transition limit is the likely cause, but it was not isolated. The routed layout picture is
+``doc/layout_routed.png``.
