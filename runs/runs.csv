@@ -40,3 +40,12 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 15c534b: passes end to end in 28 min; sky130 reference bench 5 of 5
 024,2026-12-21,bench,,,,,,,four-state run through two commits with NDF: 0 unknown outputs in RTL and routed netlist; two scratch faults caught
 024,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run on 7fb611a: SIGNOFF PASS 31 checks; make signoff from a clean clone passes end to end in 30 min
+025,2026-12-21,analysis,0.338,0.000,0.089,0,0,764768,release 1.0 taken apart: 2276 hold cells (1380 fill bank to hold bank); tree 1887 cells and 9.29 of 44.04 mW
+025,2026-12-21,signoff,0.689,0.000,0.031,0,,756474,changed flow on release 1.0's netlist (timing and power only): 43.05 mW; 832 hold cells; 1081 tree cells
+026,2026-12-21,signoff,0.727,0.000,0.070,0,,778285,gated RTL with run 025's flow (timing and power only): 25.57 mW; cell area over release 1.0's
+026,2026-12-21,signoff,,,,0,1,751891,spare slack given back at global route: whole run fails one Metal1 spacing marker in routing
+026,2026-12-21,signoff,0.843,0.000,0.097,0,0,748449,scan chains ordered by clock leaf (timing and power only): 25.42 mW; 695 hold cells
+026,2026-12-21,route,,,,4,,,gates opened in reset by rst_n: -3.56 ns before repair on global routes and 4 gcell edges overflow
+026,2026-12-21,eco,0.528,0.000,0.095,0,0,760176,gates opened in reset by a flop (flow figures): 1657 hold cells after a RAM clock read 1.15 ns late on global routes
+026,2026-12-21,signoff,0.518,0.000,0.091,0,0,763080,layer resistance from the kit on global routes: SIGNOFF PASS 30 checks with the record; 25.65 mW
+026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,release 1.1 (f2070bf): wire resistance from the kit in placement and tree too; SIGNOFF PASS 30 checks with the record; 25.81 mW
