@@ -84,6 +84,50 @@ Layout k was rebuilt in ``build/xc`` and judged by the whole sign-off run:
              setup_slack_ns=0.65267 hold_slack_ns=0.049581 ...
     SIGNOFF PASS xc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The release run and ``make signoff`` from a clean clone were run on commit ``ed06603``, whose
+design, constraints and flow equal those of ``f2070bf``:
+
+::
+
+    signoff run signoff/xc.toml --release -j 6 --out build/signoff/xc-release11
+
+    PASS  mutants      2 of 2 items passed, 1885 s
+            note: survivor 108 (control): rtl/xc_session_copy.sv:81: u_session[4].u_unit.u_copy_a.normal stuck at 1
+    PASS  faults       16 of 16 items passed, 685 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS xc: 31 passed; not applicable: frozen, rebuilt, levels
+
+At a release the main bench alone counts: 30 of 30 mutants in the first draw (one proved
+equivalent, eleven set aside by the command's rule and redrawn) and 19 of 20 control mutants.
+The survivor, a copy's NORM flag stuck at 1, is the one that the extra bench
+``tests/bench/xc_session_state_tb.sv`` catches (20 of 20 with it, in the recorded run). The kit's
+extra DRC rules were left out, as in every release run of this size; they ran on the same GDS in
+run 027.
+
+``make signoff CHECK_THREADS=6 REF_THREADS=4 BACKEND_THREADS=6 PLACE_THREADS=6`` ran from a clean
+clone with an empty home and passed end to end in about 60 minutes, beside the release run: the
+layout to GDS and views, the whole sign-off run (``SIGNOFF PASS xc: 31 passed``, the same
+figures as the recorded run), the scan shift simulation (12 chains, 510 or 511 flops in clk and
+68 in pclk), both four-state runs, the target and views checks, each with its bad case, the sky130
+reference (5 of 5 bench runs on its netlist), the cell table, and both equivalence proofs with
+their bad case. The clone's final DEF equals that of the recorded run byte for byte (SHA-256
+``97b7367e58f99845...``); its GDS differs only in header bytes, and KLayout's layout comparison
+found the same 273 cells and the same shapes.
+
+A second mutant draw (``signoff run signoff/xc.toml --only mutants --seed 2 -j 2``) on the RTL
+of release 1.1 caught 29 of 30 and 19 of 20. The two survivors:
+
+- bit 12 of the interpreter's decode register ``d_state`` stuck at 1, the survivor of release
+  1.0's second draw (run 022), which reaches no output;
+- ``acc_issued`` in the map controller never reset. From reading the RTL, not from a proof, no
+  input sequence shows it. Without its reset the register still takes ``acc_go`` at each clock,
+  which the reset holds at 0; if it is 1 when a core reset ends, ``acc_busy`` is high for the
+  first clock after the release and ``acc_done`` pulses at the second. The register block is in
+  IDLE then and takes ``acc_done`` only in its map and arm states, which it reaches only from
+  ``core_req``; that comes at least five clocks after the release, since the request synchronizer
+  is held by the same reset and the handshake then waits three clocks to confirm. ``acc_busy``
+  gates only ``acc_accept``, which needs ``acc_req`` from those states. No test was added for it.
+
 Power by group of cells, from sign-off's table of instances (``scripts/power_groups.py``):
 
 =================================  ==============  ==============

@@ -49,3 +49,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,2026-12-21,eco,0.528,0.000,0.095,0,0,760176,gates opened in reset by a flop (flow figures): 1657 hold cells after a RAM clock read 1.15 ns late on global routes
 026,2026-12-21,signoff,0.518,0.000,0.091,0,0,763080,layer resistance from the kit on global routes: SIGNOFF PASS 30 checks with the record; 25.65 mW
 026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,release 1.1 (f2070bf): wire resistance from the kit in placement and tree too; SIGNOFF PASS 30 checks with the record; 25.81 mW
+026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,release run of release 1.1 (ed06603): SIGNOFF PASS 31 checks with nothing open
+026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,make signoff from a clean clone of ed06603: passes end to end in about 60 min beside the release run; same final DEF; sky130 reference bench 5 of 5
+026,2026-12-21,bench,,,,,,,second mutant draw (seed 2) on release 1.1's RTL: 29 of 30 and 19 of 20; survivors d_state bit 12 and acc_issued never reset reach no output

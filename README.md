@@ -16,7 +16,9 @@ engine and the map controller's register port (58 more gates, 200 in all). A who
 sign-off command with `--record` on the layout that this commit builds gave `SIGNOFF PASS`
 (30 checks passed; frozen, rebuilt, levels and record not applicable), with the die-area goal
 and release 1.1's power and cell-area goals in, and 16 of 16 planted faults caught (run 026).
-The release run and `make signoff` from a clean clone of the same commit are recorded in run 026.
+The release run (`signoff run --release`) and `make signoff` from a clean clone with an empty
+home both passed on commit `ed06603`, whose design, constraints and flow equal those of `f2070bf`,
+and rebuilt the same layout byte for byte (run 026).
 
 | Release | Commit | Power (mW) | Cell area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|
@@ -72,7 +74,7 @@ same layout.
 | sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 026) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,822 logic cells, 38,435 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20 (30 of 30 and 19 of 20 by the main bench alone, as a release counts); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20 (30 of 30 and 19 of 20 by the main bench alone, as a release counts); a second draw 29 of 30 and 19 of 20, both survivors shown by reading to reach no output (run 026); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
 | Planted faults | every one caught | 16 of 16 (14 design faults for R1 to R5 and S1 to S6, one crossing, one floorplan) | sign-off `faults` |
 | Equivalence | synthesized and placed netlists | both proved with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's, through two commits with NDF and every egress byte checked against the active page | `make xstate-sim`, `make xstate-sim-netlist` |
