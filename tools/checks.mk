@@ -14,3 +14,6 @@ SIMULATOR = poppy sim
 SCAN_SIMULATOR = $(SIMULATOR) -nospecify --threads $(CHECKS_THREADS) --top xc_scan_tb
 FOUR_STATE_SIMULATOR = $(SIMULATOR) --threads $(CHECKS_THREADS) --top xc_xstate_tb
 FOUR_STATE_NETLIST_SIMULATOR = $(SIMULATOR) -nospecify --threads $(CHECKS_THREADS) --top xc_xstate_tb
+
+# The RTL bench from random start values is compiled, with the kit's cell and RAM models.
+RANDOM_START_SIMULATOR = poppy verilate
