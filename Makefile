@@ -257,10 +257,10 @@ ROUTED_NETLIST = $(CHECKS_DIR)/final.v
 SIGNOFF_REPORT ?= build/signoff/xc/report.json
 
 .PHONY: project-checks scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	check-targets check-targets-bad
+	random-start random-start-bad check-targets check-targets-bad
 
 project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	check-targets check-targets-bad check-views check-views-bad
+	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
@@ -314,6 +314,27 @@ xstate-sim-netlist-bad: $(ROUTED_NETLIST)
 	@grep -q "^RTL: XSTATE PASS" $(CHECKS_DIR)/xstate_netlist_bad.log && grep -m 3 "netlist: XSTATE FAIL at .*egress valid and frame" $(CHECKS_DIR)/xstate_netlist_bad.log \
 		|| { cat $(CHECKS_DIR)/xstate_netlist_bad.log; echo "the four-state netlist simulation failed on the bad case for another reason"; exit 1; }
 	@echo "the four-state netlist simulation failed on the bad case, as it must"
+
+# Every bench run on the RTL from random register, latch and memory values, with the reset low
+# from time zero. Four start states a run are a sample, not a proof.
+RANDOM_START_SEEDS ?= 4
+
+random-start:
+	python3 scripts/random_start_bench.py --simulator "$(RANDOM_START_SIMULATOR)" --seeds $(RANDOM_START_SEEDS) \
+		--threads $(CHECKS_THREADS) --work $(CHECKS_DIR)/random_start
+
+# The control gate of this session stays closed in reset, so a session that starts armed keeps
+# its random state (review finding C6). Of seeds 0 to 16, only seed 1 shows it, in three of the runs.
+random-start-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/random_start_bench.py --simulator "$(RANDOM_START_SIMULATOR)" --seeds $(RANDOM_START_SEEDS) \
+		--threads $(CHECKS_THREADS) --replace tests/cases/random_start_bad/xc_session.sv \
+		--work $(CHECKS_DIR)/random_start_bad > $(CHECKS_DIR)/random_start_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/random_start_bad.log; echo "the random start bench passed a bad case"; exit 1; fi
+	@grep -E "^FAIL test=regroom,seed=1: .*'BENCH FAIL'" $(CHECKS_DIR)/random_start_bad.log \
+		&& grep -q "^build: .*exit 0" $(CHECKS_DIR)/random_start_bad.log \
+		|| { cat $(CHECKS_DIR)/random_start_bad.log; echo "the random start bench failed on the bad case for another reason"; exit 1; }
+	@echo "the random start bench failed on the bad case, as it must"
 
 check-targets:
 	python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)
