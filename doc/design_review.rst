@@ -229,4 +229,6 @@ reviewed from the requirements and that plan alone, in the same way.
        routing then read -3.56 ns before repair and overflowed, so the flop took its place.
      - a scratch comparison from random start values (every port equal to release 1.0's at every
        clock edge in the workload, regroom, sessions and commit_rules runs, and the model run
-       passing); sign-off ``gatesim`` from random and all-ones starts
+       passing); ``make random-start``, every bench run on the RTL from four random start
+       states, whose bad case is a session without the opening; sign-off ``gatesim`` from
+       random and all-ones starts

@@ -21,6 +21,10 @@ Outline and placement
   be used. Mirroring moves the pin edges with it, so the chip's floorplan must follow.
 - Chip cells must keep 10 um from the block's edges, which leaves room for the pins' access and
   the chip's own buffers at them.
+- The block carries standard-cell filler but no metal or Activ fill, so the kit's density rules
+  fail on it alone (Metal2 13%, Metal4 16% and TopMetal1 6% of the block, against minimums of 35%
+  and 25%; run 027). The chip's fill over the merged layout must bring every layer to its limit
+  inside the block's outline too.
 - The block uses Metal1 to Metal5 for its signals, and its LEF blocks those layers over the whole
   die. TopMetal1 over the block holds the supply straps, so the chip places a routing blockage on
   TopMetal1 over the block and uses it only for the vias down to the straps. TopMetal2 is left to

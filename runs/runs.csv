@@ -52,3 +52,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,release run of release 1.1 (ed06603): SIGNOFF PASS 31 checks with nothing open
 026,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,make signoff from a clean clone of ed06603: passes end to end in about 60 min beside the release run; same final DEF; sky130 reference bench 5 of 5
 026,2026-12-21,bench,,,,,,,second mutant draw (seed 2) on release 1.1's RTL: 29 of 30 and 19 of 20; survivors d_state bit 12 and acc_issued never reset reach no output
+027,2026-12-21,signoff,,,,,0,,release 1.1's GDS: kit's extra DRC rules 862 rules 0 markers in 43 min; stricter antenna deck 0 items; kit's density deck fails every minimum (no metal or Activ fill)
+027,2026-12-21,bench,,,,,,,random start bench on the RTL: 20 of 20 runs pass; its bad case (session gate closed in reset) fails 3 of 20 at seed 1
+027,2026-12-21,signoff,0.124,0.000,0.054,0,,743610,scratch layout with the library's 2.5 ns data transition limit instead of 0.8 ns from the 6_cts database: 11000 um2 fewer data buffers; 25.40 mW; not adopted

@@ -70,7 +70,7 @@ same layout.
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,683 of 5,683 flops in 12 chains; 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean. The kit's extra rules ran once, on release 1.0 (run 019) | sign-off `drc`, `lvs` |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean. The kit's extra rules and the stricter antenna deck found 0 markers on the same GDS (run 027) | sign-off `drc`, `lvs` |
 | sky130 reference | synthesized at 77.76 MHz, passes the testbench | 5 of 5 bench runs pass on its netlist | `make reference` (run 026) |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,822 logic cells, 38,435 with buffers and ties, at SESSIONS = 16 | sign-off `size` |
@@ -100,7 +100,7 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, the chip's SDC for each mode and the cell table |
 | `make check-views` | the views against each other, the design and the sign-off run of the same layout |
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
-| `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, target check and views check, each with its bad case |
+| `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, every bench run on the RTL from four random start states, target check and views check, each with its bad case |
 | `make signoff` | the level from a clean build folder to GDS and the views, the whole sign-off run, the project's own scripts and the equivalence proofs |
 | `python3 scripts/cell_classes.py build/xc/final.def` | a layout's hold cells by path class, data buffers by the nets they serve, and the clock tree's cells and leaves |
 | `python3 scripts/power_groups.py build/signoff/xc/power/instances.tsv` | sign-off power by group of cells (flops by unit, clock tree, gates, RAMs, buffers, hold cells) |
@@ -124,8 +124,10 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   against 275 in release 1.0 although their margin fell from 0.05 to 0.02 ns. Their cause is not
   settled; padding with no margin on global routes took nearly as many (run 026).
 - Data buffers other than the scan-enable tree rose from about 68,000 to 74,500 um2, mostly on
-  long wires and other nets; the 0.8 ns transition limit on data nets is the likely cause, but it
-  was not isolated. The scan-enable tree shrank from 1,170 to 814 cells.
+  long wires and other nets. A scratch layout with the library's 2.5 ns transition limit in place
+  of the flow's 0.8 ns had 11,000 um2 fewer of them, 0.4 mW less power and 0.5 ns less setup
+  slack (+0.124 ns), so release 1.1 keeps the limit (run 027). The scan-enable tree shrank from
+  1,170 to 814 cells.
   The reset tree (about 1,100 buffers) and the select fan-out into the crossbar were not changed.
 - Hold at the fast corner is +0.050 ns, against +0.089 in release 1.0, and the flow's hold figure
   for the same layout was +0.077 ns.
@@ -133,8 +135,9 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   its cells are larger; its wire grew from 205 to 267 mm. Skew at the slow corner is 0.334 ns.
 - The routing check of one release 1.1 layout found a Metal1 spacing marker that the flow's own
   check of the ECO stage did not show (run 026); the recorded layout has none.
-- A scratch comparison with release 1.0 from random start values, which found review finding
-  C6, is not part of the project's checks.
+- `make random-start` runs every bench run on the RTL from four random start states, with the
+  reset low from time zero, which is how review finding C6 was found. It is a sample: the session
+  gate of C6 without its opening in reset fails it at only one of seeds 0 to 16 (run 027).
 - Early `sys_frame` cases run only at t = 1 and t = 3 of group 272. A cut later in the
   interpreter walk or during the generator walk is not run. From reading the RTL, not from a
   run: a walk that runs on across a cut at t = 1 and decides to take a commit may leave NDF ages
@@ -145,8 +148,9 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   justification, no session that becomes ready and no reset during a commit.
 - The Liberty views carry no on-chip variation and model functional mode only; the chip applies
   its own derate (see the integration notes).
+- The block has no metal or Activ fill, and the kit's density rules, which sign-off does not
+  check, fail on it alone (run 027). The chip's fill must cover the block.
 - The IR figure assumes that the chip feeds every TopMetal1 strap of the block from its own
   TopMetal2 grid; the chip's own drop adds to it.
 - Synthesis warns about resets ANDed with the other domain's synchronized reset in the
   crossing logic; both inputs are released in the local clock, and the warning is left as is.
-- The kit's extra DRC rules were not run on release 1.1's layout.
