@@ -31,6 +31,11 @@ armed (from reading the RTL), so the check is a sample and not a proof. The simu
 mode from random values (one seed) passed the bad case too, so the check compiles the bench
 instead.
 
+``make signoff CHECK_THREADS=6 REF_THREADS=4`` then ran from a clean clone of commit ``9ee9fc1``,
+which adds this check, with an empty home. It passed end to end in 49 minutes, random start bench
+and its bad case included, with ``SIGNOFF PASS xc: 31 passed`` and the same final DEF as release
+1.1.
+
 Kit's extra DRC rules
 ---------------------
 

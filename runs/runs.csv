@@ -55,3 +55,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,2026-12-21,signoff,,,,,0,,release 1.1's GDS: kit's extra DRC rules 862 rules 0 markers in 43 min; stricter antenna deck 0 items; kit's density deck fails every minimum (no metal or Activ fill)
 027,2026-12-21,bench,,,,,,,random start bench on the RTL: 20 of 20 runs pass; its bad case (session gate closed in reset) fails 3 of 20 at seed 1
 027,2026-12-21,signoff,0.124,0.000,0.054,0,,743610,scratch layout with the library's 2.5 ns data transition limit instead of 0.8 ns from the 6_cts database: 11000 um2 fewer data buffers; 25.40 mW; not adopted
+027,2026-12-21,signoff,0.653,0.000,0.050,0,0,756276,make signoff from a clean clone of 9ee9fc1 with the random start bench: passes end to end in 49 min; same final DEF

@@ -18,7 +18,8 @@ sign-off command with `--record` on the layout that this commit builds gave `SIG
 and release 1.1's power and cell-area goals in, and 16 of 16 planted faults caught (run 026).
 The release run (`signoff run --release`) and `make signoff` from a clean clone with an empty
 home both passed on commit `ed06603`, whose design, constraints and flow equal those of `f2070bf`,
-and rebuilt the same layout byte for byte (run 026).
+and rebuilt the same layout byte for byte (run 026). `make signoff` passed again from a clean
+clone of commit `9ee9fc1`, which adds the random start bench to the project's checks (run 027).
 
 | Release | Commit | Power (mW) | Cell area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|
