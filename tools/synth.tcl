@@ -44,7 +44,7 @@ synthesize
 report_results
 
 if {$style eq "flat"} {
-    write_netlist -flat $out_dir/synth.v
+    write_netlist -flat -paths $out_dir/synth.v
     report_cell_usage
     exit
 }
