@@ -276,7 +276,7 @@ class Session:
 
 # BLOCK
 
-ID_VALUE = 0x58430100
+ID_VALUE = 0x58430103
 
 
 class XcModel:
@@ -298,6 +298,7 @@ class XcModel:
         self.timeout = 16
         self.status = 0
         self.irq_enable = 0
+        self.ready_events = 0
         self.last_commit = 0
         self.sessions = [Session() for _ in range(self.session_count)]
         self.insert = {}
@@ -319,10 +320,10 @@ class XcModel:
             self.timeout = data & 0xFF
             return False
         if addr == 0x010:
-            self.status &= ~(data & 3)
+            self.status &= ~(data & 7)
             return False
         if addr == 0x014:
-            self.irq_enable = data & 3
+            self.irq_enable = data & 7
             return False
         if 0x100 <= addr < 0x100 + 4 * self.session_count and addr % 4 == 0:
             if self.pending:
@@ -366,7 +367,8 @@ class XcModel:
             return self.timeout, False
         if addr == 0x010:
             warm = self.walks >= 4
-            return self.status | (self.aligned << 8) | (1 << 9) | (warm << 10), False
+            status = self.status | (self.all_ready() << 3)
+            return status | (self.aligned << 8) | (1 << 9) | (warm << 10), False
         if addr == 0x014:
             return self.irq_enable, False
         if addr == 0x018:
@@ -382,7 +384,11 @@ class XcModel:
         return 0, True
 
     def irq(self):
-        return bool(self.status & self.irq_enable & 3)
+        return bool(self.status & self.irq_enable & 7)
+
+    def all_ready(self):
+        armed = [session for session in self.sessions if session.armed]
+        return bool(armed) and all(session.ready() for session in armed)
 
     # frame events
 
@@ -415,6 +421,7 @@ class XcModel:
         self.last_commit = swap["last_commit"]
 
     def session_count_frames(self):
+        event = False
         for session in self.sessions:
             if not session.armed:
                 continue
@@ -426,7 +433,12 @@ class XcModel:
                        and cap_a is not None and cap_b is not None
                        and cap_a[1] == latch_a[1] and cap_b[1] == latch_b[1]
                        and cap_a[0] == cap_b[0])
+            if counted and session.count == 2:
+                event = True
             session.count = min(session.count + 1, 3) if counted else 0
+        if event:
+            self.status |= 4
+            self.ready_events += 1
 
     def session_capture(self, frame, group):
         for session in self.sessions:

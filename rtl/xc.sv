@@ -341,6 +341,7 @@ module xc #(
   logic [SESSIONS-1:0][7:0] session_slot;
   logic [SESSIONS-1:0]      session_armed;
   logic [SESSIONS-1:0]      session_ready;
+  logic [SESSIONS-1:0]      session_ready_event;
   logic [SESSIONS-1:0][1:0] session_count;
   logic [SESSIONS-1:0]      session_moved;
   logic [SESSIONS-1:0]      session_copies_valid;
@@ -376,6 +377,7 @@ module xc #(
       .slot           (session_slot[n]),
       .armed          (session_armed[n]),
       .ready          (session_ready[n]),
+      .ready_event    (session_ready_event[n]),
       .count          (session_count[n]),
       .moved          (session_moved[n]),
       .copies_valid   (session_copies_valid[n]),
@@ -460,6 +462,7 @@ module xc #(
     .session_slot         (session_slot),
     .session_armed        (session_armed),
     .session_ready        (session_ready),
+    .session_ready_event  (session_ready_event),
     .session_count        (session_count),
     .session_moved        (session_moved),
     .session_copies_valid (session_copies_valid),

@@ -62,6 +62,7 @@ module xc_regs #(
   input  logic [SESSIONS-1:0][7:0] session_slot,
   input  logic [SESSIONS-1:0]      session_armed,
   input  logic [SESSIONS-1:0]      session_ready,
+  input  logic [SESSIONS-1:0]      session_ready_event,
   input  logic [SESSIONS-1:0][1:0] session_count,
   input  logic [SESSIONS-1:0]      session_moved,
   input  logic [SESSIONS-1:0]      session_copies_valid,
@@ -69,7 +70,8 @@ module xc_regs #(
   input  logic [SESSIONS-1:0][7:0] session_copy_b
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h5843_0100;
+  localparam logic [15:0] BLOCK_ID      = 16'h5843;
+  localparam logic [15:0] VERSION       = 16'h0103;
   localparam logic [7:0]  SLOTS         = 8'd144;
   localparam logic [7:0]  TIMEOUT_RESET = 8'd16;
 
@@ -96,8 +98,11 @@ module xc_regs #(
   state_t      state;
   state_t      decode_next;
   logic [7:0]  timeout_q;
-  logic [1:0]  irq_enable;
-  logic [1:0]  status_sticky;
+  logic [2:0]  irq_enable;
+  logic [2:0]  status_sticky;
+  logic        any_ready;
+  logic        armed_waiting;
+  logic        all_ready;
   logic [7:0]  copy_a_q;
   logic [7:0]  copy_b_q;
 
@@ -134,13 +139,31 @@ module xc_regs #(
     arm_request  = core_wdata[8];
   end
 
+  // VERSION
+  logic [15:0] version;
+
+  for (genvar b = 0; b < 16; b++) begin : g_version
+    xc_revision_bit u_bit (
+      .level (VERSION[b]),
+      .value (version[b])
+    );
+  end
+
+  // READY SUMMARY
+  // A session is ready only while it is armed, so a ready session also stands for an armed one.
+  always_comb begin
+    any_ready     = |session_ready;
+    armed_waiting = |(session_armed & ~session_ready);
+    all_ready     = any_ready & ~armed_waiting;
+  end
+
   // CONTROL REGISTER READ
   always_comb begin
     control_writable = 1'b0;
     control_rdata    = '0;
     case (word_index)
       REG_ID: begin
-        control_rdata = ID_VALUE;
+        control_rdata = {BLOCK_ID, version};
       end
       REG_CONFIG: begin
         control_rdata[7:0] = 8'(SESSIONS);
@@ -157,14 +180,15 @@ module xc_regs #(
       end
       REG_STATUS: begin
         control_writable   = 1'b1;
-        control_rdata[1:0] = status_sticky;
+        control_rdata[2:0] = status_sticky;
+        control_rdata[3]   = all_ready;
         control_rdata[8]   = aligned;
         control_rdata[9]   = map_sweep_done & ptr_sweep_done;
         control_rdata[10]  = warm;
       end
       REG_IRQ_ENABLE: begin
         control_writable   = 1'b1;
-        control_rdata[1:0] = irq_enable;
+        control_rdata[2:0] = irq_enable;
       end
       default: begin
         control_rdata[7:0]   = last_sessions_moved;
@@ -393,7 +417,7 @@ module xc_regs #(
         timeout_q <= core_wdata[7:0];
       end
       if (write_irq_enable) begin
-        irq_enable <= core_wdata[1:0];
+        irq_enable <= core_wdata[2:0];
       end
     end
   end
@@ -413,7 +437,7 @@ module xc_regs #(
     if (!rst_n) begin
       status_sticky <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < 3; b++) begin
         if (state == DECODE && write_status && core_wdata[b]) begin
           status_sticky[b] <= 1'b0;
         end
@@ -423,6 +447,9 @@ module xc_regs #(
       end
       if (commit_partial) begin
         status_sticky[1] <= 1'b1;
+      end
+      if (|session_ready_event) begin
+        status_sticky[2] <= 1'b1;
       end
     end
   end

@@ -120,6 +120,22 @@ bit          irq_hold;
 bit          apb_busy;
 int          apb_start_pcyc;
 int          apb_core_reset_seen;
+realtime     apb_start_time;          // setup phase of the last transfer
+
+// READY EVENT TIMING
+
+bit          hold_request;            // hold back the next group 270 drive
+bit          hold_active;
+int          hold_until;              // drive cycle that ends the hold, -1 while open
+realtime     clk_rise_time;
+realtime     clk_step;                // clock period as simulated
+int          clk_rise_cyc;            // posedge n samples the drive of negedge n
+realtime     irq_change_time;
+bit          irq_rise_pending;
+realtime     irq_rise_from;           // edge that sampled the group 270 drive
+int          irq_delay_count;
+realtime     irq_delay_min;
+realtime     irq_delay_max;
 
 // ERROR REPORTING
 
@@ -381,10 +397,26 @@ function automatic void drive_inputs();
   int group;
   int t;
   logic [95:0] word;
+  bit irq_before;
   index = cyc % RING;
   exp_stamp[index] = cyc;
   exp_valid[index] = 0;
   exp_frame[index] = 0;
+
+  // held at group 270 t 0 with the cadence stopped, so the group resumes on the same pattern
+  if (hold_request && !force_valid && st_group == 270 && st_t == 0 && CADENCE[6 - cadence % 7]) begin
+    if (hold_until < 0 || cyc < hold_until) begin
+      hold_active = 1;
+      sys_valid <= 1'b0;
+      sys_frame <= 1'b0;
+      last_valid = 0;
+      exp_loose[index] = 0;
+      return;
+    end
+    hold_request = 0;
+    hold_active = 0;
+  end
+
   valid = force_valid || CADENCE[6 - cadence % 7];
   cadence += 1;
   sys_valid <= valid;
@@ -429,8 +461,14 @@ function automatic void drive_inputs();
         irq_quiet_until = pcyc + 8;
       end
     end
+    irq_before = sb_irq_level();
     if (group == 270 && sb_aligned)
       sb_session_count();
+    if (group == 270 && sb_aligned && sb_irq_level() && !irq_before) begin
+      irq_rise_pending = 1;
+      irq_rise_from = $realtime + clk_step / 2.0;
+      irq_quiet_until = pcyc + 12;
+    end
   end
 
   // egress of the previous group, slot t
@@ -490,6 +528,36 @@ endfunction
 
 always @(posedge clk)
   clk_edge_time = $realtime;
+
+always @(posedge clk) begin
+  if (clk_rise_cyc > 0)
+    clk_step = $realtime - clk_rise_time;
+  clk_rise_time = $realtime;
+  clk_rise_cyc = cyc;
+end
+
+// A ready event raises apb_irq one clock and two pclk edges after the clock of the event, which
+// lies in ingress group 270: from the edge that samples its first byte to two clocks after the
+// edge that samples the first byte of group 271.
+localparam real IRQ_MIN_NS = 27.0;
+localparam real IRQ_MAX_NS = 48.0;
+localparam int IRQ_EVENT_CLOCKS = 23;
+
+always @(apb_irq) begin
+  irq_change_time = $realtime;
+  if (apb_irq === 1'b1 && irq_rise_pending) begin
+    realtime delay;
+    irq_rise_pending = 0;
+    delay = $realtime - irq_rise_from;
+    if (delay < IRQ_MIN_NS || delay > IRQ_MAX_NS + IRQ_EVENT_CLOCKS * clk_step)
+      fail($sformatf("apb_irq rose %0.2f ns after the group 270 drive of a ready event", delay));
+    if (irq_delay_count == 0 || delay < irq_delay_min)
+      irq_delay_min = delay;
+    if (irq_delay_count == 0 || delay > irq_delay_max)
+      irq_delay_max = delay;
+    irq_delay_count += 1;
+  end
+end
 
 always @(negedge clk) begin
   clk_edge_time = $realtime;
@@ -595,6 +663,7 @@ task automatic apb_transfer();
     @(negedge pclk);
   apb_busy = 1;
   apb_start_pcyc = pcyc;
+  apb_start_time = $realtime;
   apb_core_reset_seen = !core_up;
   apb_sel = 1'b1;
   apb_enable = 1'b0;

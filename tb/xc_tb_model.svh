@@ -14,7 +14,7 @@ localparam int ACT_NONE = 0;
 localparam int ACT_INC = 1;
 localparam int ACT_DEC = 2;
 localparam int ACT_NDF = 3;
-localparam logic [31:0] ID_VALUE = 32'h5843_0100;
+localparam logic [31:0] ID_VALUE = 32'h5843_0103;
 
 function automatic int unsigned mix32(int unsigned a, int unsigned b, int unsigned c);
   int unsigned h;
@@ -309,10 +309,11 @@ bit          sb_aligned;
 bit          sb_pending;
 int          sb_waited;
 logic [7:0]  sb_timeout;
-logic [1:0]  sb_status;
-logic [1:0]  sb_irq_enable;
+logic [2:0]  sb_status;
+logic [2:0]  sb_irq_enable;
 logic [31:0] sb_last_commit;
 int          sb_sessions;             // from CONFIG
+int          sb_ready_events;         // clocks that set STATUS[2]
 
 logic [7:0]  sb_h1 [SLOTS];
 logic [7:0]  sb_h2 [SLOTS];
@@ -380,8 +381,8 @@ function automatic void sb_reset();
   sb_pending = 0;
   sb_waited = 0;
   sb_timeout = 8'd16;
-  sb_status = 2'b00;
-  sb_irq_enable = 2'b00;
+  sb_status = 3'b000;
+  sb_irq_enable = 3'b000;
   sb_last_commit = 32'h0;
   swap_frame = -1;
 endfunction
@@ -408,6 +409,18 @@ function automatic logic [31:0] session_word(int n);
   return word;
 endfunction
 
+function automatic bit sb_all_ready();
+  bit armed;
+  armed = 0;
+  for (int n = 0; n < sb_sessions; n++)
+    if (ss_armed[n]) begin
+      if (!session_ready(n))
+        return 0;
+      armed = 1;
+    end
+  return armed;
+endfunction
+
 // APB REGISTER ACCESS (core side)
 
 function automatic bit sb_write(logic [11:0] addr, logic [31:0] data);
@@ -426,11 +439,11 @@ function automatic bit sb_write(logic [11:0] addr, logic [31:0] data);
     return 0;
   end
   if (addr == 12'h010) begin
-    sb_status = sb_status & ~data[1:0];
+    sb_status = sb_status & ~data[2:0];
     return 0;
   end
   if (addr == 12'h014) begin
-    sb_irq_enable = data[1:0];
+    sb_irq_enable = data[2:0];
     return 0;
   end
   if (addr >= 12'h100 && addr < 12'h100 + 4 * sb_sessions && addr[1:0] == 2'b00) begin
@@ -482,14 +495,15 @@ function automatic logic [32:0] sb_read(logic [11:0] addr);
   if (addr == 12'h00C)
     return {1'b0, 24'h0, sb_timeout};
   if (addr == 12'h010) begin
-    word[1:0] = sb_status;
+    word[2:0] = sb_status;
+    word[3] = sb_all_ready();
     word[8] = sb_aligned;
     word[9] = 1'b1;
     word[10] = sb_walks >= 4;
     return {1'b0, word};
   end
   if (addr == 12'h014)
-    return {1'b0, 30'h0, sb_irq_enable};
+    return {1'b0, 29'h0, sb_irq_enable};
   if (addr == 12'h018)
     return {1'b0, sb_last_commit};
   if (addr >= 12'h100 && addr < 12'h100 + 4 * sb_sessions && addr[1:0] == 2'b00)
@@ -509,7 +523,7 @@ function automatic logic [32:0] sb_read(logic [11:0] addr);
 endfunction
 
 function automatic bit sb_irq_level();
-  return (sb_status & sb_irq_enable) != 2'b00;
+  return (sb_status & sb_irq_enable) != 3'b000;
 endfunction
 
 // FRAME EVENTS
@@ -540,6 +554,8 @@ function automatic void sb_frame_start(int frame);
 endfunction
 
 function automatic void sb_session_count();
+  bit event_seen;
+  event_seen = 0;
   for (int n = 0; n < sb_sessions; n++) begin
     bit counted;
     if (!ss_armed[n])
@@ -550,7 +566,15 @@ function automatic void sb_session_count();
               && ss_cap_on[n][0] && ss_cap_on[n][1]
               && ss_cap_ptr[n][0] == ss_latch_ptr[n][0] && ss_cap_ptr[n][1] == ss_latch_ptr[n][1]
               && ss_cap_byte[n][0] == ss_cap_byte[n][1];
+    if (counted && ss_count[n] == 2)
+      event_seen = 1;
     ss_count[n] = counted ? (ss_count[n] < 3 ? ss_count[n] + 1 : 3) : 0;
+  end
+
+  // ready event: a count taken from 2 to 3
+  if (event_seen) begin
+    sb_status[2] = 1'b1;
+    sb_ready_events += 1;
   end
 endfunction
 

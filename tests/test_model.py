@@ -344,3 +344,135 @@ def test_no_alignment_without_sys_frame():
     model.run_frame(1, sys_frame=False)
     assert model.walks == 0
     assert model.read(0x010)[0] & (1 << 8) == 0
+
+
+# SESSION-READY STATUS
+
+def ready_model():
+    """Session 0 on egress slot 0 and session 1 on egress slot 1, both copies at pointer 400,
+    armed in frame 7, so both become ready in frame 10."""
+    stimulus = xm.Stimulus()
+    for slot in (3, 5):
+        stimulus.set(slot, "norm", 100 + slot, 400)
+    stimulus.paths[4] = xm.Path("norm", key=103, pointer=400, toh=0x5004)
+    stimulus.paths[6] = xm.Path("norm", key=105, pointer=400, toh=0x5006)
+    model = xm.XcModel(sessions=4, stimulus=stimulus)
+    ops = {1: [(20, "write", 0x400, 3), (20, "write", 0x404, 5), (21, "write", 0x008, 1)],
+           7: [(20, "write", 0x400, 4), (20, "write", 0x404, 6),
+               (21, "write", 0x100, 0x100), (22, "write", 0x104, 0x101)]}
+    run_frames(model, 1, 7, ops)
+    model.write(0x010, 0x1)
+    return model
+
+
+def status(model):
+    return model.read(0x010)[0] & 0xF
+
+
+def test_id_reads_release_1_2():
+    model = xm.XcModel(sessions=4)
+    assert model.read(0x000) == (0x58430103, False)
+    assert model.write(0x000, 0) is True
+
+
+def test_status_3_low_with_no_session_armed():
+    model = xm.XcModel(sessions=4)
+    assert status(model) == 0
+    assert not model.all_ready()
+
+
+def test_two_sessions_ready_in_one_frame_set_status_2_once():
+    model = ready_model()
+    assert status(model) & 0xC == 0
+    run_frames(model, 8, 9)
+    assert status(model) & 0xC == 0
+    model.run_frame(10)
+    assert status(model) & 0xC == 0xC
+    assert model.ready_events == 1
+    assert [session.ready() for session in model.sessions[:2]] == [True, True]
+
+
+def test_status_2_sticky_and_cleared_by_write_of_1():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    assert model.write(0x010, 0x8) is False
+    assert status(model) == 0xC
+    assert model.write(0x010, 0x4) is False
+    assert status(model) == 0x8
+    run_frames(model, 11, 12)
+    assert status(model) == 0x8
+    assert model.ready_events == 1
+
+
+def test_clear_before_the_evaluation_group_leaves_status_2_set():
+    model = ready_model()
+    run_frames(model, 8, 9)
+    model.run_frame(10, [(270, "write", 0x010, 0x4)])
+    assert status(model) & 4
+    model = ready_model()
+    run_frames(model, 8, 9)
+    model.run_frame(10, [(271, "write", 0x010, 0x4)])
+    assert status(model) & 4 == 0
+
+
+def test_status_3_low_while_an_armed_session_is_not_ready():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    model.write(0x010, 0x4)
+    assert model.write(0x408, 7) is False
+    assert model.write(0x108, 0x102) is False
+    assert status(model) == 0
+    assert model.write(0x108, 0x002) is False
+    assert status(model) == 0x8
+
+
+def test_disarm_and_commit_never_set_status_2():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    model.write(0x010, 0x4)
+    model.write(0x104, 0x001)
+    assert status(model) == 0x8
+    model.run_frame(11, [(20, "write", 0x008, 1)])
+    model.run_frame(12)
+    assert model.read(0x010)[0] & 0x1
+    assert status(model) & 0xC == 0
+    assert not any(session.armed for session in model.sessions)
+
+
+def test_session_armed_again_sets_status_2_again():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    model.write(0x010, 0x4)
+    model.run_frame(11, [(20, "write", 0x100, 0x100)])
+    counts = []
+    for frame in range(12, 15):
+        model.run_frame(frame)
+        counts.append((model.sessions[0].count, status(model) & 4))
+    assert counts == [(1, 0), (2, 0), (3, 4)]
+    assert model.ready_events == 2
+
+
+def test_count_back_to_zero_sets_status_2_again():
+    model = ready_model()
+    model.stimulus.paths[4].j1_errors = {10}
+    run_frames(model, 8, 10)
+    model.write(0x010, 0x4)
+    events = []
+    for frame in range(11, 15):
+        model.run_frame(frame)
+        events.append((model.sessions[0].count, status(model) & 4))
+    assert events == [(0, 0), (1, 0), (2, 0), (3, 4)]
+
+
+def test_interrupt_enable_bit_2():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    model.write(0x014, 0x3)
+    assert not model.irq()
+    model.write(0x014, 0xFFFFFFFF)
+    assert model.read(0x014)[0] == 0x7
+    assert model.irq()
+    model.write(0x014, 0x4)
+    assert model.irq()
+    model.write(0x010, 0x4)
+    assert not model.irq()

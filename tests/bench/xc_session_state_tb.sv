@@ -6,7 +6,7 @@ localparam int SESSIONS = 16;
 localparam int SLOTS = 144;
 localparam int GROUPS = 810;
 localparam int READ_GROUP = 340;          // after both walks, before the next evaluation
-localparam logic [31:0] ID_VALUE = 32'h5843_0100;
+localparam logic [31:0] ID_VALUE = 32'h5843_0103;
 localparam bit [6:0] CADENCE = 7'b1010101;
 
 localparam logic [11:0] A_ID = 12'h000;

@@ -6,7 +6,7 @@ module xc_xstate_tb;
   localparam realtime CLK_PERIOD = 7.3486;
   localparam realtime PCLK_PERIOD = 20.0;
   localparam int RUN_CLOCKS = 112000;  // into egress frame 6, past the second commit's NDF
-  localparam logic [31:0] ID_VALUE = 32'h5843_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5843_0103;
   localparam int SLOTS = 144;
   localparam int FRAME_CYCLES = 9720;  // valid cycles
   localparam int H1_GROUP = 270;
