@@ -219,11 +219,12 @@ signoff-run:
 	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session with its own corner alone, slow first, since that
-# session extracts the parasitics that all read. A last session with both corners writes the
-# chip's constraints, which state the mean clock arrival at each.
+# Each timing view is written in a session with its own corner and mode alone, the functional
+# slow one first, since that session extracts the parasitics that all read. A last session with
+# both corners writes the chip's constraints, which state the mean clock arrival at each.
 VIEWS_DIR = $(BUILD_DIR)/views
-write_views = VIEW_CORNERS="$(1)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
+SHIFT_SDC = constraints/shift.sdc
+write_views = VIEW_CORNERS="$(1)" VIEW_MODE="$(3)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/views_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/views_$(2).log
 
 .PHONY: views check-views check-views-bad
@@ -232,26 +233,34 @@ views: $(VIEWS_DIR)/func.sdc
 
 $(VIEWS_DIR)/xc_slow_1p08V_125C.lib: $(BUILD_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_DIR)
-	$(call write_views,slow,slow)
+	$(call write_views,slow,slow,func)
 
 $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib
-	$(call write_views,fast,fast)
+	$(call write_views,fast,fast,func)
 
-$(VIEWS_DIR)/func.sdc: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib constraints/shift.sdc $(BUILD_DIR)/final.gds signoff/cell_table.csv
-	$(call write_views,slow fast,constraints)
+$(VIEWS_DIR)/xc_shift_slow_1p08V_125C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib $(SHIFT_SDC)
+	$(call write_views,slow,shift_slow,shift)
+
+$(VIEWS_DIR)/xc_shift_fast_1p32V_m40C.lib: $(VIEWS_DIR)/xc_slow_1p08V_125C.lib $(SHIFT_SDC)
+	$(call write_views,fast,shift_fast,shift)
+
+$(VIEWS_DIR)/func.sdc: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib $(VIEWS_DIR)/xc_shift_slow_1p08V_125C.lib \
+		$(VIEWS_DIR)/xc_shift_fast_1p32V_m40C.lib $(SHIFT_SDC) $(BUILD_DIR)/final.gds signoff/cell_table.csv
+	$(call write_views,slow fast,constraints,)
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/xc.gds
 	cp signoff/cell_table.csv $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 
 # The views against the design, each other and the sign-off run of the same layout. The timer
 # reads each Liberty view as the block of a wrapper, and times the netlist with the parasitics
-# and the chip's constraints.
+# and the chip's constraints. Sign-off holds scan_en in shift mode, so the shift views' scan_en
+# arcs are held to a flat run of the netlist in which it is free.
 check-views: views
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
 		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views --timeout $(CHECKS_TIMEOUT_S)
 
-# A copy of the views whose LEF has renamed pin ln_w_rx_data[7] and whose slow Liberty view has
-# lost ad_tx_valid.
+# A copy of the views whose LEF has renamed pin ln_w_rx_data[7], whose slow functional view has
+# lost ad_tx_valid and whose fast shift view has lost the arcs of scan_en against pclk.
 VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
 
 check-views-bad: views
@@ -266,6 +275,7 @@ check-views-bad: views
 		cat $(CHECKS_DIR)/views_bad.log; echo "the views check passed a bad case"; exit 1; fi
 	@grep -E "^FAIL LEF ports: .*missing ln_w_rx_data\[7\].*not in the design ln_w_rx_data\[77\]" $(CHECKS_DIR)/views_bad.log \
 		&& grep -E "^FAIL Liberty slow_1p08V_125C ports: .*missing ad_tx_valid" $(CHECKS_DIR)/views_bad.log \
+		&& grep -E "^FAIL Liberty shift_fast_1p32V_m40C arcs: .*lacking: scan_en setup/hold against pclk" $(CHECKS_DIR)/views_bad.log \
 		|| { cat $(CHECKS_DIR)/views_bad.log; echo "the views check failed on the bad case for another reason"; exit 1; }
 	@echo "the views check failed on the bad case, as it must"
 

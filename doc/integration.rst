@@ -127,10 +127,15 @@ the rerouted nets.
      - ``xc.lef``
      - size equal to the die, signal pins with their antenna figures, obstructions on Metal1 to
        Metal5, supply pins on TopMetal1
-   * - timing
+   * - timing, functional
      - ``xc_slow_1p08V_125C.lib``, ``xc_fast_1p32V_m40C.lib``
-     - each written with one corner loaded. Arcs count from the clock pins and carry no on-chip
-       variation, so the chip applies its own derate. They cover functional mode only.
+     - functional mode, each written with one corner loaded. Arcs count from the clock pins and
+       carry no on-chip variation, so the chip applies its own derate.
+   * - timing, scan shift
+     - ``xc_shift_slow_1p08V_125C.lib``, ``xc_shift_fast_1p32V_m40C.lib``
+     - shift mode, for the chip's timing of the scan chains through the block, written in the
+       same way. ``test_mode`` is held high, and ``scan_en`` is left free so that it has setup
+       and hold against ``clk`` and ``pclk`` for the change between shift and capture.
    * - netlist
      - ``xc.v``
      - the final netlist with the kit's cells, the RAMs, scan and clock trees, without fill
@@ -145,7 +150,8 @@ the rerouted nets.
      - ``cell_table.csv``
      - memory and clock-gate cells of both kits with their instance paths
 
-In the Liberty views ``rst_n`` and ``presetn`` have recovery arcs and no hold, ``scan_en`` and
-``test_mode`` have no arcs, and ``apb_wdata[31:9]`` is not read. The check compares the arcs with
-sign-off's port paths within 10% of the mean arrival plus 0.05 ns, and the flat run with the
-netlist, SPEF and chip SDCs with sign-off's slacks within 2% of the period.
+In the Liberty views ``rst_n`` and ``presetn`` have recovery arcs and no hold, ``test_mode`` has
+no arcs, ``scan_en`` has arcs in the shift views only, and ``apb_wdata[31:9]`` is not read. The
+check compares the arcs with sign-off's port paths within 10% of the mean arrival plus 0.05 ns,
+and the flat run with the netlist, SPEF and chip SDCs with sign-off's slacks within 2% of the
+period.

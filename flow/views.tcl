@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set corners $::env(VIEW_CORNERS)
+set mode $::env(VIEW_MODE)
 set views $build/views
 file mkdir $views
 read_views $corners
@@ -19,13 +20,19 @@ proc write_text {path text} {
 }
 
 # CONSTRAINTS
-# The timing views are written from the functional constraints without the port driving cells,
+# The timing views are written from their mode's constraints without the port driving cells,
 # which name the slow library and would be counted into every arc of the fast view. The chip's
 # constraints keep them, as sign-off does.
+# The shift views also leave scan_en free, because it switches between the shift and the capture
+# cycle and the chip must time it to the scan flops and clock gates. Held at 1 it has no arcs.
 set ::clock_tree_built 1
 if {[llength $corners] == 1} {
-    set view_sdc $build/func_view.sdc
-    regsub -all -line {^set_driving_cell .*$} [read_text $func_sdc] {} text
+    set mode_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
+    regsub -all -line {^set_driving_cell .*$} [read_text $mode_sdc] {} text
+    if {$mode eq "shift" && ![regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text {} text]} {
+        error "$mode_sdc does not hold scan_en"
+    }
+    set view_sdc $build/${mode}_view.sdc
     write_text $view_sdc $text
     read_sdc $view_sdc
 } else {
@@ -35,9 +42,9 @@ source $platform/setRC.tcl
 set_kit_cut_resistances
 
 # PARASITICS
-# The slow session extracts the final layout once, and each corner reads it with its own
+# The functional slow session extracts the final layout once, and each corner reads it with its own
 # capacitance scale.
-if {$corners eq "slow"} {
+if {$corners eq "slow" && $mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/xc.spef
     set text [read_text $views/xc.spef]
@@ -58,6 +65,9 @@ foreach corner $corners {
 # view gives the die area instead.
 if {[llength $corners] == 1} {
     set library xc_[dict get $cell_corners $corners]
+    if {$mode ne "func"} {
+        set library xc_${mode}_[dict get $cell_corners $corners]
+    }
     write_timing_model -library_name $library $views/$library.lib
     set die [[block] getDieArea]
     set area [expr {[microns [$die dx]] * [microns [$die dy]]}]
@@ -72,7 +82,7 @@ if {[llength $corners] == 1} {
 # The abstract blocks every layer in use over the whole die. TopMetal1 holds nothing but the
 # supply straps, which are the block's VDD and VSS pins, so its blockage is taken out to leave
 # the chip's grid free to land on them.
-if {$corners eq "slow"} {
+if {$corners eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/xc.lef
     set text [read_text $views/xc.lef]
     if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obstructions]} { error "xc.lef has no obstructions" }

@@ -16,8 +16,10 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 TOP = "xc"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LIBRARIES = {(mode, corner): f"xc_{name}" if mode == "func" else f"xc_{mode}_{name}"
+             for mode in MODES for corner, name in CORNERS.items()}
 VIEW_FILES = ["xc.lef", "xc.v", "xc.gds", "func.sdc", "shift.sdc", "cell_table.csv"] + \
-    [f"xc_{name}.lib" for name in CORNERS.values()] + [f"xc_{corner}.spef" for corner in CORNERS]
+    [f"{library}.lib" for library in LIBRARIES.values()] + [f"xc_{corner}.spef" for corner in CORNERS]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = (SUPPLY_LAYER, "TopMetal2")  # the layers that the chip's grid reaches the block on
 RAM_COUNT = 8
@@ -30,6 +32,11 @@ EDGE_TOLERANCE = 0.005
 # arrival, plus 0.05 ns for the port's own path and slew.
 ARC_SHARE = 0.10
 ARC_MARGIN = 0.05
+
+# The shift views leave scan_en free, and it reaches scan flops and clock gates of both clocks.
+# Sign-off holds it at 1, so its arcs are held to a flat run in which it is free instead.
+SCAN_ENABLE = "scan_en"
+SCAN_ENABLE_CLOCKS = sorted(set(check_floorplan.CHAIN_CLOCKS.values()))
 
 # The flat runs time the netlist view with the views' parasitics and the chip constraints, so
 # they differ from sign-off by extraction alone. They are held to sign-off's own bar for a
@@ -312,6 +319,7 @@ class Liberty:
         if not cells:
             raise InputError(f"{path} has no cell {TOP}")
         cell = cells[0]
+        self.name = library.args[0] if library.args else None
         self.area = float(cell.attributes.get("area", "nan"))
         types = {group.args[0]: (int(group.attributes.get("bit_from", -1)), int(group.attributes.get("bit_to", -1)))
                  for group in library.children("type")}
@@ -501,6 +509,16 @@ def run_timer(timer, work, name, script, environment, timeout):
 
 
 REPORT_PROCS = """
+proc report_clocks {file side ports} {
+    foreach port $ports {
+        foreach clock [all_clocks] {
+            foreach path [find_timing_paths -from [get_ports $port] -to $clock -path_delay $side -group_path_count 1] {
+                puts $file "clock\\t$side\\t[get_name $clock]\\t$port\\t[get_property $path slack]"
+            }
+        }
+    }
+}
+
 proc report_ends {file side args} {
     foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \\
             -unique_paths_to_endpoint {*}$args] {
@@ -531,10 +549,19 @@ foreach {port clock} $::env(PORT_CLOCKS) {
         set_output_delay 0 -clock $clock [get_ports $port]
     }
 }
+if {$::env(SHARED_INPUTS) ne ""} {
+    set_clock_groups -asynchronous -group clk -group pclk
+}
+foreach port $::env(SHARED_INPUTS) {
+    foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
+}
 REPORT_PROCS
 foreach side {max min} {
     report_ends $facts $side -from [all_inputs]
     report_ends $facts $side -to [all_outputs]
+    report_clocks $facts $side $::env(SHARED_INPUTS)
 }
 puts $facts DONE
 close $facts
@@ -561,6 +588,43 @@ foreach side {max min} {
 puts $facts DONE
 close $facts
 """
+
+
+# The netlist in shift mode with scan_en free, timed from the reference registers of the chip
+# constraints at no input delay.
+SCAN_ENABLE_SESSION = """
+source flow/settings.tcl
+set facts [open $::env(FACTS) w]
+read_views $::env(CORNER)
+read_verilog $::env(NETLIST)
+link_design xc
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+REPORT_PROCS
+foreach side {max min} {
+    report_clocks $facts $side $::env(SHARED_INPUTS)
+}
+puts $facts DONE
+close $facts
+"""
+
+
+def free_scan_enable(source, target):
+    """A copy of the chip's shift constraints in which scan_en is free and timed from each clock's
+    reference register."""
+    text, count = re.subn(rf"^set_case_analysis 1 \[get_ports \{{?{SCAN_ENABLE}\}}?\]\n", "", read_text(source),
+                          flags=re.M)
+    if count != 1:
+        raise InputError(f"{source} holds {SCAN_ENABLE} {count} times, not once")
+    # The clocks are asynchronous, and each input delay must meet only its own clock.
+    text += f"set_clock_groups -asynchronous {' '.join(f'-group {clock}' for clock in SCAN_ENABLE_CLOCKS)}\n"
+    for clock in SCAN_ENABLE_CLOCKS:
+        if f"${clock}_reference" not in text:
+            raise InputError(f"{source} names no reference register of {clock}")
+        text += (f"set_input_delay 0 -clock {clock} -reference_pin ${clock}_reference -add_delay "
+                 f"[get_ports {SCAN_ENABLE}]\n")
+    with open(target, "w") as handle:
+        handle.write(text)
 
 
 def wrapper_netlist(path, ports):
@@ -675,14 +739,26 @@ def check_antennas(result, lef, unread):
                  f"({len(lacking)} lacking{': ' + short(lacking) if lacking else ''}; {len(unread)} inputs unread)")
 
 
-def check_liberty(result, corner, liberty, design, design_bits, clocks, unread, die_area):
-    label = f"Liberty {corner}"
+def library_label(mode, corner):
+    return f"Liberty {LIBRARIES[(mode, corner)][len(TOP) + 1:]}"
+
+
+def check_liberty(result, mode, corner, liberty, design, design_bits, clocks, unread, die_area, shared):
+    """Ports, area and arcs of one Liberty view. Shared maps each input that has arcs against several
+    clocks to those clocks."""
+    label = library_label(mode, corner)
     check_ports(result, label, liberty.ports, design)
     result.check(not liberty.bus_errors, f"{label} buses typed ({short(liberty.bus_errors) or 'all'})")
-    result.check(abs(liberty.area - die_area) <= 1e-4 * die_area,
-                 f"{label} area {liberty.area:.0f} um2, die {die_area:.0f} um2")
+    library = LIBRARIES[(mode, corner)]
+    result.check(liberty.name == library and abs(liberty.area - die_area) <= 1e-4 * die_area,
+                 f"{label} library {liberty.name} ({library} expected), area {liberty.area:.0f} um2, "
+                 f"die {die_area:.0f} um2")
     clock_pins = sorted(name for name, pin in liberty.pins.items() if pin["clock"])
-    result.check(clock_pins == ["clk", "pclk"], f"{label} clock pins {' '.join(clock_pins) or 'none'}")
+    untimed = [name for name in clock_pins if not {"max_clock_tree_path", "min_clock_tree_path", "min_pulse_width"}
+               <= {kind for _, kind in liberty.pins[name]["arcs"]}]
+    result.check(clock_pins == ["clk", "pclk"] and not untimed,
+                 f"{label} clock pins {' '.join(clock_pins) or 'none'} with insertion delay and pulse width "
+                 f"({short(untimed) + ' lacking' if untimed else 'both'})")
     lacking = []
     foreign = []
     for name, clock in clocks.items():
@@ -698,9 +774,16 @@ def check_liberty(result, corner, liberty, design, design_bits, clocks, unread, 
                 lacking.append(f"{name} setup/hold")
         elif "rising_edge" not in kinds:
             lacking.append(f"{name} clock-to-output")
+    for name, wanted in shared.items():
+        pin = liberty.pins.get(name)
+        for clock in wanted:
+            kinds = {kind for related, kind in pin["arcs"] if related == clock} if pin else set()
+            if not {"setup_rising", "hold_rising"} <= kinds:
+                lacking.append(f"{name} setup/hold against {clock}")
+    also = "".join(f", {name} against {' and '.join(wanted)}" for name, wanted in shared.items())
     result.check(not lacking and not foreign,
                  f"{label} arcs: setup and hold at each clocked input, clock-to-output at each output, against "
-                 f"their own clocks ({len(lacking)} lacking{': ' + short(lacking) if lacking else ''}; "
+                 f"their own clocks{also} ({len(lacking)} lacking{': ' + short(lacking) if lacking else ''}; "
                  f"{len(foreign)} against another clock{': ' + short(foreign) if foreign else ''})")
 
 
@@ -717,17 +800,18 @@ def port_slacks(facts, kind, design_bits):
     return found
 
 
-def compare_arcs(result, corner, facts, flat_facts, signoff, clocks, design_bits, unread, stated):
+def compare_arcs(result, mode, corner, facts, flat_facts, signoff, clocks, design_bits, unread, stated):
     """Slack of the views' arcs, with port delays of 0, against sign-off's port paths and against the
-    flat run's worst path from each input."""
+    flat run's worst path from each input, both in the view's mode."""
     name = CORNERS[corner]
-    ends = signoff.endpoints("func", name)
-    delays, uncertainty, _ = signoff.port_delays("func", name)
+    label = library_label(mode, corner)
+    ends = signoff.endpoints(mode, name)
+    delays, uncertainty, _ = signoff.port_delays(mode, name)
     view = port_slacks(facts, "end", design_bits)
     flat = port_slacks(flat_facts, "port", design_bits)
 
     def bound(clock):
-        return ARC_SHARE * signoff.figure(f"clock_arrival_{clock}_func_{name}_ns") + ARC_MARGIN
+        return ARC_SHARE * signoff.figure(f"clock_arrival_{clock}_{mode}_{name}_ns") + ARC_MARGIN
 
     # The views' slack with port delays of 0, as a slack with the constraints implies it. An input's
     # arrival and an output's required time count from the reference register.
@@ -751,7 +835,7 @@ def compare_arcs(result, corner, facts, flat_facts, signoff, clocks, design_bits
             continue
         clock = delays[(port, side)][2]
         kind = design_bits[port]
-        found = difference(port, side, slack, signoff.figure(f"clock_arrival_{clock}_func_{name}_ns"))
+        found = difference(port, side, slack, signoff.figure(f"clock_arrival_{clock}_{mode}_{name}_ns"))
         spans[kind].append(found)
         # Sign-off names a port only at endpoints where its path is the worst, so an input's arc,
         # which holds every endpoint of the port, may be tighter. An output has one endpoint.
@@ -761,7 +845,7 @@ def compare_arcs(result, corner, facts, flat_facts, signoff, clocks, design_bits
     limits = ", ".join(f"{clock} {bound(clock):.3f} ns" for clock in ("clk", "pclk"))
     ranges = "; ".join(f"{kind}s {min(values):+.3f} to {max(values):+.3f} ns" for kind, values in spans.items() if values)
     result.check(signed and not failed,
-                 f"Liberty {name} arcs against sign-off's {len(signed)} port paths within {limits}: {ranges}"
+                 f"{label} arcs against sign-off's {len(signed)} port paths within {limits}: {ranges}"
                  f"{f' ({tighter} input arcs tighter than the one path sign-off names)' if tighter else ''}"
                  f"{'; ' + short(failed, 3) if failed else ''}")
 
@@ -776,15 +860,55 @@ def compare_arcs(result, corner, facts, flat_facts, signoff, clocks, design_bits
             failed.append(f"{port} {side} not timed")
             continue
         clock = delays[(port, side)][2]
-        arrival = stated.get((clock, name), signoff.figure(f"clock_arrival_{clock}_func_{name}_ns"))
+        arrival = stated.get((clock, name), signoff.figure(f"clock_arrival_{clock}_{mode}_{name}_ns"))
         found = difference(port, side, flat[(port, side)], arrival)
         spans.append(found)
         if abs(found) > bound(clock):
             failed.append(f"{port} {side} {found:+.3f} ns")
     result.check(inputs and not failed,
-                 f"Liberty {name} arcs against the flat run's worst path from each of {len(inputs) // 2} inputs "
+                 f"{label} arcs against the flat run's worst path from each of {len(inputs) // 2} inputs "
                  f"within {limits}: {min(spans, default=0):+.3f} to {max(spans, default=0):+.3f} ns"
                  f"{'; ' + short(failed, 3) if failed else ''}")
+
+
+def clock_slacks(facts):
+    """Worst slack of each clock and side from a timer session's clock facts."""
+    found = {}
+    for fields in facts:
+        if fields[0] == "clock":
+            key = (fields[2], fields[1])
+            found[key] = min(found.get(key, float(fields[4])), float(fields[4]))
+    return found
+
+
+def compare_scan_enable(result, corner, facts, flat_facts, signoff, stated):
+    """The shift view's scan_en arcs, with an input delay of 0, against the flat run with scan_en free,
+    clock by clock, as for a clocked input."""
+    name = CORNERS[corner]
+    _, uncertainty, _ = signoff.port_delays("shift", name)
+    view = clock_slacks(facts)
+    flat = clock_slacks(flat_facts)
+    spans = []
+    failed = []
+    limits = []
+    for clock in SCAN_ENABLE_CLOCKS:
+        arrival = stated.get((clock, name), signoff.figure(f"clock_arrival_{clock}_shift_{name}_ns"))
+        bound = ARC_SHARE * arrival + ARC_MARGIN
+        limits.append(f"{clock} {bound:.3f} ns")
+        for side in ("max", "min"):
+            if (clock, side) not in view or (clock, side) not in flat:
+                failed.append(f"{clock} {side} not timed")
+                continue
+            late = 1 if side == "max" else -1
+            found = view[(clock, side)] - (flat[(clock, side)] + uncertainty.get((clock, side), 0.0) + late * arrival)
+            spans.append(found)
+            if abs(found) > bound:
+                failed.append(f"{clock} {side} {found:+.3f} ns")
+    result.check(not failed,
+                 f"{library_label('shift', corner)} {SCAN_ENABLE} arcs against the flat run with {SCAN_ENABLE} free, "
+                 f"setup and hold at each clock, within {', '.join(limits)}: "
+                 f"{min(spans, default=0):+.3f} to {max(spans, default=0):+.3f} ns"
+                 f"{'; ' + short(failed, 4) if failed else ''}")
 
 
 def compare_flat(result, mode, corner, facts, log, signoff, period, clocks):
@@ -921,9 +1045,10 @@ def main():
                      f"{len(ports)} ports, {total:.1f} pF of wire against sign-off's {figure:.1f} pF")
 
     # TIMING VIEWS
-    libraries = {corner: Liberty(view[f"xc_{name}.lib"]) for corner, name in CORNERS.items()}
-    for corner, liberty in libraries.items():
-        check_liberty(result, CORNERS[corner], liberty, design, design_bits, clocks, unread, die_area)
+    shared = {"func": {}, "shift": {SCAN_ENABLE: SCAN_ENABLE_CLOCKS}}
+    for (mode, corner), library in LIBRARIES.items():
+        check_liberty(result, mode, corner, Liberty(view[f"{library}.lib"]), design, design_bits, clocks, unread,
+                      die_area, shared[mode])
     stated = check_constraints(result, args.views, signoff)
 
     # TIMER
@@ -942,24 +1067,43 @@ def main():
                 compare_flat(result, mode, corner, flat[(mode, corner)], log, signoff, periods["clk"], clocks)
             except InputError as error:
                 result.check(False, f"{mode}.sdc timed flat at {name}: {error}")
+    scan_enable = {}
+    scan_enable_sdc = os.path.join(args.work, "shift_scan_enable.sdc")
+    for corner, name in CORNERS.items():
+        environment = {"CORNER": corner, "NETLIST": view["xc.v"], "SDC": scan_enable_sdc,
+                       "SPEF": view[f"xc_{corner}.spef"], "BUILD_DIR": args.build, "FUNC_SDC": scan_enable_sdc,
+                       "SHARED_INPUTS": SCAN_ENABLE}
+        try:
+            os.makedirs(args.work, exist_ok=True)
+            free_scan_enable(view["shift.sdc"], scan_enable_sdc)
+            scan_enable[corner] = run_timer(args.timer, args.work, f"flat_scan_enable_{corner}",
+                                            SCAN_ENABLE_SESSION.replace("REPORT_PROCS", REPORT_PROCS), environment,
+                                            args.timeout)
+        except InputError as error:
+            result.check(False, f"shift.sdc with {SCAN_ENABLE} free timed flat at {name}: {error}")
     wrapper = os.path.join(args.work, "xc_chip.v")
     os.makedirs(args.work, exist_ok=True)
     wrapper_netlist(wrapper, design)
     port_clocks_tcl = " ".join(f"{{{name}}} {clock}" for name, clock in clocks.items() if clock)
-    for corner, name in CORNERS.items():
-        environment = {
-            "TECH_LEF": os.path.join(platform, "lef/sg13g2_tech.lef"), "BLOCK_LEF": view["xc.lef"],
-            "KIT_LIB": os.path.join(platform, f"lib/sg13g2_stdcell_{name}.lib"),
-            "BLOCK_LIB": view[f"xc_{name}.lib"], "WRAPPER": wrapper, "PORT_CLOCKS": port_clocks_tcl,
-            "CLK_PERIOD": str(periods["clk"]), "PCLK_PERIOD": str(periods["pclk"]),
-        }
+    for (mode, corner), library in LIBRARIES.items():
+        name = CORNERS[corner]
         try:
-            facts = run_timer(args.timer, args.work, f"liberty_{corner}", LIBERTY_SESSION.replace("REPORT_PROCS", REPORT_PROCS),
-                              environment, args.timeout)
-            compare_arcs(result, corner, facts, flat.get(("func", corner), []), signoff, clocks, design_bits, unread,
-                         stated["func"])
+            _, _, mode_periods = signoff.port_delays(mode, name)
+            environment = {
+                "TECH_LEF": os.path.join(platform, "lef/sg13g2_tech.lef"), "BLOCK_LEF": view["xc.lef"],
+                "KIT_LIB": os.path.join(platform, f"lib/sg13g2_stdcell_{name}.lib"),
+                "BLOCK_LIB": view[f"{library}.lib"], "WRAPPER": wrapper, "PORT_CLOCKS": port_clocks_tcl,
+                "CLK_PERIOD": str(mode_periods["clk"]), "PCLK_PERIOD": str(mode_periods["pclk"]),
+                "SHARED_INPUTS": " ".join(shared[mode]),
+            }
+            facts = run_timer(args.timer, args.work, f"liberty_{mode}_{corner}",
+                              LIBERTY_SESSION.replace("REPORT_PROCS", REPORT_PROCS), environment, args.timeout)
+            compare_arcs(result, mode, corner, facts, flat.get((mode, corner), []), signoff, clocks, design_bits, unread,
+                         stated[mode])
+            if shared[mode]:
+                compare_scan_enable(result, corner, facts, scan_enable.get(corner, []), signoff, stated[mode])
         except InputError as error:
-            result.check(False, f"Liberty {name} read by the timer: {error}")
+            result.check(False, f"{library_label(mode, corner)} read by the timer: {error}")
 
     print(f"{'FAILED' if result.failures else 'PASSED'}: {result.failures} checks failed")
     return 1 if result.failures else 0
