@@ -575,10 +575,10 @@ Software that regrooms a path polls all 16 ``SESSION[n]`` registers to learn whe
 ready. Release 1.2 adds ``STATUS[2]`` (a session became ready, sticky), ``STATUS[3]`` (every armed
 session ready) and ``IRQ_ENABLE[2]``, and raises the ``ID`` version to 0x0102, as the interface
 note gives them. Ports, port timing, the other registers, latency, throughput and the commit rules
-do not change. This is a change to the RTL after the freeze, made for that request, and it goes
-into release 1.1's routed and filled layout as a functional ECO, with no new layout. Release 1.1's
-RTL, flow and sign-off configuration stay as they are, so that make still rebuilds its database.
-The 1.2 RTL and the bench's new cases are patches in ``eco/`` that make applies to a copy.
+do not change. It was a change to the RTL after the freeze, made for that request, and it went
+into release 1.1's routed and filled layout as a functional ECO, with no new layout (commit
+2cf8620). There the 1.2 RTL and the bench's new cases were patches that make applied to a copy of
+release 1.1's sources. From release 1.3 on they are the sources themselves.
 
 Logic
 ~~~~~
@@ -649,3 +649,127 @@ Sign-off of release 1.2 has its own configuration. Its ``[frozen]`` table starts
 1.1's final database and keeps the ports, pins, pin order, outline, placement and clock tree, with
 the removed fill cells and the new flops on the leaves listed as exceptions. Equivalence compares
 the layout with the netlist synthesized from the 1.2 RTL, which is itself proved against that RTL.
+
+Release 1.3: spare cells and a metal-programmable version
+---------------------------------------------------------
+
+Release 1.2 put 66 new cells into the base layers of release 1.1's layout, which costs a new mask
+set for two status bits. Release 1.3 is a new base with release 1.2's function, a fresh layout at
+the frozen outline and pins, and spare cells and a version field that a later change can use by
+changing metal and vias only. The ``ID`` register reads 0x5843_0103. Ports, port timing, the other
+registers, latency, throughput and the commit rules do not change.
+
+Spare plan
+~~~~~~~~~~
+
+The kinds and counts are sized from release 1.2's change (run 028), which took 2 scan flops and
+64 gates: a NAND2 and a NAND3 at each session, NAND4 and NOR2 for the OR of the 16 events, and
+in the register block 8 A22OI, 7 NAND4, 4 A21O, a MUX2, NOR2, NOR3, NOR4 and an OR2. Spare cells
+stand in fixed clusters of three types:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Where
+     - Cells
+   * - control
+     - two in the register block (one in each half of its cells by x), one each at the middle of
+       the map control, the timing generator and the APB slave
+     - 2 scan flops, 3 NAND2, 2 NAND3, 4 NAND4, 3 NOR2, NOR3, NOR4, 2 A21O, 4 A22OI, 2 MUX2,
+       2 INV, 2 BUF
+   * - session
+     - one at the middle of each session's cells
+     - 2 NAND2, 2 NAND3, NAND4, NOR2, A21O, A22OI, INV
+   * - grid
+     - a hexagonal grid of 300 um over the core, every other row shifted by half a step, where at
+       least 200 cells lie in the step around the point; then one more for the cell farthest from
+       any grid or control cluster, until none is farther than 195 um
+     - scan flop, 2 NAND2, NAND3, NAND4, 2 NOR2, NOR3, NOR4, A21O, A22OI, MUX2, 2 INV, 2 BUF
+
+The gates are of the smallest drive and the buffers of drive 2. The flops of the APB slave's
+cluster are on ``pclk``, all others on ``clk``. The plan is in ``flow/spare_plan.csv``, which the
+flow and the spare check both read. With the cells placed after the first global placement, this
+gives 5 control, 16 session and about 33 grid clusters, some 12,300 um2 or 1.6% of the block's
+cell area, inside the 1 to 2% that we allow. Every standard cell then has a spare flop and every
+gate kind within 200 um, and the control units and sessions have their own cluster among their
+cells.
+
+- Ties. Every spare input is tied low, through a tie cell for each eight pins (the kit's fanout
+  limit), and each cluster also has one tie-high cell with its output open, for an input that a
+  change needs at 1. A change cuts a pin from its tie net and wires it to the new logic, in metal.
+- Outputs. Gate outputs are left open. A spare flop's output drives only the scan input of the
+  next flop in its chain.
+- Placement. The spare stage places each cluster as a block of rows near its point, in free rows
+  clear of macros and keep-outs, with status FIRM, so the placer, the detailed placer and repair
+  leave it where it is.
+- Repair. Spare cells are never sized, moved or removed. The gates and ties are kept (dont-touch)
+  from the spare stage on, and the flops from the clock tree on, because the tree builder cannot
+  hang a kept flop on a leaf. The tie nets are kept, so repair adds no buffers on them. Setup and
+  hold repair see no path through a spare gate, whose output is open.
+- Names. Every spare cell is ``spare_CLUSTER_KIND_N`` (for example ``spare_regs0_nand4_3``,
+  ``spare_grid07_flop_0``, ``spare_session05_tielo_0``), and the stage writes the list of clusters
+  with their type, region and place to ``spares.txt`` in the build folder. The integration notes
+  give the list of the release's layout.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Full scan must survive a metal-only change, so a spare flop that a change uses is already a scan
+flop on a chain with a clock and a reset in place. Each spare flop is a ``sg13g2_sdfrbpq_1`` whose
+clock pin is on its domain's free clock net and whose reset pin is on the reset net of the
+register block's flops (the APB slave's for ``pclk``), both before the clock tree and the reset
+buffering are built. The tree builder therefore hangs it on a leaf of the free tree like any other
+sink, and scan stitching and the chain order by leaf take it into a chain like any other flop. Its
+data input is tied low, so it captures 0 in functional mode and shifts like any other flop.
+
+A change that uses a spare flop cuts its data input from the tie and connects the new logic, and
+takes its output from the same pin that the chain reads, so the chain stays whole and the flop
+keeps its leaf and reset. A register with an enable uses a spare MUX2 for its hold path, since
+the spare flop is on the free tree. A spare flop never ends a chain, since a flop with a tied
+input counts as a first stage there.
+
+The cost is a clock pin on the tree for each spare flop, about 33 in all (0.6% of the 5,700
+flops), which adds some tens of microwatts at the workload (see the run records), and the area
+above.
+
+Version field
+~~~~~~~~~~~~~
+
+``ID[15:0]`` comes from 16 cells of the kit-neutral module ``xc_revision_bit``, one a bit. Synthesis
+keeps the module apart (its dont-touch attribute), so each bit is a buffer on a tied input that
+the read multiplexer reads, and the constant is not folded into the read logic. The placement
+stage gives each bit a tie cell of its own and keeps the buffer and the tie. The spare stage then
+fixes each bit's tie and buffer side by side, with a tie of the other level
+(``spare_versionN_tiehi`` or ``_tielo``) beside them. A metal-only release changes a bit by moving
+the buffer's input to that tie. The sky130 reference gets the same module from the same RTL.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A later change in metal only goes as follows, on the release's final database:
+
+- The new RTL is synthesized, and the patch is the new logic that the new netlist has over the
+  base, as for release 1.2 (run 028). Each new gate is mapped onto a spare of the same function,
+  an input that the spare has in excess going to its cluster's tie of the right level. A kind
+  that no spare has near enough is built from other kinds.
+- Each patch cell takes the nearest free spare of its kind to the pins that it joins, and each new
+  flop the nearest spare flop of its domain.
+- Only the nets that gain or lose a pin lose their wires and are routed again. Cells, fill and
+  the clock tree stay. Timing is repaired by rerouting or by a spare buffer, never by a new cell.
+- Sign-off keeps ports, pins, pin order, outline, placement and base layers in its ``[frozen]``
+  table, with no cell added, removed or moved.
+
+The trial of this procedure applies release 1.2's change to a base of release 1.1's function that
+has the same spare plan, flow and outline (run records).
+
+Checks
+~~~~~~
+
+A project check reads the final layout and the spare plan, and fails unless every cluster is
+whole with its kinds and counts, every spare input is on a tie net that it shares with at most 7
+other pins, every spare gate output is open, every spare flop has its clock, reset and a chain
+neighbour, the 16 version bits each have their own tie with a tie of the other level beside them,
+every standard cell lies within 200 um of a spare flop and of each gate kind, and the spare area
+is 1 to 2% of the cell area. It is run once on a damaged layout, with a spare removed and a spare
+input left floating, and must fail there.
