@@ -71,9 +71,9 @@ $(BUILD_DIR)/3_grid.odb: $(BUILD_DIR)/2_scan.odb flow/grid.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/4_pins.odb: $(BUILD_DIR)/3_grid.odb flow/pins.tcl $(FLOW_COMMON)
 	$(call run_stage,pins,$(THREADS))
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pins.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_pins.odb flow/place.tcl flow/spares.tcl flow/spare_plan.csv flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,place,$(PLACE_THREADS))
-	@grep -E "^Placed:" $(BUILD_DIR)/place.log
+	@grep -E "^(Spares|Placed):" $(BUILD_DIR)/place.log
 
 # CLOCK TREE AND ROUTING
 # Hold is repaired after the tree and after global routing in a session for each corner, fast

@@ -32,6 +32,12 @@ clock_tree_synthesis -sink_clustering_size $tree_fanout -distance_between_buffer
 report_cts -out_file $build/6_cts_tree.rpt
 source flow/scan_order.tcl
 
+# SPARE FLOPS
+# The spare flops now hang on their leaves, and are kept like the other spare cells from here on.
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -101,12 +101,26 @@ foreach inst [[block] getInsts] {
 }
 record_setting 5_place tie_cells $ties
 
+# The version bits' cells and their ties are kept too, since timing-driven placement takes out
+# buffers that it finds of no use.
+foreach inst [[block] getInsts] {
+    if {![string match {u_regs.g_version*.u_bit.*} [string map {\\ {}} [$inst getName]]]} continue
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    [[driver_of $net] getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+}
+
 # GLOBAL PLACEMENT
 # Utilization is near 50% after the scan swap, so a target density a little above it keeps the
 # array compact and leaves the channels room.
 set density 0.60
 global_placement -timing_driven -density $density
 record_setting 5_place density $density
+
+# SPARES
+source flow/spares.tcl
 
 # SCAN
 source flow/scan_stitch.tcl
