@@ -166,13 +166,10 @@ clean-layout:
 CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-# Release 1.1's RTL and bench are frozen and signed off, so the test command runs only its bench
-# and keeps the time for release 1.2's mutants and coverage.
-RELEASE_11_CHECKS ?= lock,design,bench
-CHECK_STEPS = model-test function-checks-1.1 check-floorplan check-floorplan-bad equiv-place equiv-bad early \
-	check-cell-table check-cell-table-bad eco-source eco-model-test eco-function-checks eco-equiv-synth
+CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place equiv-bad early \
+	check-cell-table check-cell-table-bad
 
-.PHONY: check model-test function-checks function-checks-1.1 check-floorplan-bad signoff signoff-1.1 signoff-run
+.PHONY: check model-test function-checks check-floorplan-bad signoff signoff-run
 
 check:
 	@passed=0; failed=0; \
@@ -189,31 +186,18 @@ model-test:
 function-checks:
 	$(SIGNOFF) run signoff/xc.toml --only $(FUNCTION_CHECKS) -j $(CHECK_THREADS) --out build/signoff/xc.function
 
-function-checks-1.1:
-	$(SIGNOFF) run signoff/xc.toml --only $(RELEASE_11_CHECKS) -j $(CHECK_THREADS) --out build/signoff/xc.function-1.1
-
 # The floorplan check must fail on this case.
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad > build/check-floorplan-bad.log 2>&1; then cat build/check-floorplan-bad.log; echo "the floorplan check passed a bad case"; exit 1; else echo "the floorplan check failed on the bad case, as it must"; fi
 
-# The whole sign-off of release 1.2: release 1.1's layout from a clean build folder, the ECO on
-# it, the command on the ECO's layout, and the project's own scripts on the 1.2 sources and
-# layout.
+# The whole sign-off of release 1.3 from a clean build folder: the layout and its views, the
+# command on the layout, the project's own scripts, and the metal-only trial.
 signoff:
-	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR) $(ECO_DIR) $(ECO_BUILD_DIR) $(ECO_REF_DIR) $(ECO_CHECKS_DIR)
-	$(MAKE) gds views
-	$(MAKE) eco-start
-	$(MAKE) eco-synth
-	$(MAKE) eco-layout eco-patch-bad eco-gds eco-views
-	$(MAKE) eco-signoff-run
-	$(MAKE) eco-project-checks eco-reference eco-cell-table eco-equiv-synth eco-equiv eco-equiv-bad
-
-# Release 1.1's own.
-signoff-1.1:
 	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR)
 	$(MAKE) gds views
 	$(MAKE) signoff-run
 	$(MAKE) project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
+	$(MAKE) trial
 
 signoff-run:
 	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc
@@ -392,6 +376,4 @@ check-targets-bad:
 		|| { cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check failed on the bad case for another reason"; exit 1; }
 	@echo "the target check failed on both bad cases, as it must"
 
-# RELEASE 1.2
-include eco/layout.mk
-include eco/eco.mk
+include trial/trial.mk
