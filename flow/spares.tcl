@@ -2,8 +2,9 @@
 # Sourced by the placement stage after the first global placement, ahead of scan stitching, so
 # the spare flops join the chains and, at the clock tree, the leaves of the free tree. Clusters
 # of fixed spare cells go to the register block and the control units, one to each session next
-# to its logic, and a grid of clusters covers the rest of the core. Every input is tied low, a
-# tie cell for each eight pins, and every gate output is left open.
+# to its count flops, and a grid of clusters covers the rest of the core. Every input is tied low,
+# a tie cell for each eight pins, every gate output is left open, and each cluster's antenna
+# diode is left unconnected for a metal-only repair.
 
 set spare_pitch 300.0
 set spare_reach 195.0
@@ -134,6 +135,7 @@ proc place_cluster {name type region x y clock} {
     }
     set inputs 0
     foreach cell $cells {
+        if {[lindex $cell 1] eq "sg13g2_antennanp"} continue
         set master [$db findMaster [lindex $cell 1]]
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK RESET_B SCD SCE}} { incr inputs }
@@ -193,13 +195,14 @@ proc place_cluster {name type region x y clock} {
             lappend pins [$inst findITerm D]
             continue
         }
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { lappend pins $iterm }
         }
     }
     foreach tie $ties {
-        set net [new_signal_net [$tie getName]]
+        set net [new_signal_net [string map {tielo low} [$tie getName]]]
         [$tie findITerm L_LO] connect $net
         foreach pin [lrange $pins 0 7] { $pin connect $net }
         set pins [lrange $pins 8 end]
@@ -237,18 +240,29 @@ foreach inst [[block] getInsts] {
 }
 
 # UNIT CLUSTERS
-# The register block gets two control clusters, one in each half by x, and the map control, the
-# timing generator and the APB slave one each, the last with pclk flops. Each session gets a
-# small cluster at the middle of its cells.
+# The register block gets two control clusters, one in each half by x, and the map control and
+# the timing generator one each. The APB cluster, with pclk flops, goes to the middle of the pclk
+# flops. Each session gets a small cluster at the middle of its count flops, which a change to
+# its ready logic taps.
 set regs [lsort -real -index 1 [lmap inst [dict get $unit_cells u_regs] {list $inst [lindex [centroid [list $inst]] 0]}]]
 set half [expr {[llength $regs] / 2}]
 place_cluster regs0 control register_block {*}[centroid [lmap entry [lrange $regs 0 $half-1] {lindex $entry 0}]] clk
 place_cluster regs1 control register_block {*}[centroid [lmap entry [lrange $regs $half end] {lindex $entry 0}]] clk
 place_cluster map control map_control {*}[centroid [dict get $unit_cells u_map_ctrl]] clk
 place_cluster timing control timing {*}[centroid [dict get $unit_cells u_timing]] clk
-place_cluster apb control apb {*}[centroid [dict get $unit_cells u_apb]] pclk
+set pclk_net [[[block] findBTerm pclk] getNet]
+set pclk_flops {}
+foreach iterm [$pclk_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pclk_flops [$iterm getInst] }
+}
+place_cluster apb control apb {*}[centroid $pclk_flops] pclk
 for {set session 0} {$session < 16} {incr session} {
-    place_cluster [format session%02d $session] session sessions {*}[centroid [dict get $unit_cells u_session\[$session\]]] clk
+    set counts {}
+    foreach inst [dict get $unit_cells u_session\[$session\]] {
+        if {[string match {*.u_unit.count*} [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} { lappend counts $inst }
+    }
+    if {![llength $counts]} { error "Spares: no count flops in session $session" }
+    place_cluster [format session%02d $session] session sessions {*}[centroid $counts] clk
 }
 
 # VERSION BITS
@@ -292,12 +306,12 @@ if {$version_bits != 16} { error "Spares: $version_bits version bits found, 16 e
 # The grid is hexagonal, every other row shifted by half a step, which covers the core with
 # fewer clusters than a square one. A point gets a cluster where the cells around it need one. Cells still farther than
 # the reach from a full cluster then get one of their own, worst first.
-proc full_clusters {} {
+proc full_clusters {{clock clk}} {
     global spare_clusters
     set points {}
     foreach cluster $spare_clusters {
-        lassign $cluster name type region x y
-        if {$type ne "session"} { lappend points [list $x $y] }
+        lassign $cluster name type region x y cluster_clock
+        if {$type ne "session" && $cluster_clock eq $clock} { lappend points [list $x $y] }
     }
     return $points
 }
@@ -359,6 +373,17 @@ while 1 {
     if {$worst <= $spare_reach} break
     lassign [centroid [list $inst]] x y
     place_cluster [format grid%02d $grid_count] grid [grid_region $x] $x $y clk
+    incr grid_count
+}
+
+# The pclk flops need a pclk spare flop within the reach too. A grid cluster with a pclk flop
+# goes to each that has none, worst first.
+set pclk_points [lmap inst $pclk_flops {centroid [list $inst]}]
+while 1 {
+    lassign [farthest_cell $pclk_flops $pclk_points [full_clusters pclk]] worst inst
+    if {$worst <= $spare_reach} break
+    lassign [centroid [list $inst]] x y
+    place_cluster [format grid%02d $grid_count] grid [grid_region $x] $x $y pclk
     incr grid_count
 }
 
