@@ -273,10 +273,10 @@ ROUTED_NETLIST = $(CHECKS_DIR)/final.v
 SIGNOFF_REPORT ?= build/signoff/xc/report.json
 
 .PHONY: project-checks scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	random-start random-start-bad check-targets check-targets-bad
+	random-start random-start-bad check-targets check-targets-bad check-spares check-spares-bad
 
 project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad
+	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad check-spares check-spares-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
@@ -376,4 +376,22 @@ check-targets-bad:
 		|| { cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check failed on the bad case for another reason"; exit 1; }
 	@echo "the target check failed on both bad cases, as it must"
 
+check-spares:
+	python3 scripts/check_spares.py --build $(BUILD_DIR)
+
+# A copy of the final layout without the NAND3 of one grid cluster and with one input of a
+# register block NAND4 cut from its tie.
+SPARES_BAD_DEF = $(CHECKS_DIR)/spares_bad/final.def
+
+check-spares-bad:
+	@mkdir -p $(dir $(SPARES_BAD_DEF))
+	sed -f tests/cases/spares_bad/final.def.sed $(BUILD_DIR)/final.def > $(SPARES_BAD_DEF)
+	@if python3 scripts/check_spares.py --build $(BUILD_DIR) --def $(SPARES_BAD_DEF) > $(CHECKS_DIR)/spares_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/spares_bad.log; echo "the spare check passed a bad case"; exit 1; fi
+	@grep -E "^FAIL clusters: grid00 .*misses spare_grid00_nand3_0$$" $(CHECKS_DIR)/spares_bad.log \
+		&& grep -E "^FAIL spare inputs connected: spare_regs0_nand4_3 B is unconnected$$" $(CHECKS_DIR)/spares_bad.log \
+		|| { cat $(CHECKS_DIR)/spares_bad.log; echo "the spare check failed on the bad case for another reason"; exit 1; }
+	@echo "the spare check failed on the bad case, as it must"
+
 include trial/trial.mk
+

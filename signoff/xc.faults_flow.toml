@@ -12,3 +12,12 @@ build = "python3 tests/faults/ram_orientation.py build/xc/5_place.def"
 command = "python3 scripts/check_floorplan.py build/xc"
 says = "FAIL u_map_ctrl.u_map0.u_macro is FIXED S (N expected)"
 needs = ["build/xc/5_place.def"]
+
+# The final DEF is damaged in place rather than routed again. A grid cluster loses its NAND3 and
+# one input of a register block NAND4 is cut from its tie net.
+[[fault]]
+name = "spare_cells"
+build = "sed -i -f tests/cases/spares_bad/final.def.sed build/xc/final.def"
+command = "python3 scripts/check_spares.py --build build/xc"
+says = "FAIL spare inputs connected: spare_regs0_nand4_3 B is unconnected"
+needs = ["build/xc/final.def", "build/xc/spares.txt"]
