@@ -395,3 +395,26 @@ check-spares-bad:
 
 include trial/trial.mk
 
+# KIT DECKS BEYOND SIGN-OFF
+# The kit's extra DRC rules run through the sign-off command's deck check with its own
+# configuration. The stricter copy of the kit's antenna deck credits a diode only where a lower
+# metal joins it to the gate; it is made in the build folder and never kept.
+EXTRA_LAYOUT ?= $(BUILD_DIR)
+EXTRA_NAME = $(notdir $(EXTRA_LAYOUT))
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: extra-drc strict-antenna
+
+extra-drc: $(EXTRA_LAYOUT)/final.gds
+	$(SIGNOFF) run signoff/xc-extra.toml -D layout=$(EXTRA_LAYOUT) --only drc -j 4 --out build/signoff/extra-$(EXTRA_NAME)
+
+strict-antenna: $(EXTRA_LAYOUT)/final.gds
+	mkdir -p $(CHECKS_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).drc
+	$(STREAM) -b -r $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).drc -rd input=$(EXTRA_LAYOUT)/final.gds -rd topcell=xc \
+		-rd report=$(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).lyrdb > $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).log; exit 1; }
+	@python3 -c 'import sys, xml.etree.ElementTree as tree; root = tree.parse(sys.argv[1]).getroot(); items = root.find("items"); \
+		assert items is not None, "no items section"; count = len(items.findall("item")); \
+		print(f"strict antenna deck: {count} markers in {sys.argv[1]}"); sys.exit(1 if count else 0)' $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).lyrdb

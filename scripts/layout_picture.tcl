@@ -15,7 +15,7 @@ read_def $layout
 # Cells, macros, pins and signal wires, without the Metal1 rails, which would cover the rows.
 if {![info exists ::env(MARK_CELLS)]} {
     save_image -width 640 -display_option {Layers/Metal1 false} $picture
-    return
+    exit
 }
 
 # ECO PICTURE
