@@ -663,8 +663,10 @@ Spare plan
 ~~~~~~~~~~
 
 The kinds and counts are sized from release 1.2's change (run 028), which took 2 scan flops and
-64 gates: a NAND2 and a NAND3 at each session, NAND4 and NOR2 for the OR of the 16 events, and
-in the register block 8 A22OI, 7 NAND4, 4 A21O, a MUX2, NOR2, NOR3, NOR4 and an OR2. Spare cells
+64 gates: for the ready events 16 NAND2 and 16 NAND3 (one of each at each session's count flops),
+and 4 NAND4 and 2 NOR2 for their OR; for ``STATUS[2]`` a NAND4, NAND2, NAND3 and a scan flop; for
+``IRQ_ENABLE[2]`` a MUX2 and a scan flop; an A21O ahead of the interrupt flop; for ``STATUS[3]``
+8 A22OI, 6 NAND4, a NOR4 and a NOR3; and for the read data an OR2, a BUF and 3 A21O. Spare cells
 stand in fixed clusters of three types:
 
 .. list-table::
@@ -675,31 +677,39 @@ stand in fixed clusters of three types:
      - Cells
    * - control
      - two in the register block (one in each half of its cells by x), one each at the middle of
-       the map control, the timing generator and the APB slave
+       the map control and the timing generator, and one with ``pclk`` flops at the middle of the
+       ``pclk`` flops
      - 2 scan flops, 3 NAND2, 2 NAND3, 4 NAND4, 3 NOR2, NOR3, NOR4, 2 A21O, 4 A22OI, 2 MUX2,
-       2 INV, 2 BUF
+       2 INV, 2 BUF, antenna diode
    * - session
-     - one at the middle of each session's cells
-     - 2 NAND2, 2 NAND3, NAND4, NOR2, A21O, A22OI, INV
+     - one at the middle of each session's count flops, which its ready logic taps
+     - 2 NAND2, 2 NAND3, NAND4, NOR2, A21O, A22OI, INV, antenna diode
    * - grid
      - a hexagonal grid of 300 um over the core, every other row shifted by half a step, where at
        least 200 cells lie in the step around the point; then one more for the cell farthest from
-       any grid or control cluster, until none is farther than 195 um
-     - scan flop, 2 NAND2, NAND3, NAND4, 2 NOR2, NOR3, NOR4, A21O, A22OI, MUX2, 2 INV, 2 BUF
+       any ``clk`` grid or control cluster, until none is farther than 195 um, and one with a
+       ``pclk`` flop for each ``pclk`` flop farther than that from a ``pclk`` spare flop
+     - scan flop, 2 NAND2, NAND3, NAND4, 2 NOR2, NOR3, NOR4, A21O, A22OI, MUX2, 2 INV, 2 BUF,
+       antenna diode
 
-The gates are of the smallest drive and the buffers of drive 2. The flops of the APB slave's
-cluster are on ``pclk``, all others on ``clk``. The plan is in ``flow/spare_plan.csv``, which the
-flow and the spare check both read. With the cells placed after the first global placement, this
-gives 5 control, 16 session and about 33 grid clusters, some 12,300 um2 or 1.6% of the block's
-cell area, inside the 1 to 2% that we allow. Every standard cell then has a spare flop and every
-gate kind within 200 um, and the control units and sessions have their own cluster among their
-cells.
+The gates are of the smallest drive and the buffers of drive 2. The plan is in
+``flow/spare_plan.csv``, which the flow and the spare check both read. On release 1.3's layout
+this gives 5 control, 16 session and 36 grid clusters (two of them on ``pclk``), 1,268 cells and
+13,383 um2, or 1.75% of the block's 765,374 um2 of standard cells, inside the 1 to 2% that we
+allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um (193 um
+at worst), and every ``pclk`` flop a ``pclk`` spare flop (178 um at worst). Closer reach is given
+where changes are likeliest: the register block holds two control clusters among its cells, and
+each session a cluster at its count flops. The sessions' count flops all lie in one area beside
+the register block, so their 16 clusters stand together there.
 
 - Ties. Every spare input is tied low, through a tie cell for each eight pins (the kit's fanout
   limit), and each cluster also has one tie-high cell with its output open, for an input that a
   change needs at 1. A change cuts a pin from its tie net and wires it to the new logic, in metal.
 - Outputs. Gate outputs are left open. A spare flop's output drives only the scan input of the
   next flop in its chain.
+- Antenna diodes. A metal-only change cannot add the diodes that antenna repair inserts, so each
+  cluster has one ``sg13g2_antennanp`` with its pin left open, for a new long wire into a spare
+  gate.
 - Placement. The spare stage places each cluster as a block of rows near its point, in free rows
   clear of macros and keep-outs, with status FIRM, so the placer, the detailed placer and repair
   leave it where it is.
@@ -729,9 +739,10 @@ keeps its leaf and reset. A register with an enable uses a spare MUX2 for its ho
 the spare flop is on the free tree. A spare flop never ends a chain, since a flop with a tied
 input counts as a first stage there.
 
-The cost is a clock pin on the tree for each spare flop, about 33 in all (0.6% of the 5,700
-flops), which adds some tens of microwatts at the workload (see the run records), and the area
-above.
+The cost is a clock pin on the tree for each spare flop, 46 in all (0.8% of the 5,700 flops).
+The kit's clock-pin energy of the scan flop with D and Q at 0 is about 0.021 pJ a cycle, 2.8 uW at
+136.08 MHz, or some 4 uW with the leaf's wire, so the spare flops cost about 0.2 mW at the
+workload (an estimate, about 0.8% of the block's power), and the area above.
 
 Version field
 ~~~~~~~~~~~~~
