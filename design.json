@@ -60,7 +60,7 @@
     "data": [
       "tests/cases/xc_signature.hex"
     ],
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": [
       "+test=workload",
       "+test=regroom",

@@ -67,3 +67,18 @@ fails = "bench:run/test=sessions"
 [[fault]]
 patch = "tests/faults/s6_copy_b_latch_kept.patch"
 fails = "bench:run/test=sessions"
+
+# E1
+[[fault]]
+patch = "tests/faults/e1_irq_enable_ignored.patch"
+fails = "bench:run/test=ready_status"
+
+# M2
+[[fault]]
+patch = "tests/faults/m2_irq_extra_register.patch"
+fails = "bench:run/test=ready_status"
+
+# M4
+[[fault]]
+patch = "tests/faults/m4_lost_ready_event.patch"
+fails = "bench:run/test=ready_status"

@@ -133,6 +133,11 @@ int          clk_rise_cyc;            // posedge n samples the drive of negedge 
 realtime     irq_change_time;
 bit          irq_rise_pending;
 realtime     irq_rise_from;           // edge that sampled the group 270 drive
+realtime     ready_sample_time;       // the same edge for every evaluation frame
+realtime     pclk_rise_time;
+int          irq_rises;
+realtime     irq_rise_time;
+realtime     irq_fall_time;
 int          irq_delay_count;
 realtime     irq_delay_min;
 realtime     irq_delay_max;
@@ -462,8 +467,10 @@ function automatic void drive_inputs();
       end
     end
     irq_before = sb_irq_level();
-    if (group == 270 && sb_aligned)
+    if (group == 270 && sb_aligned) begin
+      ready_sample_time = $realtime + clk_step / 2.0;
       sb_session_count();
+    end
     if (group == 270 && sb_aligned && sb_irq_level() && !irq_before) begin
       irq_rise_pending = 1;
       irq_rise_from = $realtime + clk_step / 2.0;
@@ -536,21 +543,55 @@ always @(posedge clk) begin
   clk_rise_cyc = cyc;
 end
 
-// A ready event raises apb_irq one clock and two pclk edges after the clock of the event, which
-// lies in ingress group 270: from the edge that samples its first byte to two clocks after the
-// edge that samples the first byte of group 271.
+always @(posedge pclk)
+  pclk_rise_time = $realtime;
+
+// A ready event sets STATUS[2] at the second clk edge after the edge that samples the group 270
+// drive, the interrupt register follows at the third, and apb_irq rises at the second pclk edge
+// after that. A pclk edge within EDGE_TOLERANCE of the register's edge may take either value.
 localparam real IRQ_MIN_NS = 27.0;
 localparam real IRQ_MAX_NS = 48.0;
-localparam int IRQ_EVENT_CLOCKS = 23;
+localparam real EDGE_TOLERANCE = 0.05;
+
+function automatic bit near(realtime a, realtime b);
+  return a - b < EDGE_TOLERANCE && b - a < EDGE_TOLERANCE;
+endfunction
+
+// first rising pclk edge strictly after a time
+function automatic realtime pclk_edge_after(realtime from);
+  realtime rise;
+  rise = pclk_rise_time;
+  while (rise > from)
+    rise -= pclk_period;
+  while (rise <= from)
+    rise += pclk_period;
+  return rise;
+endfunction
+
+function automatic bit irq_rise_expected(realtime register_edge, realtime rise);
+  realtime first;
+  first = pclk_edge_after(register_edge);
+  if (near(first, register_edge) || near(first - pclk_period, register_edge))
+    return near(rise, first) || near(rise, first + pclk_period);
+  return near(rise, first + pclk_period);
+endfunction
 
 always @(apb_irq) begin
   irq_change_time = $realtime;
+  if (apb_irq === 1'b1) begin
+    irq_rises += 1;
+    irq_rise_time = $realtime;
+  end else if (apb_irq === 1'b0)
+    irq_fall_time = $realtime;
   if (apb_irq === 1'b1 && irq_rise_pending) begin
     realtime delay;
+    realtime register_edge;
     irq_rise_pending = 0;
     delay = $realtime - irq_rise_from;
-    if (delay < IRQ_MIN_NS || delay > IRQ_MAX_NS + IRQ_EVENT_CLOCKS * clk_step)
-      fail($sformatf("apb_irq rose %0.2f ns after the group 270 drive of a ready event", delay));
+    register_edge = irq_rise_from + 3.0 * clk_step;
+    if (!irq_rise_expected(register_edge, $realtime))
+      fail($sformatf("apb_irq rose %0.2f ns after the group 270 sample of a ready event, expected at the second pclk edge after %0.2f ns",
+                     delay, register_edge - irq_rise_from));
     if (irq_delay_count == 0 || delay < irq_delay_min)
       irq_delay_min = delay;
     if (irq_delay_count == 0 || delay > irq_delay_max)

@@ -314,6 +314,7 @@ logic [2:0]  sb_irq_enable;
 logic [31:0] sb_last_commit;
 int          sb_sessions;             // from CONFIG
 int          sb_ready_events;         // clocks that set STATUS[2]
+logic [MAX_SESSIONS-1:0] sb_event_sessions;  // sessions of the last ready event
 
 logic [7:0]  sb_h1 [SLOTS];
 logic [7:0]  sb_h2 [SLOTS];
@@ -554,8 +555,8 @@ function automatic void sb_frame_start(int frame);
 endfunction
 
 function automatic void sb_session_count();
-  bit event_seen;
-  event_seen = 0;
+  logic [MAX_SESSIONS-1:0] event_seen;
+  event_seen = '0;
   for (int n = 0; n < sb_sessions; n++) begin
     bit counted;
     if (!ss_armed[n])
@@ -567,14 +568,15 @@ function automatic void sb_session_count();
               && ss_cap_ptr[n][0] == ss_latch_ptr[n][0] && ss_cap_ptr[n][1] == ss_latch_ptr[n][1]
               && ss_cap_byte[n][0] == ss_cap_byte[n][1];
     if (counted && ss_count[n] == 2)
-      event_seen = 1;
+      event_seen[n] = 1'b1;
     ss_count[n] = counted ? (ss_count[n] < 3 ? ss_count[n] + 1 : 3) : 0;
   end
 
   // ready event: a count taken from 2 to 3
-  if (event_seen) begin
+  if (event_seen != '0) begin
     sb_status[2] = 1'b1;
     sb_ready_events += 1;
+    sb_event_sessions = event_seen;
   end
 endfunction
 

@@ -1086,8 +1086,9 @@ endtask
 // in frame 13. Session 0 is armed again after the walk of frame 10 and the copy B J1 byte of
 // session 1 is inverted in frame 10, so both are ready again in frame 14. Session 4 is disarmed
 // a frame before it would be ready, which leaves frame 12 without an event. The commit at frame
-// 16 moves the ready sessions, and session 12, armed after it, is ready in frame 19 for the
-// reset cases.
+// 16 moves the ready sessions, and session 12, armed after it, is ready in frame 19. The other
+// thirteen sessions are then ready alone, one a frame, in frames 20 to 32, and the reset cases
+// follow.
 
 localparam int READY_SESSIONS = 7;
 int ready_number [READY_SESSIONS] = '{0, 1, 2, 15, 4, 9, 12};
@@ -1137,18 +1138,16 @@ function automatic real probe_phase_target();
   return target;
 endfunction
 
-task automatic ready_probe(input bit write, input int offset, output logic [31:0] rdata);
+task automatic ready_probe(input bit write, input int offset, input real target, output logic [31:0] rdata);
   realtime access;
   real edges;
   real phase;
-  real target;
   int access_cyc;
   int drive_cyc;
   int events;
   bit err;
   bit aborted;
   events = sb_ready_events;
-  target = probe_phase_target();
   hold_until = -1;
   hold_request = 1;
   wait (hold_active);
@@ -1179,7 +1178,7 @@ task automatic ready_probe_read(input int offset);
   logic [32:0] expected;
   bit all_before;
   all_before = sb_all_ready();
-  ready_probe(0, offset, rdata);
+  ready_probe(0, offset, probe_phase_target(), rdata);
   expected = sb_read(A_STATUS);
   if ((rdata & ~32'hC) !== (expected[31:0] & ~32'hC))
     fail($sformatf("STATUS read at the ready event: %h, expected %h outside bits 2 and 3", rdata, expected[31:0]));
@@ -1199,10 +1198,12 @@ task automatic ready_probe_read(input int offset);
 endtask
 
 // A clear in the clock of the event or before it leaves the bit set; one after it clears it.
-task automatic ready_probe_clear(input int offset, input bit expected, input string when);
+task automatic ready_probe_clear(input int offset, input bit expected, input string when, input real target);
   logic [31:0] rdata;
+  int rises_before;
   irq_hold = 1;
-  ready_probe(1, offset, rdata);
+  rises_before = irq_rises;
+  ready_probe(1, offset, target, rdata);
   irq_rise_pending = 0;
   sb_status[2] = expected;
   rd_mask(A_STATUS, ~32'h4, rdata);
@@ -1210,8 +1211,91 @@ task automatic ready_probe_clear(input int offset, input bit expected, input str
     fail($sformatf("STATUS[2] %b after a clear %s the ready event, expected %b", rdata[2], when, expected));
   else
     $display("STATUS[2] %b after a clear %s the ready event", rdata[2], when);
+  if (!expected)
+    check_clear_pulse(rises_before);
   irq_quiet_until = pcyc + 6;
   irq_hold = 0;
+endtask
+
+// CLEAR ONE CLOCK AFTER THE EVENT
+// STATUS[2] is then set for one clock, and so is the interrupt register one clock later. With
+// IRQ_ENABLE[2] set, apb_irq is high for exactly one pclk cycle from the second pclk edge after
+// the register rose if a rising pclk edge falls within that clock, and stays low otherwise.
+
+// Probe phase, near the middle of a stable window, that gives a pulse or none with some margin.
+function automatic real probe_phase_pulse(input int offset, input bit pulse);
+  real cut [$];
+  real best;
+  real best_margin;
+  best = probe_phase_target();
+  best_margin = -1000.0;
+  for (int j = -2; j <= 2; j++)
+    cut.push_back(j * pclk_period - clk_step * $floor(j * pclk_period / clk_step));
+  cut.push_back(clk_step);
+  for (int i = 1; i < 400; i++) begin
+    real phase;
+    real in_clock;
+    real outside;
+    real margin;
+    phase = i * clk_step / 400.0;
+    in_clock = -1.0;
+    outside = 1000.0;
+    for (int k = 0; k < 8; k++) begin
+      real x;
+      x = k * pclk_period - phase - (3 - offset) * clk_step;
+      if (x > 0.0 && x < clk_step) begin
+        if ((x < clk_step - x ? x : clk_step - x) > in_clock)
+          in_clock = x < clk_step - x ? x : clk_step - x;
+      end else if ((x <= 0.0 ? -x : x - clk_step) < outside)
+        outside = x <= 0.0 ? -x : x - clk_step;
+    end
+    margin = pulse ? in_clock : (in_clock < 0.0 ? outside : -1.0);
+    foreach (cut[c])
+      if ((phase > cut[c] ? phase - cut[c] : cut[c] - phase) < margin)
+        margin = phase > cut[c] ? phase - cut[c] : cut[c] - phase;
+    if (margin > best_margin) begin
+      best_margin = margin;
+      best = phase;
+    end
+  end
+  return best;
+endfunction
+
+task automatic check_clear_pulse(input int rises_before);
+  realtime register_edge;
+  realtime first;
+  bit in_clock;
+  bit unsure;
+  register_edge = ready_sample_time + 3.0 * clk_step;
+  first = pclk_edge_after(register_edge);
+  in_clock = first < register_edge + clk_step;
+  unsure = near(first, register_edge) || near(first - pclk_period, register_edge)
+           || near(first, register_edge + clk_step);
+  while ($realtime < first + 2.5 * pclk_period)
+    @(negedge pclk);
+  if (apb_irq !== 1'b0)
+    fail("apb_irq high after a clear one clock after the ready event");
+  if (irq_rises == rises_before) begin
+    if (in_clock && !unsure)
+      fail($sformatf("no apb_irq pulse after a clear one clock after the ready event, with a pclk edge %0.2f ns into the clock",
+                     first - register_edge));
+    else
+      $display("apb_irq stayed low after a clear one clock after the ready event, the next pclk edge %0.2f ns after the clock",
+               first - register_edge - clk_step);
+  end else if (irq_rises == rises_before + 1) begin
+    if (!in_clock && !unsure)
+      fail($sformatf("apb_irq pulse after a clear one clock after the ready event, with no pclk edge in the clock (next %0.2f ns after it)",
+                     first - register_edge - clk_step));
+    else if (!near(irq_fall_time - irq_rise_time, pclk_period))
+      fail($sformatf("apb_irq pulse of %0.2f ns after a clear one clock after the ready event", irq_fall_time - irq_rise_time));
+    else if (!irq_rise_expected(register_edge, irq_rise_time))
+      fail($sformatf("apb_irq pulse at %0.2f ns after the interrupt register's edge, expected at the second pclk edge",
+                     irq_rise_time - register_edge));
+    else
+      $display("apb_irq high for one pclk cycle after a clear one clock after the ready event, from the pclk edge %0.2f ns into the clock",
+               first - register_edge);
+  end else
+    fail($sformatf("apb_irq rose %0d times after a clear one clock after the ready event", irq_rises - rises_before));
 endtask
 
 // With keep set, only clears that leave STATUS[2] set are placed, so the frame still shows it.
@@ -1229,13 +1313,13 @@ task automatic ready_event_probe(input bit keep);
     return;
   end
   if (!keep && !probe_after) begin
-    ready_probe_clear(probe_low + 1, 0, "one clock after");
+    ready_probe_clear(probe_low + 1, 0, "one clock after", probe_phase_pulse(probe_low + 1, 0));
     probe_after = 1;
   end else if (!probe_same) begin
-    ready_probe_clear(probe_low, 1, "in the clock of");
+    ready_probe_clear(probe_low, 1, "in the clock of", probe_phase_target());
     probe_same = 1;
   end else if (!probe_before) begin
-    ready_probe_clear(probe_low - 1, 1, "one clock before");
+    ready_probe_clear(probe_low - 1, 1, "one clock before", probe_phase_target());
     probe_before = 1;
   end else
     ready_probe_read(probe_low + 1);
@@ -1310,6 +1394,81 @@ task automatic core_reset_irq();
     fail($sformatf("apb_irq low at pclk edge %0d after rst_n fell, expected 2", edges));
 endtask
 
+// SESSIONS READY ALONE
+// Each of the thirteen sessions is armed three frames before its event on two copies of one
+// path. Sessions 9 and 15 stay armed meanwhile on invalid copies (equal entries, and copy B at
+// code 200), so STATUS[3] stays low until they are disarmed after the last event. The group 270
+// drive of each event is held so that a rising pclk edge comes half a clock after the edge at
+// which the interrupt register takes the event, or half a clock before it in every other frame,
+// so one clk register more or less in the interrupt path moves apb_irq by a pclk cycle. The
+// event of frame 24 is met by a clear one clock after it, at a phase that gives an apb_irq pulse.
+
+localparam int ALONE_SESSIONS = 13;
+localparam int ALONE_FIRST = 20;       // frame of the first event
+localparam int ALONE_PULSE = 4;        // event met by the clear
+int alone_number [ALONE_SESSIONS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 11, 13, 14};
+int alone_egress [ALONE_SESSIONS];
+int alone_copy_a [ALONE_SESSIONS];
+int alone_copy_b [ALONE_SESSIONS];
+int invalid_number [2] = '{9, 15};
+int invalid_egress [2] = '{55, 59};
+
+task automatic alone_arm(input int k);
+  wait_at(ALONE_FIRST - 3 + k, 40);
+  wr(a_standby(alone_egress[k]), alone_copy_b[k]);
+  wr(a_session(alone_number[k]), 32'h100 | alone_egress[k]);
+endtask
+
+// Hold the group 270 drive until a rising pclk edge comes within a fifth of a clock of
+// edge_offset after the interrupt register's edge, three clk edges after the sample.
+task automatic ready_place(input real edge_offset);
+  int drive_cyc;
+  hold_until = -1;
+  hold_request = 1;
+  wait (hold_active);
+  @(negedge pclk);
+  for (drive_cyc = cyc + 2; drive_cyc < cyc + 200; drive_cyc++) begin
+    realtime target;
+    realtime rise;
+    target = clk_rise_time + (drive_cyc - clk_rise_cyc + 3) * clk_step + edge_offset;
+    rise = pclk_edge_after(target - pclk_period / 2.0);
+    if (rise - target < 0.2 * clk_step && target - rise < 0.2 * clk_step)
+      break;
+  end
+  hold_until = drive_cyc;
+endtask
+
+task automatic alone_frame(input int k);
+  int frame;
+  int n;
+  int events;
+  frame = ALONE_FIRST + k;
+  n = alone_number[k];
+  if (k + 3 < ALONE_SESSIONS)
+    alone_arm(k + 3);
+  events = sb_ready_events;
+  wait_at(frame, 200);
+  if (k == ALONE_PULSE)
+    ready_probe_clear(probe_low + 1, 0, "one clock after", probe_phase_pulse(probe_low + 1, 1));
+  else
+    ready_place(k % 2 == 0 ? 0.5 * clk_step : -0.5 * clk_step);
+  wait_at(frame, 300);
+  if (sb_ready_events != events + 1 || sb_event_sessions != MAX_SESSIONS'(1) << n)
+    fail($sformatf("stimulus: session %0d not ready alone in frame %0d (model events %0d, sessions %h)",
+                   n, frame, sb_ready_events - events, sb_event_sessions));
+  read_sessions(sb_sessions);
+  rd(A_STATUS);
+  if (k != ALONE_PULSE) begin
+    expect_status(2, 1, $sformatf("with session %0d ready alone", n));
+    if (apb_irq !== 1'b1)
+      fail($sformatf("no interrupt for session %0d ready alone", n));
+    if (k + 1 < ALONE_SESSIONS) begin
+      wr(A_STATUS, 32'h4);
+      check_irq_write(0, 1, "STATUS[2] cleared");
+    end
+  end
+endtask
+
 task automatic test_ready_status();
   logic [31:0] word;
   paths_default();
@@ -1318,6 +1477,12 @@ task automatic test_ready_status();
     ready_copy_a[k] = plan[ready_egress[k]];
     ready_copy_b[k] = (ready_copy_a[k] + 1) % SLOTS;
     path_copy(ready_copy_b[k], ready_copy_a[k]);
+  end
+  for (int k = 0; k < ALONE_SESSIONS + zero; k++) begin
+    alone_egress[k] = 3 + 4 * k;
+    alone_copy_a[k] = plan[alone_egress[k]];
+    alone_copy_b[k] = (alone_copy_a[k] + 1) % SLOTS;
+    path_copy(alone_copy_b[k], alone_copy_a[k]);
   end
   j1_bad_from[ready_copy_b[1]] = 10;
   j1_bad_to[ready_copy_b[1]] = 10;
@@ -1458,13 +1623,38 @@ task automatic test_ready_status();
   wr(a_session(ready_number[6]), 32'h100 | ready_egress[6]);
   expect_status(3, 0, "with session 12 armed and not ready");
 
-  // frame 19: session 12 ready, then an APB reset and a core reset
+  // sessions 9 and 15 on invalid copies, and the first arms of the sessions ready alone
+  wr(a_standby(invalid_egress[1]), 200);
+  for (int i = 0; i < 2 + zero; i++) begin
+    wr(a_session(invalid_number[i]), 32'h100 | invalid_egress[i]);
+    rd(a_session(invalid_number[i]));
+  end
+  for (int k = 0; k < 3 + zero; k++)
+    alone_arm(k);
+
+  // frame 19: session 12 ready
   ready_frame(19, 1);
   wait_at(19, 300);
   read_sessions(sb_sessions);
   expect_status(2, 1, "with session 12 ready");
   if (apb_irq !== 1'b1)
     fail("no interrupt for session 12 ready");
+
+  // frames 20 to 32: one session ready alone in each
+  wr(A_STATUS, 32'h4);
+  check_irq_write(0, 1, "STATUS[2] cleared");
+  for (int k = 0; k < ALONE_SESSIONS + zero; k++)
+    alone_frame(k);
+
+  // every armed session with valid copies ready, the two on invalid copies not
+  expect_status(3, 0, "with sessions 9 and 15 armed on invalid copies");
+  wr(a_session(invalid_number[0]), invalid_egress[0]);
+  expect_status(3, 0, "with session 15 armed on copy B at code 200");
+  wr(a_session(invalid_number[1]), invalid_egress[1]);
+  expect_status(3, 1, "after the sessions on invalid copies were disarmed");
+  read_sessions(sb_sessions);
+
+  // APB reset and core reset with session 14's event pending in STATUS[2]
   apb_reset_irq();
   rd(A_STATUS);
   rd(A_IRQ);
@@ -1502,7 +1692,7 @@ initial begin : run
     "regroom": frames_limit = 17;
     "commit_rules": frames_limit = 17;
     "gates": frames_limit = 9;
-    "ready_status": frames_limit = 20;
+    "ready_status": frames_limit = 35;
     default: frames_limit = 16;
   endcase
   void'($value$plusargs("frames=%d", frames_limit));

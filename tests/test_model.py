@@ -426,6 +426,20 @@ def test_status_3_low_while_an_armed_session_is_not_ready():
     assert status(model) == 0x8
 
 
+def test_status_3_low_while_an_armed_session_has_equal_copies():
+    model = ready_model()
+    run_frames(model, 8, 10)
+    assert status(model) & 0x8
+    assert model.write(0x400, 3) is False
+    word = model.read(0x100)[0]
+    assert word & 0x2300 == 0x0100
+    run_frames(model, 11, 13)
+    assert model.sessions[0].count == 0
+    assert status(model) & 0x8 == 0
+    assert model.write(0x100, 0x000) is False
+    assert status(model) & 0x8
+
+
 def test_disarm_and_commit_never_set_status_2():
     model = ready_model()
     run_frames(model, 8, 10)
