@@ -258,17 +258,31 @@ ignored on write. Reset values apply after a core reset.
      - interpreter state of ingress slot ``s``: [1:0] state (0 NORM, 1 AIS, 2 LOP),
        [11:2] active pointer, [13:12] frames since the last pointer event (saturates at 3)
 
-``apb_irq`` is high while ``STATUS[2:0] & IRQ_ENABLE[2:0]`` is not zero. It is that level,
-registered in ``clk`` and passed through a two-stage synchronizer into ``pclk``, so it follows
-``STATUS`` by one ``clk`` cycle and two ``pclk`` edges (27 to 48 ns, later if the first stage
-resolves late). When a sticky ``STATUS`` bit is set and cleared in the
-same clock, it stays set.
+``apb_irq`` is high while ``STATUS[2:0] & IRQ_ENABLE[2:0]`` is not zero. That level is
+registered in ``clk`` and passed through a two-stage synchronizer into ``pclk``. A change of
+``STATUS`` or ``IRQ_ENABLE`` at a ``clk`` edge reaches the interrupt register at the next ``clk``
+edge, and ``apb_irq`` follows at the second rising ``pclk`` edge after that register edge, 27 to
+48 ns after the change. If the first synchronizer stage resolves late, ``apb_irq`` follows one
+``pclk`` edge later. When a sticky ``STATUS`` bit is set and cleared in the same clock, it stays
+set.
+
+A write of 1 that clears a sticky bit one or two clocks after the event that set it leaves the
+interrupt level high for only those one or two clocks, if no other enabled bit is set. That is
+shorter than a ``pclk`` period, so ``apb_irq`` then either stays low or is high for exactly one
+``pclk`` cycle, from the second rising ``pclk`` edge after the interrupt register rose. It is high
+only if a rising ``pclk`` edge falls within the clocks in which the register is high. Either way
+``STATUS`` reads the bit as 0 afterwards, so software may see neither an interrupt nor a status
+bit for that event. This holds for bits 0, 1 and 2 alike.
 
 ``STATUS[2]`` is set in the clock in which an armed session becomes ready, that is, in which its
-``SESSION[n][9]`` goes from 0 to 1. Every such clock sets it, whether one session or several
-become ready in it, and a bit that is set stays set until it is cleared. A session that becomes
-ready again, after a re-arm or after its count returned to zero, sets it again. A disarm, a commit
-and a reset never set it. ``STATUS[3]`` is high while at least one session is armed and every
+``SESSION[n][9]`` goes from 0 to 1. The sessions evaluate their counts once a frame, on ingress
+group 270, t = 0. ``SESSION[n][9]`` and ``STATUS[2]`` change at the second rising ``clk`` edge
+after the edge that samples that valid cycle at the pins, so a ready event with
+``IRQ_ENABLE[2]`` set raises ``apb_irq`` at the second rising ``pclk`` edge after the third
+``clk`` edge from that sample. Every clock with a ready event sets ``STATUS[2]``, whether one
+session or several become ready in it, and a bit that is set stays set until it is cleared. A
+session that becomes ready again, after a re-arm or after its count returned to zero, sets it
+again. A disarm, a commit and a reset never set it. ``STATUS[3]`` is high while at least one session is armed and every
 armed session reads ``SESSION[n][9]`` = 1, and low with no session armed. A ready session's slot
 can still be held back by the eligibility rules of section Commit. Writes to ``STATUS[3]`` and to
 bits 8 to 10 are ignored.
