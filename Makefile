@@ -412,8 +412,8 @@ strict-antenna: $(EXTRA_LAYOUT)/final.gds
 	mkdir -p $(CHECKS_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).drc
-	$(STREAM) -b -r $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).drc -rd input=$(EXTRA_LAYOUT)/final.gds -rd topcell=xc \
-		-rd report=$(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).lyrdb > $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).log 2>&1 \
+	$(STREAM) -b -r $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).drc -rd input=$(CURDIR)/$(EXTRA_LAYOUT)/final.gds -rd topcell=xc \
+		-rd report=$(CURDIR)/$(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).lyrdb > $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/strict_antenna_$(EXTRA_NAME).log; exit 1; }
 	@python3 -c 'import sys, xml.etree.ElementTree as tree; root = tree.parse(sys.argv[1]).getroot(); items = root.find("items"); \
 		assert items is not None, "no items section"; count = len(items.findall("item")); \

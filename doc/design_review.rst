@@ -340,3 +340,121 @@ The review also found seven points that the interface note left open, all now st
 read or clear near an event, the count of a disarmed session, copies that are equal, ``apb_irq``
 during each reset, "set once", the order within a commit, and writes to the read-only bits of
 ``STATUS``.
+
+Release 1.3
+-----------
+
+Release 1.3 makes release 1.2's function the sources and adds spare cells and a
+metal-programmable version. Its findings come from two readings: one of release 1.2 as released
+(M1 to M8), and one of the spare plan by a reviewer with no part in it, from the requirements and
+the plan alone (S1 to S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - Release 1.2's change took 66 cells in the base layers of release 1.1's layout, a new mask
+       set for two status bits, and the block had no spare cells, so every later change would too.
+     - Release 1.3 is a new base with spare clusters and a metal-programmable version (the
+       specification, section Release 1.3).
+     - the metal-only trial's sign-off, with ``base_layers`` kept and no cell added or moved
+       (``make trial``, run 030)
+   * - M2
+     - serious
+     - The interface note gave no clock for the set of ``STATUS[2]`` against the ingress pins, so
+       the bench bounded the interrupt's delay within a window some 23 clocks wide, and one more
+       ``clk`` register in the interrupt path passed.
+     - The note gives the edge that sets ``STATUS[2]`` (the second rising ``clk`` edge after the
+       one that samples group 270) and ``apb_irq`` at the second ``pclk`` edge after the interrupt
+       register. The bench checks the rise to that ``pclk`` edge, with events timed half a clock
+       from it.
+     - planted fault ``m2_irq_extra_register``, caught by bench run ``ready_status``
+   * - M3
+     - moderate
+     - A clear one clock after an event gives a one-clock pulse on the interrupt level, which
+       ``apb_irq`` may pass as a one-cycle pulse with ``STATUS`` reading 0 afterwards, or miss.
+       This holds for bits 0 and 1 too, and the note did not say it.
+     - The note states both outcomes and when each occurs. The RTL is unchanged.
+     - bench run ``ready_status``: a clear one clock after an event with a pulse (session 4) and
+       one without (frame 13). Bits 0 and 1 and a clear two clocks late are stated, not run.
+   * - M4
+     - moderate
+     - Run ``ready_status`` made only sessions 0, 1, 2, 9, 12 and 15 ready alone, and never
+       checked ``STATUS[3]`` with an armed session whose copies are invalid.
+     - Every session becomes ready alone in its own frame (frames 11 to 32), and sessions 9 and
+       15 stay armed on invalid copies through frame 32, with ``STATUS[3]`` at 0.
+     - planted fault ``m4_lost_ready_event`` (session 6), caught by run ``ready_status``; a model
+       test with equal copies
+   * - M5
+     - moderate
+     - The kit's extra DRC rules and the stricter antenna deck ran on release 1.1's GDS, not on
+       release 1.2's, whose ECO rerouted the ``scan_en`` port net.
+     - Both run on release 1.3's GDS and on the trial's (``make extra-drc strict-antenna``).
+     - runs 029 and 030
+   * - M6
+     - minor
+     - Sign-off counted 198 nets rerouted against the ECO stage's 164 changed and 7 moved nets.
+     - The trial lists the nets its stage routes and accounts for sign-off's figure.
+     - run 030
+   * - M7
+     - minor
+     - The bench runs took about 58 s on a loaded machine against the design file's 40 s.
+     - The design file gives 70 s. Each run needs seven frames before its first commit and run
+       ``ready_status`` a frame for each session ready alone, and the runs are the design's own
+       evaluation, so they were not shortened.
+     - sign-off ``bench`` (42 to 53 s in four runs on a shared machine)
+   * - M8
+     - minor
+     - The Liberty views modelled functional mode only, so the chip could not time its scan shift
+       through the block.
+     - Shift-mode views at both corners, each written in a session of its own, with ``scan_en``
+       free so that it keeps its arcs.
+     - ``make check-views`` and its bad case (shift view without ``scan_en`` against ``pclk``)
+   * - S1
+     - moderate
+     - Only the APB cluster had ``pclk`` spare flops, and 33 of the 68 ``pclk`` flops lay more
+       than 200 um from them (395 um at worst). A ``clk`` spare flop cannot serve them without a
+       new leaf. The stage and the check counted any spare flop as reach.
+     - The APB cluster stands at the middle of the ``pclk`` flops, and a grid cluster with a
+       ``pclk`` flop goes to any ``pclk`` flop still out of reach. Reach is measured by clock.
+     - ``make check-spares`` (178 um at worst to a ``pclk`` spare flop); seen to fail with the
+       ``pclk`` clusters relabelled ``clk``
+   * - S2
+     - moderate
+     - Session clusters stood at the middle of each session's named cells, 169 to 460 um from
+       the count flops that release 1.2's change taps, so its 32 event gates would land 89 to
+       288 um from their flops.
+     - Each session cluster stands at the middle of its count flops.
+     - the metal-only trial (run 030): distance from each mapped gate to its pins
+   * - S3
+     - moderate
+     - "Closer in the register block and the control units" was not measured, and the timing
+       generator's and map control's flops spread over the whole core, so a cluster at their
+       middle is no closer than the grid.
+     - The plan names what is closer: two control clusters among the register block's cells and
+       one at each session's count flops. Units that spread over the core rely on the grid.
+     - ``make check-spares`` (reach by kind)
+   * - S4
+     - minor
+     - The plan counted about 33 spare flops and some tens of microwatts, where its own clusters
+       give 43 and the kit's clock-pin energy about 0.2 mW.
+     - Count (46 after S1) and cost corrected, the cost marked as an estimate.
+     - sign-off ``power`` of release 1.3 (run 029)
+   * - S5
+     - minor
+     - A metal-only change cannot add antenna diodes, and a new wire of some 240 um of Metal2 into
+       a spare gate can pass the kit's ratio.
+     - Each cluster has a spare antenna diode with its pin open.
+     - the trial's antenna check (run 030)
+   * - S6
+     - minor
+     - The plan's list of release 1.2's cells summed to 62 gates, against run 028's 64.
+     - The list now follows run 028's table.
+     - none needed

@@ -559,9 +559,10 @@ rail at the workload's power.
 Test
 ----
 
-Every flop is a scan flop with a reset. Chains are split by clock domain: chains 0 to 10 in
-``clk`` hold 510 or 511 flops each and chain 11 in ``pclk`` holds 68. No chain ends on a
-synchronizer's first stage. The reset synchronizers pass the reset pin straight through while ``test_mode`` is set, so
+Every flop is a scan flop with a reset. Chains are split by clock domain: from release 1.3 on,
+chains 0 to 10 in ``clk`` hold 514 or 515 flops each and chain 11 in ``pclk`` holds 72, the 46
+spare flops included. No chain ends on a synchronizer's first stage or on a spare flop. The reset
+synchronizers pass the reset pin straight through while ``test_mode`` is set, so
 shifting data through their flops never resets a domain. The clock gates are the kit's gate with
 a test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1), driven by ``scan_en``. Flops are
 swapped after the floorplan and stitched by location after the first global placement. Once the
