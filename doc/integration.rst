@@ -4,9 +4,9 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
-of release 1.2, from its recorded sign-off run (run 028), unless a line says otherwise. Release 1.2
-is an ECO on release 1.1's layout, so its outline, pins, supply, clock tree and placement are
-release 1.1's (run 026), with 66 cells added in free sites.
+of release 1.3, from its recorded sign-off run (run 029), unless a line says otherwise. Release 1.3
+is a new layout with release 1.2's function, at release 1.1's outline and pins, with spare cells
+for later changes in metal only (section Spare cells and metal-only changes).
 
 Outline and placement
 ---------------------
@@ -39,11 +39,11 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 25.8 mW at the typical corner (clock network 5.0 mW, RAMs 4.5 mW).
+- Power at the workload run is 25.9 mW at the typical corner (clock network 4.9 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.87 mV
-  (0.07%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.95 mV
+  (0.08%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
 Clocks and budgets
@@ -58,17 +58,17 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.794 ns
-     - 0.735 ns
+     - 1.732 ns
+     - 0.713 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.617 ns
-     - 0.266 ns
+     - 0.662 ns
+     - 0.278 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
-  skew over all registers of ``clk`` is 0.334 ns, and the port registers lie within 0.129 ns of
-  the mean. Release 1.0's arrivals were 2.375 and 0.965 ns, so a chip that balanced to release
-  1.0's views must balance again to these.
+  skew over all registers of ``clk`` is 0.297 ns, and the port registers lie within 0.100 ns of
+  the mean. Release 1.2's arrivals were 1.794 and 0.735 ns, so a chip that balanced to release
+  1.2's views must balance again to these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
   outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
   APB 8 ns of ``pclk``. The chip balances its registers at these ports to the block's mean
@@ -93,26 +93,23 @@ Resets, modes and test
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 5, 7, 9
+   * - 0, 1, 3, 5, 7, 9
      - ``clk``
-     - 510
-   * - 1, 2, 3, 4, 6, 8, 10
+     - 514
+   * - 2, 4, 6, 8, 10
      - ``clk``
-     - 511
+     - 515
    * - 11
      - ``pclk``
-     - 68
+     - 72
 
 Views
 -----
 
-``make eco-views`` writes release 1.2's hand-off views from the ECO's final layout into
-``build/xc-eco/views/`` (``make views`` writes release 1.1's into ``build/xc/views/``), and
-``make eco-project-checks`` holds them to each other and to the sign-off run of the same layout.
-Release 1.2's LEF equals release 1.1's but for the antenna figures of ``scan_en``, whose net
-gained the new flops' scan-enable pins (area ratio 144.8 on Metal4, 195.6 on Metal5 before). The
-Liberty views have the same pins and arcs, and some values moved slightly with the extraction of
-the rerouted nets.
+``make views`` writes release 1.3's hand-off views from the final layout into
+``build/xc/views/``, and ``make check-views`` holds them to each other and to the sign-off run of
+the same layout. The LEF has release 1.1's outline and pins. Liberty views now come for the shift
+mode too.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +152,327 @@ no arcs, ``scan_en`` has arcs in the shift views only, and ``apb_wdata[31:9]`` i
 check compares the arcs with sign-off's port paths within 10% of the mean arrival plus 0.05 ns,
 and the flat run with the netlist, SPEF and chip SDCs with sign-off's slacks within 2% of the
 period.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 carries 1,268 spare cells (13,383 um2, 1.75% of the standard-cell area) in 57 fixed
+clusters, so that a later change can be made in metal and vias only. Every spare cell is named
+``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
+``tielo`` cells, eight pins at most to a tie, and each cluster has a ``tiehi`` and an antenna
+diode with open pins. Gate outputs are open. Spare flops are scan flops on the free clock tree
+of their domain, with the register block's reset (the APB slave's for ``pclk``), in the scan
+chains, and capture 0 in functional mode. Spare cells are never sized, moved or removed, and a
+chip-level ECO must leave them so as well.
+
+The ``ID`` register's version field (bits 15 to 0, 0x0103) comes from 16 buffers
+``u_regs.g_version[N].u_bit``, each fed by a tie cell of its own, with a spare tie of the other
+level (``spare_versionN_tiehi`` or ``_tielo``) beside it. A metal-only release changes a bit by
+moving the buffer's input to that tie.
+
+A metal-only change synthesizes the new RTL, derives the netlist change against the routed
+netlist, maps each new gate onto the nearest free spare of its function and each new flop onto a
+spare flop of its clock, cuts the used pins from their ties, and routes only the nets that gain
+or lose a pin. The trial of release 1.2's change on a base of release 1.1's function is in run
+030.
+
+The clusters of release 1.3's layout, as its spare stage wrote them (generated by
+``scripts/spare_table.py`` from ``build/xc/spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Type
+     - Region
+     - Centre (um)
+     - Flops on
+   * - ``regs0``
+     - control
+     - register block
+     - 678, 482
+     - ``clk``
+   * - ``regs1``
+     - control
+     - register block
+     - 904, 486
+     - ``clk``
+   * - ``map``
+     - control
+     - map control
+     - 1347, 739
+     - ``clk``
+   * - ``timing``
+     - control
+     - timing
+     - 930, 448
+     - ``clk``
+   * - ``apb``
+     - control
+     - apb
+     - 452, 569
+     - ``pclk``
+   * - ``session00``
+     - session
+     - sessions
+     - 881, 374
+     - none
+   * - ``session01``
+     - session
+     - sessions
+     - 889, 389
+     - none
+   * - ``session02``
+     - session
+     - sessions
+     - 820, 370
+     - none
+   * - ``session03``
+     - session
+     - sessions
+     - 794, 378
+     - none
+   * - ``session04``
+     - session
+     - sessions
+     - 742, 393
+     - none
+   * - ``session05``
+     - session
+     - sessions
+     - 751, 374
+     - none
+   * - ``session06``
+     - session
+     - sessions
+     - 780, 370
+     - none
+   * - ``session07``
+     - session
+     - sessions
+     - 722, 386
+     - none
+   * - ``session08``
+     - session
+     - sessions
+     - 820, 386
+     - none
+   * - ``session09``
+     - session
+     - sessions
+     - 868, 397
+     - none
+   * - ``session10``
+     - session
+     - sessions
+     - 915, 404
+     - none
+   * - ``session11``
+     - session
+     - sessions
+     - 870, 412
+     - none
+   * - ``session12``
+     - session
+     - sessions
+     - 780, 389
+     - none
+   * - ``session13``
+     - session
+     - sessions
+     - 846, 378
+     - none
+   * - ``session14``
+     - session
+     - sessions
+     - 684, 427
+     - none
+   * - ``session15``
+     - session
+     - sessions
+     - 704, 416
+     - none
+   * - ``grid00``
+     - grid
+     - array
+     - 160, 161
+     - ``clk``
+   * - ``grid01``
+     - grid
+     - array
+     - 459, 161
+     - ``clk``
+   * - ``grid02``
+     - grid
+     - array
+     - 759, 161
+     - ``clk``
+   * - ``grid03``
+     - grid
+     - ram column
+     - 1058, 161
+     - ``clk``
+   * - ``grid04``
+     - grid
+     - ram column
+     - 1358, 161
+     - ``clk``
+   * - ``grid05``
+     - grid
+     - ram column
+     - 1657, 161
+     - ``clk``
+   * - ``grid06``
+     - grid
+     - array
+     - 310, 459
+     - ``clk``
+   * - ``grid07``
+     - grid
+     - ram column
+     - 1208, 459
+     - ``clk``
+   * - ``grid08``
+     - grid
+     - ram column
+     - 1508, 459
+     - ``clk``
+   * - ``grid09``
+     - grid
+     - ram column
+     - 1788, 459
+     - ``clk``
+   * - ``grid10``
+     - grid
+     - array
+     - 160, 762
+     - ``clk``
+   * - ``grid11``
+     - grid
+     - array
+     - 459, 762
+     - ``clk``
+   * - ``grid12``
+     - grid
+     - array
+     - 759, 762
+     - ``clk``
+   * - ``grid13``
+     - grid
+     - ram column
+     - 1058, 762
+     - ``clk``
+   * - ``grid14``
+     - grid
+     - ram column
+     - 1657, 762
+     - ``clk``
+   * - ``grid15``
+     - grid
+     - array
+     - 310, 1060
+     - ``clk``
+   * - ``grid16``
+     - grid
+     - array
+     - 609, 1060
+     - ``clk``
+   * - ``grid17``
+     - grid
+     - array
+     - 909, 1060
+     - ``clk``
+   * - ``grid18``
+     - grid
+     - ram column
+     - 1208, 1094
+     - ``clk``
+   * - ``grid19``
+     - grid
+     - ram column
+     - 1508, 1094
+     - ``clk``
+   * - ``grid20``
+     - grid
+     - array
+     - 25, 425
+     - ``clk``
+   * - ``grid21``
+     - grid
+     - ram column
+     - 1788, 1011
+     - ``clk``
+   * - ``grid22``
+     - grid
+     - array
+     - 104, 1200
+     - ``clk``
+   * - ``grid23``
+     - grid
+     - array
+     - 25, 939
+     - ``clk``
+   * - ``grid24``
+     - grid
+     - array
+     - 507, 365
+     - ``clk``
+   * - ``grid25``
+     - grid
+     - ram column
+     - 1355, 947
+     - ``clk``
+   * - ``grid26``
+     - grid
+     - array
+     - 304, 21
+     - ``clk``
+   * - ``grid27``
+     - grid
+     - array
+     - 759, 1193
+     - ``clk``
+   * - ``grid28``
+     - grid
+     - array
+     - 28, 626
+     - ``clk``
+   * - ``grid29``
+     - grid
+     - array
+     - 443, 1204
+     - ``clk``
+   * - ``grid30``
+     - grid
+     - array
+     - 918, 21
+     - ``clk``
+   * - ``grid31``
+     - grid
+     - array
+     - 624, 17
+     - ``clk``
+   * - ``grid32``
+     - grid
+     - array
+     - 477, 554
+     - ``clk``
+   * - ``grid33``
+     - grid
+     - ram column
+     - 1038, 1204
+     - ``clk``
+   * - ``grid34``
+     - grid
+     - array
+     - 807, 565
+     - ``pclk``
+   * - ``grid35``
+     - grid
+     - array
+     - 208, 561
+     - ``pclk``
+
+- grid: 1 flop, 2 nand2, 1 nand3, 1 nand4, 2 nor2, 1 nor3, 1 nor4, 1 a21o, 1 a22oi, 1 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
+- control: 2 flop, 3 nand2, 2 nand3, 4 nand4, 3 nor2, 1 nor3, 1 nor4, 2 a21o, 4 a22oi, 2 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
+- session: 2 nand2, 2 nand3, 1 nand4, 1 nor2, 1 a21o, 1 a22oi, 1 inv, 1 antenna, with their tie cells

@@ -26,7 +26,7 @@ set file [open $::env(MARK_CELLS)]
 set marked [lmap name [split [string trim [read $file]] \n] { [ord::get_db_block] findInst $name }]
 close $file
 set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set margin 40
+set margin [expr {[info exists ::env(MARK_MARGIN)] ? $::env(MARK_MARGIN) : 40}]
 set x0 [expr {[tcl::mathfunc::min {*}[lmap inst $marked { [$inst getBBox] xMin }]] / $units - $margin}]
 set y0 [expr {[tcl::mathfunc::min {*}[lmap inst $marked { [$inst getBBox] yMin }]] / $units - $margin}]
 set x1 [expr {[tcl::mathfunc::max {*}[lmap inst $marked { [$inst getBBox] xMax }]] / $units + $margin}]
