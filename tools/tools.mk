@@ -15,6 +15,7 @@ layout = $(LAYOUT) -no_init -no_splash -exit -threads
 export LAYOUT_OPTIONS = tools/layout_options.tcl
 # The router's messages for gcell edges with more wires than free tracks.
 ROUTE_OVERFLOW = GRT-901[46]
+ROUTE_OVERFLOW_COUNT = GRT-901[46]\] ([0-9]+) gcell edges
 
 # The router writes no picture, so the open timer's session draws it. Fewer colours keep the
 # PNG small.
