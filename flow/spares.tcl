@@ -210,6 +210,12 @@ proc place_cluster {name type region x y clock} {
     }
     if {[llength $pins]} { error "Spares: cluster $name has [llength $pins] untied inputs" }
 
+    # The tie-high cell gets a net with no load, so a change only adds loads to it and a reader
+    # of the netlist keeps the cell.
+    set high [new_signal_net spare_${name}_high_0]
+    [[[block] findInst spare_${name}_tiehi_0] findITerm L_HI] connect $high
+    $high setDoNotTouch 1
+
     # Flops stay free for the tree builder, which cannot hang a kept flop on a leaf.
     foreach inst [concat $gates $ties] {
         if {[$inst findITerm CLK] eq "NULL"} { $inst setDoNotTouch 1 }
@@ -282,6 +288,9 @@ foreach {bit inst} $version_cells {
     if {[llength [$input getITerms]] != 2} { error "Spares: version bit $bit shares its tie" }
     set other [expr {$level eq "hi" ? "lo" : "hi"}]
     set spare [odb::dbInst_create [block] [$db findMaster sg13g2_tie$other] spare_version${bit}_tie$other]
+    set spare_net [new_signal_net spare_version${bit}_$other]
+    [$spare findITerm [expr {$other eq "hi" ? "L_HI" : "L_LO"}]] connect $spare_net
+    $spare_net setDoNotTouch 1
     set members [list $tie $inst $spare]
     set width 0
     foreach member $members { incr width [[$member getMaster] getWidth] }
