@@ -93,7 +93,21 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/hold.tcl $(
 	@grep -E "^Global route:" $(BUILD_DIR)/route.log
 	@$(call run_hold,7_route,fast)
 	@$(call run_hold,7_route,slow)
-	@! grep -E "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/route.log $(BUILD_DIR)/hold_7_route_*.log || { rm -f $@; exit 1; }
+	@$(call check_route_overflow,$@)
+
+# The release's layout hands detailed routing no gcell edge with more wires than free tracks.
+# The metal-only trial's base may hand it a few, counted after the last hold repair, which
+# detailed routing must then clear (trial/trial.mk).
+ROUTE_OVERFLOW_EDGES ?= 0
+ifeq ($(ROUTE_OVERFLOW_EDGES),0)
+check_route_overflow = ! grep -E "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/route.log $(BUILD_DIR)/hold_7_route_*.log || { rm -f $(1); exit 1; }
+else
+check_route_overflow = lines=$$(grep -hE "$(ROUTE_OVERFLOW)" $(BUILD_DIR)/hold_7_route_slow.log); \
+	edges=$$(echo "$$lines" | sed -nE 's/.*$(ROUTE_OVERFLOW_COUNT).*/\1/p' | tail -n 1); \
+	if [ -n "$$lines" ] && [ -z "$$edges" ]; then echo "route: unread overflow message: $$lines"; rm -f $(1); exit 1; fi; \
+	echo "route: $${edges:-0} gcell edges with more wires than free tracks after hold repair, $(ROUTE_OVERFLOW_EDGES) allowed"; \
+	test "$${edges:-0}" -le $(ROUTE_OVERFLOW_EDGES) || { rm -f $(1); exit 1; }
+endif
 
 $(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/7_route.odb flow/droute.tcl $(FLOW_COMMON)
 	$(call run_stage,droute,$(BACKEND_THREADS))
