@@ -193,9 +193,10 @@ ignored on write. Reset values apply after a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5843_0102
-     - [31:16] block identifier 0x5843, [15:0] register set version: 0x0102 from release 1.2,
-       0x0100 in releases 1.0 and 1.1
+     - 0x5843_0103
+     - [31:16] block identifier 0x5843, [15:0] register set version: 0x0103 in release 1.3,
+       0x0102 in release 1.2, 0x0100 in releases 1.0 and 1.1. A metal-only release changes the
+       version field
    * - 0x004
      - ``CONFIG``
      - RO
