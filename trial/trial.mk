@@ -20,7 +20,7 @@ define trial_copy
 endef
 
 .PHONY: trial trial-source trial-base trial-synth trial-patch trial-patch-bad trial-layout trial-layout-bad \
-	trial-timing-bad trial-gds trial-signoff-run trial-equiv
+	trial-timing-bad trial-gds trial-signoff-run trial-equiv trial-scan
 
 trial-source:
 	$(call trial_copy,$(TRIAL_BASE_DIR),trial/base.patch)
@@ -152,6 +152,12 @@ $(TRIAL_DIR)/final.v: $(TRIAL_DIR)/final.def scripts/routed_netlist.tcl
 trial-equiv: $(TRIAL_DIR)/final.v
 	$(call prove_equivalent,$(TRIAL_DESIGN),$(TRIAL_DIR)/final.v,$(TRIAL_DIR)/ref/equiv-routed,$(TRIAL_DIR)/stages)
 
+# The base's chains, flushed through the trial's routed netlist, since the used spare flops must
+# keep their places in them.
+trial-scan: $(TRIAL_DIR)/final.def
+	cp $(TRIAL_BASE_DIR)/scan_chains.txt $(TRIAL_DIR)/
+	+@$(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_DIR) CHECKS_DIR=$(TRIAL_DIR)/checks scan-sim
+
 # The whole trial from clean folders.
 trial:
 	rm -rf $(TRIAL_DIR) $(TRIAL_BASE_DIR) $(TRIAL_PATCH_BAD_DIR) $(TRIAL_LAYOUT_BAD_DIR) $(TRIAL_TIMING_BAD_DIR)
@@ -160,4 +166,4 @@ trial:
 	$(MAKE) trial-patch trial-patch-bad
 	$(MAKE) trial-layout trial-layout-bad trial-timing-bad trial-gds
 	$(MAKE) trial-signoff-run
-	$(MAKE) trial-equiv
+	$(MAKE) trial-equiv trial-scan
