@@ -18,6 +18,7 @@
     "rtl/xc_ptr_engine.sv",
     "rtl/xc_session_copy.sv",
     "rtl/xc_session.sv",
+    "rtl/xc_revision_bit.sv",
     "rtl/xc_regs.sv",
     "rtl/xc_cdc_core.sv",
     "rtl/xc_apb.sv",
