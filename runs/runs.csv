@@ -61,3 +61,10 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,2026-12-21,signoff,0.653,0.000,0.050,0,0,757015,release 1.2: SIGNOFF PASS 31 checks with the frozen table and the record; cells_moved 0; 25.84 mW; 15 of 15 faults
 028,2026-12-21,bench,,,,,,,release 1.2 bench: run ready_status; mutants 30 of 30 and 20 of 20, second draw 29 of 30 and 19 of 20; 13 of 14 faults of the new bits caught (one more clk register in the interrupt path passes)
 028,2026-12-21,signoff,0.653,0.000,0.050,0,0,757015,release 1.2 (2cf8620): release run SIGNOFF PASS 32 checks; make signoff from a clean clone passes end to end in 79 min with the same final DEFs
+029,2026-12-21,place,0.955,0.000,,,,,release 1.3: spare stage after the first global placement; 57 clusters and 13,383 um2 after the review's fixes
+029,2026-12-21,route,0.655,0.000,,0,,,global route with the spare clusters; no gcell edge over its tracks
+029,2026-12-21,signoff,0.319,0.000,0.069,0,0,765374,release 1.3 first whole run: 30 passed; record failed against release 1.1's figures
+029,2026-12-21,signoff,0.511,0.000,0.102,0,0,766234,release 1.3 recorded run with tie-high nets: SIGNOFF PASS 30 checks; 25.91 mW; 20 of 20 faults
+030,2026-12-21,route,0.524,0.000,,8,,,trial base on the spare plan: 8 gcell edges over their tracks at the insert channel's mouth; soft blockages at the mouths left 6 and were dropped
+030,2026-12-21,eco,0.205,0.000,0.093,0,0,,metal-only stage: 68 gates and 2 flops on spares; 196 nets routed; 0 markers and antenna violations
+030,2026-12-21,signoff,0.236,0.000,0.103,0,0,766453,metal-only trial: SIGNOFF PASS 30 checks with base_layers kept; cells added 0; moved 0; nets_rerouted 229
