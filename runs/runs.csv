@@ -21,7 +21,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,2026-12-20,droute,0.072,0.000,0.012,0,0,,kit cut resistances and corner capacitance scales as sign-off; sign-off setup 0.157 hold 0.0002
 013,2026-12-20,final,0.072,0.000,0.012,0,0,,sign-off electrical failed: port buffers on rst_n and scan_in[11]; tie buffer slew at RAM pins
 014,2026-12-20,eco,0.117,0.000,0.103,0,0,1171040,hold margin 0.05 and 0.1 at RAM inputs; ECO repaired a 2 ps routed hold miss; sign-off setup 0.184 hold 0.102
-015,2026-12-20,signoff,0.184,0.000,0.102,0,0,,first whole sign-off: placement regions, loose supply pins, unread inputs, mutants 18 of 30
+015,2026-12-20,signoff,0.184,0.000,0.102,0,0,,first whole sign-off: placement regions; loose supply pins; unread inputs; mutants 18 of 30
 015,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,recorded whole sign-off after the supply fix: SIGNOFF PASS
 016,2026-12-20,signoff,0.769,0.000,0.093,0,0,771358,make signoff from a clean checkout of daaa96a: SIGNOFF PASS 30 checks with record; project scripts pass
 017,2026-12-20,route,-0.256,-0.256,0.086,0,,,padded RTL at the frozen outline: global route after repair
@@ -30,7 +30,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,2026-12-20,eco,0.315,0.000,0.092,0,0,,ECO stage repairs setup to 0.3 ns: 1850 nets routed again
 017,2026-12-20,signoff,0.338,0.000,0.089,0,0,764770,whole run on that layout: all layout checks pass; bench bind and record open
 019,2026-12-20,drc,,,,,0,,kit's extra rules on the final layout: 862 rules and 0 markers in 46 min
-018,2026-12-20,signoff,0.338,0.000,0.089,0,0,764768,recorded whole sign-off at the frozen outline: SIGNOFF PASS 30 checks, 16 of 16 faults
+018,2026-12-20,signoff,0.338,0.000,0.089,0,0,764768,recorded whole sign-off at the frozen outline: SIGNOFF PASS 30 checks; 16 of 16 faults
 020,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run: SIGNOFF PASS 31 checks with nothing open
 020,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,make signoff from a clean clone of 4b959a4: sign-off PASS; sky130 reference bench fails test=commit_rules
 021,2026-12-21,signoff,0.338,0.000,0.089,0,0,764768,release run after the bench fix: SIGNOFF PASS 31 checks with nothing open
@@ -59,9 +59,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,2026-12-21,eco,0.597,0.000,0.079,0,0,757015,release 1.2 ECO stage on release 1.1's rebuilt database (flow figures): 66 cells placed at their centre and legalized; router moved 30 untouched nets; sign-off counted 217 nets rerouted
 028,2026-12-21,eco,0.597,0.000,0.080,0,0,757015,new cells in free spans clear of untouched Metal1 and Metal2 wires: 7 untouched nets moved; sign-off counted 198 nets rerouted; same DEF in every run
 028,2026-12-21,signoff,0.653,0.000,0.050,0,0,757015,release 1.2: SIGNOFF PASS 31 checks with the frozen table and the record; cells_moved 0; 25.84 mW; 15 of 15 faults
-028,2026-12-21,bench,,,,,,,release 1.2 bench: run ready_status; mutants 30 of 30 and 20 of 20, second draw 29 of 30 and 19 of 20; 13 of 14 faults of the new bits caught (one more clk register in the interrupt path passes)
+028,2026-12-21,bench,,,,,,,release 1.2 bench: run ready_status; mutants 30 of 30 and 20 of 20; second draw 29 of 30 and 19 of 20; 13 of 14 faults of the new bits caught (one more clk register in the interrupt path passes)
 028,2026-12-21,signoff,0.653,0.000,0.050,0,0,757015,release 1.2 (2cf8620): release run SIGNOFF PASS 32 checks; make signoff from a clean clone passes end to end in 79 min with the same final DEFs
-029,2026-12-21,place,0.955,0.000,,,,,release 1.3: spare stage after the first global placement; 57 clusters and 13,383 um2 after the review's fixes
+029,2026-12-21,place,0.955,0.000,,,,,release 1.3: spare stage after the first global placement; 57 clusters and 13383 um2 after the review's fixes
 029,2026-12-21,route,0.655,0.000,,0,,,global route with the spare clusters; no gcell edge over its tracks
 029,2026-12-21,signoff,0.319,0.000,0.069,0,0,765374,release 1.3 first whole run: 30 passed; record failed against release 1.1's figures
 029,2026-12-21,signoff,0.511,0.000,0.102,0,0,766234,release 1.3 recorded run with tie-high nets: SIGNOFF PASS 30 checks; 25.91 mW; 20 of 20 faults
