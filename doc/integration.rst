@@ -42,7 +42,7 @@ Supply
 - Power at the workload run is 25.9 mW at the typical corner (clock network 4.9 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.95 mV
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.97 mV
   (0.08%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
@@ -58,15 +58,15 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.732 ns
-     - 0.713 ns
+     - 1.748 ns
+     - 0.717 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.662 ns
+     - 0.663 ns
      - 0.278 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
-  skew over all registers of ``clk`` is 0.297 ns, and the port registers lie within 0.100 ns of
+  skew over all registers of ``clk`` is 0.304 ns, and the port registers lie within 0.101 ns of
   the mean. Release 1.2's arrivals were 1.794 and 0.735 ns, so a chip that balanced to release
   1.2's views must balance again to these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns

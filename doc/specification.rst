@@ -696,7 +696,7 @@ stand in fixed clusters of three types:
 The gates are of the smallest drive and the buffers of drive 2. The plan is in
 ``flow/spare_plan.csv``, which the flow and the spare check both read. On release 1.3's layout
 this gives 5 control, 16 session and 36 grid clusters (two of them on ``pclk``), 1,268 cells and
-13,383 um2, or 1.75% of the block's 765,374 um2 of standard cells, inside the 1 to 2% that we
+13,383 um2, or 1.75% of the block's 766,234 um2 of standard cells, inside the 1 to 2% that we
 allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um (193 um
 at worst), and every ``pclk`` flop a ``pclk`` spare flop (178 um at worst). Closer reach is given
 where changes are likeliest: the register block holds two control clusters among its cells, and
