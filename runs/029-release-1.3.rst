@@ -116,8 +116,18 @@ Kit decks beyond sign-off
 -------------------------
 
 The stricter antenna deck (``make strict-antenna``) found 0 markers on the GDS of the build
-before the tie nets, in 22 minutes. Its first run ended without a report, since KLayout read the
-report path from the GDS's folder, and the rule failed on the missing report as it must; it now
-passes absolute paths. Its count of markers also failed on a report with one item and on one
-with no items section. The runs on the recorded layout's GDS and on the trial's, and the kit's
-extra DRC rules (``make extra-drc``), are given in the README once done.
+before the tie nets, in 22 minutes, and 0 on the recorded layout's GDS. The kit's extra DRC rules
+(``make extra-drc``, 862 rules with the main and well rules) found 0 markers on the recorded
+layout's GDS, with the GDS equal to the database (0 shapes missing, 0 cells differing), in 48
+minutes at 4 cores on a loaded machine:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2871 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The stricter antenna deck's first run ended without a report, since KLayout read the report path
+from the GDS's folder, and the rule failed on the missing report as it must; it now passes
+absolute paths. Its count of markers also failed on a report with one item and on one
+with no items section. The trial's GDS is in run 030.
