@@ -36,6 +36,7 @@ module xc_session (
   output logic [7:0]       slot,
   output logic             armed,
   output logic             ready,
+  output logic             ready_event,  // count goes from 2 to 3
   output logic [1:0]       count,
   output logic             moved,
   output logic             copies_valid,
@@ -70,6 +71,7 @@ module xc_session (
     frame_good   = armed & copies_valid & confirmed_a & confirmed_b
                    & (pointer_a == pointer_b) & (j1_a == j1_b);
     ready        = count == 2'd3;
+    ready_event  = evaluate & frame_good & (count == 2'd2) & ~arm_write & ~commit_done & ~reload_b;
   end
 
   // RESET RELEASE
