@@ -205,13 +205,14 @@ check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad > build/check-floorplan-bad.log 2>&1; then cat build/check-floorplan-bad.log; echo "the floorplan check passed a bad case"; exit 1; else echo "the floorplan check failed on the bad case, as it must"; fi
 
 # The whole sign-off of release 1.3 from a clean build folder: the layout and its views, the
-# command on the layout, the project's own scripts, and the metal-only trial.
+# command on the layout, the metal-only trial, and the project's own scripts. These run last and
+# all of them, so that one miss hides none of the others.
 signoff:
 	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR)
 	$(MAKE) gds views
 	$(MAKE) signoff-run
-	$(MAKE) project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 	$(MAKE) trial
+	$(MAKE) -k project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
 	$(SIGNOFF) run signoff/xc.toml -j $(CHECK_THREADS) --out build/signoff/xc
