@@ -104,6 +104,20 @@ Mutants scored 100% of the draw, and control mutants 100% by the main bench alon
 Project checks
 --------------
 
+- The sky130 reference of the 1.3 RTL passes all six bench runs on its netlist, and the cell
+  table check passes on both netlists. The synthesis and the placed netlist are proved against
+  the RTL, and the bad case of the proof fails as it must.
+- The views check fails on one item of the slow shift view, listed in ``signoff/pending``:
+
+  ::
+
+      FAIL Liberty shift_slow_1p08V_125C scan_en arcs against the flat run with scan_en free, setup and hold at each clock, within clk 0.226 ns, pclk 0.117 ns: -0.058 to +0.193 ns; pclk min +0.139 ns
+
+  The view gives ``scan_en`` a hold slack of 1.313 ns against ``pclk``, and the flat run 1.790 ns,
+  which with the mean ``pclk`` arrival of 0.663 ns and the 0.05 ns uncertainty makes the view
+  0.139 ns optimistic, beyond the 0.117 ns that the check allows. On release 1.2's layout the
+  same item passed. The cause was not found. Every other item of the views check passes,
+  the fast shift view's ``scan_en`` arcs among them.
 - Scan shift through every chain of the routed netlist: chains 0 to 10 hold 514 or 515 flops and
   chain 11 holds 72, and all 12 pass.
 - Four-state runs of the RTL and of the routed netlist pass, and so do their bad cases.

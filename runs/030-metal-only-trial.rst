@@ -158,4 +158,5 @@ Scan and kit decks
 The base's 12 chains were flushed through the trial's routed netlist (``make trial-scan``): all
 pass, with chains 0 to 10 at 514 flops and chain 11 at 70, each measured length equal to the
 chain's count, so the two used spare flops still shift in their chains. The stricter antenna deck
-found 0 markers on the trial's GDS (``make strict-antenna EXTRA_LAYOUT=build/trial``).
+found 0 markers on the trial's GDS (``make strict-antenna EXTRA_LAYOUT=build/trial``). The kit's extra DRC rules (``make extra-drc EXTRA_LAYOUT=build/trial``, 862
+rules) found 0 markers on it, with the GDS equal to the database.
