@@ -10,54 +10,63 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.2, at commit `2cf8620`. It adds the session-ready status bits
-`STATUS[2]` and `STATUS[3]`, the interrupt enable `IRQ_ENABLE[2]` and the version 0x0102 in `ID`
-(interface note, section Register map), as a functional ECO on release 1.1's routed and filled layout:
-66 cells added in free sites, no cell moved, removed or resized, and 164 nets routed again by the
-stage (198 by sign-off's count). A whole run of the sign-off command with `--record` on the layout that this commit builds gave
-`SIGNOFF PASS`, with the `[frozen]` table against release 1.1's layout in it, the die-area goal
-and release 1.1's power and cell-area goals, and 15 of 15 planted faults caught (run 028).
-The release run (`signoff run --release`) passed on the same layout, and `make signoff` from a
-clean clone of this commit with an empty home passed end to end, with release 1.1's and the ECO's
-final DEFs byte for byte those of the recorded runs (run 028).
+**Status.** Release 1.3, at commit `e3575b3`. It is a new base: release 1.2's function
+(the session-ready status bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh
+layout at release 1.1's outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2,
+1.75% of the cell area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so
+that later changes can go in metal and vias only (specification, section Release 1.3). A whole
+run of the sign-off command with `--record` on the layout that this commit builds gave
+`SIGNOFF PASS` with the die-area goal, release 1.1's power goal (at most 38.0 mW) and a cell-area
+goal of at most 775,000 um2 (run 029). The release run (`signoff run --release`) passed on the
+same layout (`SIGNOFF PASS`, 31 checks with the record) before one miss of the project's own
+views check was listed in `signoff/pending` (Open items). `make signoff` from a clean clone
+with an empty home (commit `e3575b3`) rebuilt the same final DEF (SHA-256 `69f75626f4dca395...`),
+gave `SIGNOFF PASS` with the record's figures and 20 of 20 faults, passed the scan, four-state,
+random-start and target checks with their bad cases, and stopped at that miss of the views check.
+The sky130 reference, the cell table, the proofs, the spare check and the metal-only trial, which
+that run did not reach, were run from the same committed files in the working build (runs 029
+and 030). `make signoff` now runs the trial ahead of the project's own checks, and all of these.
+Release 1.3 is signed off by the command, with that one project check open.
 
-Release 1.1 is at commit `f2070bf`. It gates the clocks of the regrooming sessions, the pointer
-engine and the map controller's register port, and its recorded run, release run and
-`make signoff` from a clean clone passed (runs 026 and 027). Its RTL, flow and sign-off
-configuration are still those of this repository, and `make signoff-1.1` rebuilds and signs it off
-alone.
+A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
+metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
+trial`, run 030). Its whole sign-off run gave `SIGNOFF PASS` with `base_layers`, placement and the
+clock tree kept in the `[frozen]` table: 70 spare cells rewired and two version bits moved to their
+spare ties, no cell added, removed, resized or moved, 196 nets routed by the stage and 229 counted
+by sign-off, setup +0.236 ns and hold +0.103 ns.
 
-| Release | Commit | Power (mW) | Cell area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
-|---|---|---|---|---|---|---|
-| 1.0 | `7fb611a` | 44.0 | 764,768 | +0.338 / +0.089 | 1,887 cells, 2.375 ns at slow, 9.3 mW | 2,276 |
-| 1.1 | `f2070bf` | 25.8 | 756,276 | +0.653 / +0.050 | 1,313 cells, 1.794 ns at slow, 4.5 mW | 1,243 |
-| 1.2 | `2cf8620` | 25.8 | 757,015 | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
+| Release | Commit | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `7fb611a` | 44.0 | 764,768 | none | +0.338 / +0.089 | 1,887 cells, 2.375 ns at slow, 9.3 mW | 2,276 |
+| 1.1 | `f2070bf` | 25.8 | 756,276 | none | +0.653 / +0.050 | 1,313 cells, 1.794 ns at slow, 4.5 mW | 1,243 |
+| 1.2 | `2cf8620` | 25.8 | 757,015 | none | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
+| 1.3 | `e3575b3` | 25.9 | 766,234 | 13,383 (1.75%) | +0.511 / +0.102 | 1,156 cells, 1.748 ns at slow, 4.9 mW | 1,341 |
 
-Release 1.2 is built from release 1.1 in four steps, which `make signoff` runs from a clean build
-folder:
+Each earlier release is rebuilt and signed off from its own commit, from a clean clone:
 
-1. `make gds views` rebuilds release 1.1's layout in `build/xc`, and `make eco-start` checks that
-   its final DEF is release 1.1's (SHA-256 `97b7367e58f99845...`).
-2. `make eco-source eco-synth` applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the
-   sources in `build/eco/src` and synthesizes the 1.2 RTL with release 1.1's recipe.
-3. `make eco-patch` derives the netlist change from release 1.1's routed netlist and the 1.2
-   synthesis and compares the two, and `make eco-layout` applies it to release 1.1's final
-   database as one stage (`flow/eco_function.tcl`) with every old cell locked, routes only the
-   changed nets, and times each corner.
-4. `make eco-gds eco-views` writes the GDS and the views by release 1.1's rules, and
-   `make eco-signoff-run` runs the command with `signoff/xc-eco.toml`.
+- Release 1.0: `git checkout 7fb611a`, then `make signoff`.
+- Release 1.1: `git checkout f2070bf`, then `make signoff` (or `make signoff-1.1` at `2cf8620`).
+- Release 1.2: `git checkout 2cf8620`, then `make signoff`, which rebuilds release 1.1's layout,
+  checks its final DEF against release 1.1's, and applies the all-layer ECO (run 028).
 
-![Release 1.2's new cells, outlined, in release 1.1's layout around the register block](doc/layout_eco.png)
+![Release 1.3's spare cells, outlined in red](doc/layout_spares.png)
 
-Release 1.0 builds from its own commit with `make signoff`. Release 1.1's gains, by group of
-cells, are in run 026: the sessions' flops went from 9.8 to 0.1 mW and the pointer engine's from
-4.6 to 0.7 mW behind their new gates, and the clock tree from 9.3 to 4.5 mW, built of buffers
-with 600 um trunk spans and balanced with the kit's wire resistance. Hold is repaired one corner
-at a time, since with both corners loaded the flow gave the fast corner the slow latency up to
-each clock gate, and the scan chains are ordered by clock leaf after the tree (run 025).
+A later change is made in metal only as the trial was: synthesize the new RTL, derive the netlist
+change against the routed netlist, map each new gate onto the nearest free spare of its function
+and each new flop onto a spare flop of its clock, move used pins off their ties, route only the
+nets that gain or lose a pin, time each corner, and sign off with `base_layers` in the `[frozen]`
+table. In the trial this took 68 gates and 2 flops on 70 spares (20 A21O, 18 NAND2, 16 A22OI, 9
+NAND4, 2 flops and 5 others), the farthest 177 um from its pins, and 25 s for the stage, against
+run 028's 66 cells added in the base layers (run 030).
+
+Release 1.0's gains and release 1.1's are in runs 025 and 026: release 1.1 gated the clocks of
+the regrooming sessions, the pointer engine and the map controller's register port, which took
+the workload's power from 44.0 to 25.8 mW, and built the clock tree of buffers with 600 um trunk
+spans balanced with the kit's wire resistance. Hold is repaired one corner at a time, and the
+scan chains are ordered by clock leaf after the tree.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
-through the 144:1 selectors (run 026); hold by `sys_valid`'s port budget at the fast corner. The
+through the 144:1 selectors (runs 026 and 029); hold by `sys_valid`'s port budget at the fast corner. The
 block is one flat level, so no flat timing across levels applies.
 
 The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
@@ -69,46 +78,46 @@ the clock after reset at commit `de9591e` (review finding C6). The frozen RTL of
 that of commit `de9591e`. The outline was frozen at the size that 46% starting utilization at
 1.5:1 gave, and the floorplan sets it as fixed figures.
 
-Release 1.2 changes the RTL after the freeze once more, for the session-ready status that software
-asked for so that it need not poll the 16 `SESSION[n]` registers: the patch `eco/rtl.patch` of
-commit `83a8333` on release 1.1's frozen RTL. The frozen RTL of release 1.2 is that patch applied
-to the RTL of commit `de9591e`, and `rtl/` itself stays release 1.1's, so that release 1.1 still
-builds from this repository.
+Release 1.2 changed the RTL after the freeze once more, for the session-ready status that
+software asked for so that it need not poll the 16 `SESSION[n]` registers, as a patch on release
+1.1's frozen RTL applied by its ECO flow (commit `83a8333`). From release 1.3 on that function is
+the RTL itself, with the version field behind `rtl/xc_revision_bit.sv`; the RTL of release 1.3
+is that of its commit.
 
 ## Targets and results
 
-Figures are release 1.2's and come from its recorded sign-off run (`runs/signoff.csv`, run 028),
-and, where sign-off does not measure them, from `make eco-project-checks` (the project checks that
-the table names, on the ECO's layout), `make eco-reference`,
-`make eco-cell-table` and the proofs on the same layout, run by `make signoff` from a clean clone
-(run 028). Release 1.1's figures are in run 026.
+Figures are release 1.3's and come from its recorded sign-off run (`runs/signoff.csv`, run 029),
+and, where sign-off does not measure them, from `make project-checks`, `make reference`,
+`make check-cell-table` and the proofs on the same layout, run by `make signoff` (run 029).
+Release 1.2's figures are in run 028 and release 1.1's in run 026.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.653 ns (func), +3.200 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.050 ns (fast), +0.206 ns (slow) | sign-off `slack` |
-| APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; crossings bounded at 5 ns, 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
-| Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist | sign-off `slack`, `make scan-sim` |
-| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.129 ns of it | sign-off `sdc`, `clocks` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.511 ns (func), +3.176 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.102 ns (fast), +0.256 ns (slow) | sign-off `slack` |
+| APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
+| Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (514 or 515 flops in `clk`, 72 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
+| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.101 ns of it | sign-off `sdc`, `clocks` |
 | Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
-| Starting utilization | 46% | 46.08% at the floorplan; 53.8% placed and routed | `make check-targets`, sign-off `placement` |
+| Starting utilization | 46% | 46.1% at the floorplan; 54.2% placed and routed | `make check-targets`, sign-off `placement` |
 | Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.07% (0.87 mV) at 25.8 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
-| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 25.8 mW at the typical corner (25.84; release 1.1: 25.81) | sign-off `power`, `goals` |
-| Standard-cell area (release 1.1 goal) | at most 764,768 um2 (release 1.0's) | 757,015 um2 (release 1.1: 756,276) | sign-off `placement`, `goals` |
+| Static IR drop per rail | 3% | 0.08% (0.97 mV) at 25.9 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 25.9 mW at the typical corner (25.91; release 1.2: 25.84) | sign-off `power`, `goals` |
+| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 766,234 um2, 13,383 of it spare cells (release 1.2: 757,015) | sign-off `placement`, `goals` |
+| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.75%; 193 um at worst to a `clk` spare flop and to each kind, 178 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
-| Full scan, clock gating | every flop | 5,685 of 5,685 flops in 12 chains; 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean. The kit's extra rules and the stricter antenna deck found 0 markers on release 1.1's GDS (run 027) and were not run on release 1.2's | sign-off `drc`, `lvs` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs (release 1.1's five and `ready_status`) pass on the netlist of the 1.2 RTL | `make eco-reference` (run 028) |
-| Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each, as in release 1.1 | `make eco-cell-table` |
-| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 35,265 logic cells, 38,709 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 20 of 20 (30 of 30 and 19 of 20 by the main bench alone, as a release counts); a second draw 29 of 30 and 19 of 20, with release 1.1's two survivors (runs 026 and 028); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
-| Planted faults | every one caught | 15 of 15 (14 design faults for R1 to R5 and S1 to S6, and E1 for release 1.2); the crossing and floorplan faults rebuild the layout and stay in release 1.1's sign-off, where they were caught | sign-off `faults` |
-| Equivalence | synthesized and layout netlists | the 1.2 synthesis and the ECO's routed netlist both proved against the 1.2 RTL with unknown reference values free | `make eco-equiv-synth`, `make eco-equiv` |
-| Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's, through two commits with NDF and every egress byte checked against the active page | `make eco-project-checks` |
+| Full scan, clock gating | every flop | 5,731 of 5,731 flops in 12 chains (46 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck 0 markers on release 1.3's GDS (run 029); the extra rules and the stricter antenna deck 0 markers on the trial's GDS too (run 030) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of the 1.3 RTL, `ready_status` with the cases of findings M2 to M4 included (run 029) | `make reference` |
+| Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
+| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,819 logic cells, 38,721 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants, control mutants 100% by the main bench (run 029); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
+| Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
+| Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
@@ -125,23 +134,21 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: release 1.1's model tests and testbench, the flow through global placement, equivalence and its bad case, the early sign-off run and the floorplan check; then release 1.2's sources, model tests, testbench with mutants and coverage, and the proof of its synthesis. `make function-checks` runs release 1.1's mutants and coverage too |
-| `make synth floorplan scan grid pins place` | synthesis and layout through global placement, one database a stage |
+| `make check` | the test command: model tests, the testbench with mutants and coverage, the flow through global placement with the spare stage, equivalence of the placed netlist and its bad case, the early sign-off run, the floorplan check and the cell-table check with their bad cases |
+| `make synth floorplan scan grid pins place` | synthesis and layout through global placement with the spare cells, one database a stage |
 | `make cts route droute fill eco gds` | clock tree, global and detailed routing, fill, the ECO stage and the merged GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, the chip's SDC for each mode and the cell table |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners for the functional and the shift mode, netlist, SPEF, the chip's SDC for each mode and the cell table |
 | `make check-views` | the views against each other, the design and the sign-off run of the same layout |
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
-| `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, every bench run on the RTL from four random start states, target check and views check, each with its bad case |
-| `make signoff` | release 1.2's whole sign-off: release 1.1 rebuilt from a clean build folder and checked against its final DEF, the ECO to GDS and the views, the sign-off run of `signoff/xc-eco.toml`, the project's own scripts and the proofs |
-| `make signoff-1.1` | release 1.1's whole sign-off, as it was released |
-| `make eco-source` | release 1.2's sources: the RTL, bench, model and tests copied to `build/eco/src` with `eco/rtl.patch` and `eco/bench.patch` applied, and `build/eco/design.json` naming the copy |
-| `make eco-synth eco-patch eco-layout` | synthesis of the 1.2 RTL, the netlist change derived from release 1.1's routed netlist, and the ECO stage on release 1.1's final database with the timing of each corner |
-| `make eco-gds eco-views eco-picture` | release 1.2's GDS and views in `build/xc-eco`, and the picture of the new cells |
-| `make eco-model-test eco-function-checks` | model tests, and the testbench with mutants and coverage, on the 1.2 sources |
-| `make eco-project-checks eco-reference eco-cell-table` | the project checks on the 1.2 RTL and the ECO's layout, the sky130 reference of the 1.2 RTL, and the cell table |
-| `make eco-equiv-synth eco-equiv eco-patch-bad` | proofs of the 1.2 synthesis and of the ECO's routed netlist against the 1.2 RTL, and the bad case of the patch's comparison |
+| `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, every bench run on the RTL from four random start states, target check, views check and spare check, each with its bad case |
+| `make check-spares` | the spare cells of the final layout against the plan in `flow/spare_plan.csv` |
+| `make signoff` | release 1.3's whole sign-off from a clean build folder: the layout and its views, the sign-off run of `signoff/xc.toml`, the project's own scripts and the proofs, and `make trial` |
+| `make trial` | the metal-only trial from clean folders: base of release 1.1's function on the spare plan, target synthesis and its proof, the patch on spares with its bad case, the metal stage and its timing with their bad cases, GDS, sign-off run of `signoff/xc-trial.toml`, proof of the routed netlist and the scan shift |
+| `make extra-drc strict-antenna EXTRA_LAYOUT=build/NAME` | the kit's extra DRC rules through the sign-off command, and the stricter copy of the kit's antenna deck, on a layout folder |
+| `make picture-routed picture-spares` | the pictures of the routed layout and of its spare clusters |
 | `python3 scripts/cell_classes.py build/xc/final.def` | a layout's hold cells by path class, data buffers by the nets they serve, and the clock tree's cells and leaves |
 | `python3 scripts/power_groups.py build/signoff/xc/power/instances.tsv` | sign-off power by group of cells (flops by unit, clock tree, gates, RAMs, buffers, hold cells) |
+| `python3 scripts/spare_table.py` | the table of spare clusters in the integration notes, from the spare stage's list |
 
 A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`) is judged with
 `signoff run signoff/xc.toml -D build=NAME`.
@@ -157,26 +164,37 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- Release 1.2's bench does not catch one more `clk` register in the interrupt path: it bounds the
-  interrupt's delay from the ingress pins only within a window wider than one clock, since the
-  interface note does not state the clock in which `STATUS[2]` is set against the pins (run 028).
-- In bench run `ready_status` only sessions 0, 1, 2, 9, 12 and 15 become ready alone or in small
-  groups, so a lost event of one of the other sessions could pass; the other runs make many
-  sessions ready at once. `STATUS[3]` is not checked with an armed session whose copies are
-  invalid. The two mutant draws put one mutant into the new logic, so the 14 faults of run 028
-  stand in for them.
-- The set-and-clear case finds the event's clock by reads and assumes that a read and a clear
-  with the same bus timing are taken in the same core clock; a clear one clock after an event
-  can give a one-cycle pulse of `apb_irq`, which the interface note does not mention.
-- The six bench runs take 36 s of CPU at light load and about 58 s on a loaded machine, against the
-  40 s that the design file gives them; sign-off notes it.
-- The ECO patch's own comparison is random simulation and almost never meets a ready event; the
-  proofs of the layout against the 1.2 synthesis and RTL carry that part.
-- Release 1.2's faults leave out release 1.1's crossing and floorplan faults, which rebuild the
-  layout from the floorplan; they were caught in release 1.1's sign-off (run 026).
-- The kit's extra DRC rules and the stricter antenna deck ran on release 1.1's GDS (run 027), not
-  on release 1.2's. The ECO rerouted the `scan_en` port net, whose antenna ratio is 144.8 in the
-  LEF.
+- The views check fails on release 1.3's slow shift view: it gives `scan_en` 0.139 ns more hold
+  slack against `pclk` than the flat run of the netlist with `scan_en` free, where 0.117 ns is
+  allowed (view 1.313 ns, flat 1.790 ns less the mean `pclk` arrival of 0.663 ns). The view is
+  the optimistic one by the check's accounting, so a chip's shift timing from it could miss up to
+  0.14 ns of hold on `scan_en` at `pclk` registers. The cause is not found. It is listed in
+  `signoff/pending`, and `make signoff` ends with it (run 029). The functional views and the fast
+  shift view pass.
+- The spare plan was tried with one change, release 1.2's. After it the register block has no
+  A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
+  that size would reach the grid clusters around them (run 030). The plan has no XOR, OR2 or AND2
+  (built from other kinds), and its reach of 200 um is met with 7 um to spare at worst.
+- The trial's patch is derived from its own base; a later change to release 1.3 needs its own
+  patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's form of
+  the ready events missed setup on the trial's base, so the trial takes another form, which the
+  proofs cover (run 030).
+- The trial's base may hand detailed routing up to 10 gcell edges with more wires than tracks
+  after hold repair, where release 1.3's layout allows none; one build of it left 2, which
+  detailed routing cleared (run 030).
+- The spare flops cost about 0.2 mW of clock power by an estimate from the kit's pin energy; the
+  sign-off power run does not split it out.
+- The M3 outcome for `STATUS` bits 0 and 1, and for a clear two clocks after an event, is stated in
+  the interface note but not run in the bench; only the 12 single-session events are timed so
+  that one interrupt register more or fewer always moves `apb_irq` by a `pclk` cycle.
+- The bench still assumes that a read and a clear with the same bus timing are taken in the same
+  core clock.
+- The six bench runs take 42 to 53 s of CPU on a shared machine, against the 70 s that the design
+  file now gives them; each run needs seven frames before its first commit, and run
+  `ready_status` a frame for each session that becomes ready alone. Sign-off notes any total over
+  40 s.
+- The Liberty views carry no on-chip variation; the chip applies its own derate (see the
+  integration notes). The shift views leave `scan_en` free, so that it has arcs.
 - Hold cells fell from 2,276 to 1,243 (run 026), but hold repair on global routes still adds
   some 880 cells for endpoints that the tree stage had met, and the RAM inputs took 366 cells
   against 275 in release 1.0 although their margin fell from 0.05 to 0.02 ns. Their cause is not
@@ -187,10 +205,6 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   slack (+0.124 ns), so release 1.1 keeps the limit (run 027). The scan-enable tree shrank from
   1,170 to 814 cells.
   The reset tree (about 1,100 buffers) and the select fan-out into the crossbar were not changed.
-- Hold at the fast corner is +0.050 ns, against +0.089 in release 1.0, and the flow's hold figure
-  for the same layout was +0.077 ns.
-- The clock tree has 1,313 cells against 1,887 but takes about the same area (21,343 um2), since
-  its cells are larger; its wire grew from 205 to 267 mm. Skew at the slow corner is 0.334 ns.
 - The routing check of one release 1.1 layout found a Metal1 spacing marker that the flow's own
   check of the ECO stage did not show (run 026); the recorded layout has none.
 - `make random-start` runs every bench run on the RTL from four random start states, with the
@@ -204,8 +218,6 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 - The scan simulation covers shifting only, with no capture and no timing, and the netlist
   four-state run has no timing either. The four-state run takes two commits but no
   justification, no session that becomes ready and no reset during a commit.
-- The Liberty views carry no on-chip variation and model functional mode only; the chip applies
-  its own derate (see the integration notes).
 - The block has no metal or Activ fill, and the kit's density rules, which sign-off does not
   check, fail on it alone (run 027). The chip's fill must cover the block.
 - The IR figure assumes that the chip feeds every TopMetal1 strap of the block from its own
