@@ -238,7 +238,8 @@ Session-ready status review
 
 Release 1.2 adds ``STATUS[2]``, ``STATUS[3]`` and ``IRQ_ENABLE[2]`` as an ECO on release 1.1's
 layout (see Release 1.2 in the specification). The changed plan was reviewed from the requirements,
-the specification and the interface note alone, in the same way.
+the specification and the interface note alone, in the same way. The ``make eco-*`` targets that
+the table names are those of release 1.2's commit, 2cf8620.
 
 .. list-table::
    :header-rows: 1
