@@ -246,6 +246,41 @@ foreach inst $flops {
 }
 set tree_buffers [build_tree $enable_net $pins scan_en_tree $tree_leaf_buffer $tree_buffer $tree_fanout]
 
+# The port drives one buffer at its pin, which drives the top of the tree, so that the block's
+# scan_en pin is one buffer input. With the top of the tree on the port net (two buffers 0.5 and
+# 1.1 mm from the pin), the pin carried 0.26 pF of wire, which a timing view can give the chip
+# only as a lumped load: the chip's driver then reads 0.12 ns slower than it is with the wire's
+# resistance, and the shift views' hold arcs to pclk are that much too optimistic. The root stays
+# in the region of the west pins' strip, or in one of its own where no strip reaches the pin.
+set root_net [new_net scan_en_tree_net_root]
+foreach iterm [$enable_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set pin_box [[lindex [[[block] findBTerm scan_en] getBPins] 0] getBBox]
+set core [[block] getCoreArea]
+set root_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 5.0])}]
+set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 5.0])}]
+set root [add_buffer scan_en_tree_root $tree_buffer $enable_net $root_net $root_x $root_y]
+set root_group ""
+foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+        if {$root_x >= [$box xMin] && $root_x <= [$box xMax] && $root_y >= [$box yMin] && $root_y <= [$box yMax]} {
+            set root_group [lindex [$region getGroups] 0]
+        }
+    }
+}
+if {$root_group eq ""} {
+    set half [dbu 15.0]
+    set region [odb::dbRegion_create [block] scan_en_root_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {max($root_x - $half, [$core xMin])}] [expr {max($root_y - $half, [$core yMin])}] \
+        [expr {min($root_x + $half, [$core xMax])}] [expr {min($root_y + $half, [$core yMax])}]
+    set root_group [odb::dbGroup_create $region scan_en_root]
+}
+$root_group addInst $root
+incr tree_buffers
+
 # Repair would otherwise rebuild the tree out of inverters and break its fanout limit.
 set_dont_touch [get_cells scan_en_tree_*]
 set_dont_touch [get_nets {scan_en scan_en_tree_net_*}]
