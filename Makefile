@@ -20,7 +20,7 @@ endif
 
 export BUILD_DIR FUNC_SDC NETLIST
 
-STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_fill 10_eco_slow 10_eco final
+STAGES = 1_floorplan 2_scan 3_grid 4_pins 5_place 6_cts 7_route 8_droute 9_fill 10_eco_slow 10_eco_fast 10_eco final
 PLACED = $(BUILD_DIR)/5_place.def
 EARLY_DIR ?= build/signoff/xc.early
 
@@ -120,13 +120,17 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/8_droute.odb flow/fill.tcl $(FLOW_COMMON)
 	@grep -E "^Fill:" $(BUILD_DIR)/fill.log
 
 # The ECO runs a pass for each corner: setup, limits and hold at the slow one, then hold at the
-# fast one.
-$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_fill.odb flow/eco.tcl $(FLOW_COMMON)
+# fast one. A last pass checks the library's limits and the clock pins' transition at the slow
+# corner on the finished layout, and repairs them only where one is met.
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/9_fill.odb flow/eco.tcl flow/eco_limits.tcl $(FLOW_COMMON)
 	ECO_CORNER=slow ECO_FROM=9_fill ECO_TO=10_eco_slow $(call run_stage,eco,$(BACKEND_THREADS))
 	@grep -E "^ECO:" $(BUILD_DIR)/eco.log
 	mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_slow.log
-	ECO_CORNER=fast ECO_FROM=10_eco_slow ECO_TO=10_eco $(call run_stage,eco,$(BACKEND_THREADS))
+	ECO_CORNER=fast ECO_FROM=10_eco_slow ECO_TO=10_eco_fast $(call run_stage,eco,$(BACKEND_THREADS))
 	@grep -E "^ECO:" $(BUILD_DIR)/eco.log
+	mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_fast.log
+	ECO_FROM=10_eco_fast ECO_TO=10_eco $(call run_stage,eco_limits,$(BACKEND_THREADS))
+	@grep -E "^ECO limits:" $(BUILD_DIR)/eco_limits.log
 
 # A layout ECO names its own last stage.
 FINAL_STAGE ?= 10_eco

@@ -1,0 +1,165 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+# LIMITS AFTER THE LAST PASS
+# The ECO's fast pass repairs hold at its own corner and routes the nets that it changes anew,
+# which can lengthen a net beyond a limit of the slow corner that nothing checks afterwards: on
+# one base of the metal-only trial a rerouted net took a buf_1 to 308 fF against 300 at
+# sign-off (run 031). The clock pins are held to the tree's own aim of 0.15 ns at the slow
+# corner, which keeps them under the 150 ps that sign-off allows at typical; on that base a leaf
+# net that the router had taken on a detour of some 400 um reached 150.8 ps at sign-off, with
+# 0.155 ns here. This pass checks both on the finished layout and passes it on unchanged if
+# neither is met. Otherwise it gives each leaf buffer over the aim the next size, repairs the
+# limits, and routes anew only the nets that change, as the ECO passes do.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set clock_slew_aim 0.15
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+open_stage $from 1 slow
+file delete $build/$to.settings
+set_dont_use $dont_use_cells
+read_corner_parasitics $build/$from slow
+
+# Leaf buffers that drive a register clock pin over the aim.
+set drivers {}
+set pins 0
+foreach inst [get_cells *] {
+    if {![regexp {^sg13g2_s?dfrbp} [get_property $inst ref_name]]} continue
+    set pin [get_pins -of_objects $inst -filter "is_register_clock==1"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $clock_slew_aim} continue
+    incr pins
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    set name [get_full_name $driver]
+    if {$name ni $drivers} {
+        puts [format "ECO limits: %s at %.4f ns, driven by %s (%s)" [get_full_name $pin] $slew $name \
+            [get_property $driver ref_name]]
+        lappend drivers $name
+    }
+}
+puts "ECO limits: slow corner, $pins register clock pins over [format %.3f $clock_slew_aim] ns on [llength $drivers] leaf nets"
+
+proc library_violations {} {
+    set count 0
+    foreach kind {max_slew max_capacitance max_fanout} {
+        incr count [sta::${kind}_violation_count]
+    }
+    return $count
+}
+
+set limits [library_violations]
+puts "ECO limits: slow corner before, $limits pins over the library's limits"
+record_setting $to limits_before $limits
+record_setting $to clock_leaves_before [llength $drivers]
+set changed_nets {}
+
+if {$limits > 0 || [llength $drivers] > 0} {
+    remove_fillers
+    set masters {}
+    set places {}
+    foreach inst [[block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+
+    global_route -start_incremental
+    foreach name $drivers {
+        set inst [[block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $tree_sizes $master]
+        if {$at < 0 || $at == [llength $tree_sizes] - 1} {
+            puts "ECO limits: $name ($master) has no larger tree buffer, left as it is"
+            continue
+        }
+        replace_cell $name [lindex $tree_sizes $at+1]
+        puts "ECO limits: $name from $master to [lindex $tree_sizes $at+1]"
+    }
+    if {$limits > 0} { repair_design }
+
+    # Cells that kept their master are locked, so that only new and resized cells move.
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set now [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+        set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {![dict exists $masters $cell] || [dict get $masters $cell] ne [[$inst getMaster] getName]
+                    || [dict get $places $cell] ne [$inst getLocation]} {
+                set touched 1
+            }
+        }
+        if {!$touched} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend changed_nets $name
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
+
+    for {set round 1} {$round <= 3} {incr round} {
+        set markers [drc_markers $build/${to}_drc.rpt]
+        set antennas [check_antennas]
+        puts "ECO limits: clean-up round $round, $markers routing markers, $antennas antenna violations"
+        if {$markers == 0 && $antennas == 0} break
+        if {$antennas > 0} {
+            repair_antennas -ratio_margin 30
+        }
+        foreach name [marked_nets $build/${to}_drc.rpt] {
+            set net [[block] findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            lappend changed_nets $name
+        }
+        detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
+    }
+
+    filler_placement $fill_cells
+    connect_supplies
+    check_placement
+}
+puts "ECO limits: [llength $changed_nets] nets routed anew"
+record_setting $to changed_nets [llength $changed_nets]
+
+save_stage $to
+
+if {[llength $changed_nets] > 0} {
+    set violations [detailed_route_markers $build/${to}_drc.rpt]
+    set antennas [check_antennas]
+    extract_corners $build/$to slow
+    set limits [library_violations]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "ECO limits: slow corner after, setup %.3f ns, %d pins over the library's limits, %d routing violations, %d antenna violations" \
+        $setup $limits $violations $antennas]
+    record_setting $to limits $limits
+    record_setting $to violations $violations
+    if {$limits > 0 || $violations > 0 || $antennas > 0} {
+        error "ECO limits: the repair left $limits limit, $violations routing and $antennas antenna violations"
+    }
+}
