@@ -26,9 +26,10 @@ RAM_COUNT = 8
 FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_")
 EDGE_TOLERANCE = 0.005
 
-# Sign-off derates every cell and wire by 5% each way and the timing views carry no derate. For a
-# port path, the reference register's arrival and the capturing or launching register's arrival
-# move 5% apart each, so the view may differ from sign-off by about 10% of the clock's mean
+# Sign-off derates every cell and wire by 5% each way. The timer writes the derate into the views'
+# setup and hold arcs but not into their clock-to-output arcs or clock tree paths. For a port path,
+# the reference register's arrival and the capturing or launching register's arrival move 5% apart
+# each, so the view may differ from sign-off by about 10% of the clock's mean
 # arrival, plus 0.05 ns for the port's own path and slew.
 ARC_SHARE = 0.10
 ARC_MARGIN = 0.05
