@@ -366,7 +366,7 @@ the plan alone (S1 to S6).
      - Release 1.3 is a new base with spare clusters and a metal-programmable version (the
        specification, section Release 1.3).
      - the metal-only trial's sign-off, with ``base_layers`` kept and no cell added or moved
-       (``make trial``, run 030)
+       (``make trial``, runs 030 and 031)
    * - M2
      - serious
      - The interface note gave no clock for the set of ``STATUS[2]`` against the ingress pins, so
@@ -398,12 +398,12 @@ the plan alone (S1 to S6).
      - The kit's extra DRC rules and the stricter antenna deck ran on release 1.1's GDS, not on
        release 1.2's, whose ECO rerouted the ``scan_en`` port net.
      - Both run on release 1.3's GDS and on the trial's (``make extra-drc strict-antenna``).
-     - runs 029 and 030
+     - runs 029, 030 and 031
    * - M6
      - minor
      - Sign-off counted 198 nets rerouted against the ECO stage's 164 changed and 7 moved nets.
      - The trial lists the nets its stage routes and accounts for sign-off's figure.
-     - run 030
+     - runs 030 and 031
    * - M7
      - minor
      - The bench runs took about 58 s on a loaded machine against the design file's 40 s.
@@ -447,13 +447,13 @@ the plan alone (S1 to S6).
      - The plan counted about 33 spare flops and some tens of microwatts, where its own clusters
        give 43 and the kit's clock-pin energy about 0.2 mW.
      - Count (46 after S1) and cost corrected, the cost marked as an estimate.
-     - sign-off ``power`` of release 1.3 (run 029)
+     - sign-off ``power`` of release 1.3 (runs 029 and 031)
    * - S5
      - minor
      - A metal-only change cannot add antenna diodes, and a new wire of some 240 um of Metal2 into
        a spare gate can pass the kit's ratio.
      - Each cluster has a spare antenna diode with its pin open.
-     - the trial's antenna check (run 030)
+     - the trial's antenna check (runs 030 and 031)
    * - S6
      - minor
      - The plan's list of release 1.2's cells summed to 62 gates, against run 028's 64.

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
-of release 1.3, from its recorded sign-off run (run 029), unless a line says otherwise. Release 1.3
+of release 1.3, from its recorded sign-off run (run 031), unless a line says otherwise. Release 1.3
 is a new layout with release 1.2's function, at release 1.1's outline and pins, with spare cells
 for later changes in metal only (section Spare cells and metal-only changes).
 
@@ -39,11 +39,11 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 25.9 mW at the typical corner (clock network 4.9 mW, RAMs 4.5 mW).
+- Power at the workload run is 26.0 mW at the typical corner (clock network 5.0 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.97 mV
-  (0.08%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 1.28 mV
+  (0.11%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
 Clocks and budgets
@@ -58,17 +58,18 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.748 ns
-     - 0.717 ns
+     - 1.671 ns
+     - 0.716 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.663 ns
-     - 0.278 ns
+     - 0.621 ns
+     - 0.266 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
-  skew over all registers of ``clk`` is 0.304 ns, and the port registers lie within 0.101 ns of
-  the mean. Release 1.2's arrivals were 1.794 and 0.735 ns, so a chip that balanced to release
-  1.2's views must balance again to these.
+  skew over all registers of ``clk`` is 0.326 ns without derate (the router's timer on the views'
+  netlist and parasitics), and the port registers lie within 0.084 ns of the mean. Release 1.2's
+  arrivals were 1.794 and 0.735 ns, and run 029's layout of release 1.3 had 1.748 and 0.717 ns, so
+  a chip that balanced to earlier views must balance again to these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
   outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
   APB 8 ns of ``pclk``. The chip balances its registers at these ports to the block's mean
@@ -126,13 +127,22 @@ mode too.
        Metal5, supply pins on TopMetal1
    * - timing, functional
      - ``xc_slow_1p08V_125C.lib``, ``xc_fast_1p32V_m40C.lib``
-     - functional mode, each written with one corner loaded. Arcs count from the clock pins and
-       carry no on-chip variation, so the chip applies its own derate.
+     - functional mode, each written with one corner loaded. Arcs count from the clock pins. The
+       views are written from the sign-off constraints with their 5% derate, which the timer
+       applies to the inputs' setup and hold arcs and to the pulse-width and period limits, but
+       not to the clock-to-output arcs or the clock tree paths (run 031). The chip's own
+       cell-delay derate therefore belongs on the block's delay arcs; a derate on check arcs
+       would count the block's twice.
    * - timing, scan shift
      - ``xc_shift_slow_1p08V_125C.lib``, ``xc_shift_fast_1p32V_m40C.lib``
      - shift mode, for the chip's timing of the scan chains through the block, written in the
        same way. ``test_mode`` is held high, and ``scan_en`` is left free so that it has setup
        and hold against ``clk`` and ``pclk`` for the change between shift and capture.
+       ``scan_en`` drives one buffer at its pin, the root of the scan-enable tree, so its pin
+       capacitance is that buffer's input and a short wire (0.010 pF in the views). With no
+       input delay at the pin, the views give ``scan_en`` a hold slack of -0.029 ns (slow) and
+       -0.112 ns (fast) against ``clk``: it must reach the pin at least 0.112 ns after ``clk``
+       reaches its own.
    * - netlist
      - ``xc.v``
      - the final netlist with the kit's cells, the RAMs, scan and clock trees, without fill
@@ -156,7 +166,7 @@ period.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.3 carries 1,268 spare cells (13,383 um2, 1.75% of the standard-cell area) in 57 fixed
+Release 1.3 carries 1,268 spare cells (13,383 um2, 1.74% of the standard-cell area) in 57 fixed
 clusters, so that a later change can be made in metal and vias only. Every spare cell is named
 ``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
 ``tielo`` cells, eight pins at most to a tie, and each cluster has a ``tiehi`` and an antenna
@@ -174,7 +184,7 @@ A metal-only change synthesizes the new RTL, derives the netlist change against 
 netlist, maps each new gate onto the nearest free spare of its function and each new flop onto a
 spare flop of its clock, cuts the used pins from their ties, and routes only the nets that gain
 or lose a pin. The trial of release 1.2's change on a base of release 1.1's function is in run
-030.
+030, and its rebuild on the flow of release 1.3's layout in run 031.
 
 The clusters of release 1.3's layout, as its spare stage wrote them (generated by
 ``scripts/spare_table.py`` from ``build/xc/spares.txt``):

@@ -483,6 +483,10 @@ Hold, transition and setup margins
 - The ECO stage repairs setup to 0.1 ns on extracted parasitics. It starts from the extracted
   layout, so the margin only covers the nets that it routes anew and the flow-to-sign-off gap,
   which was 0.023 ns on release 1.0 (ECO +0.315 ns, sign-off +0.338 ns).
+- The ECO stage's fast pass routes the nets that its hold repair changes anew, and nothing after
+  it loads the slow corner, so a last pass holds the finished layout to the library's limits and
+  the register clock pins to the tree's 0.15 ns aim at the slow corner. A leaf buffer over the aim
+  takes the next size. The pass writes the layout unchanged where neither is met.
 
 Floorplan
 ---------
@@ -564,7 +568,9 @@ chains 0 to 10 in ``clk`` hold 514 or 515 flops each and chain 11 in ``pclk`` ho
 spare flops included. No chain ends on a synchronizer's first stage or on a spare flop. The reset
 synchronizers pass the reset pin straight through while ``test_mode`` is set, so
 shifting data through their flops never resets a domain. The clock gates are the kit's gate with
-a test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1), driven by ``scan_en``. Flops are
+a test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1), driven by ``scan_en``. The enable
+reaches the gates and the scan flops through a buffer tree of fanout 8, whose root buffer stands
+at the ``scan_en`` pin, so that the pin carries one buffer input and no long wire. Flops are
 swapped after the floorplan and stitched by location after the first global placement. Once the
 clock tree is built, each chain keeps its flops and its two end flops and takes the others leaf by
 leaf, so that few hops see the skew between leaves. A shift simulation flushes every chain.
@@ -696,7 +702,7 @@ stand in fixed clusters of three types:
 The gates are of the smallest drive and the buffers of drive 2. The plan is in
 ``flow/spare_plan.csv``, which the flow and the spare check both read. On release 1.3's layout
 this gives 5 control, 16 session and 36 grid clusters (two of them on ``pclk``), 1,268 cells and
-13,383 um2, or 1.75% of the block's 766,234 um2 of standard cells, inside the 1 to 2% that we
+13,383 um2, or 1.74% of the block's 770,053 um2 of standard cells, inside the 1 to 2% that we
 allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um (193 um
 at worst), and every ``pclk`` flop a ``pclk`` spare flop (178 um at worst). Closer reach is given
 where changes are likeliest: the register block holds two control clusters among its cells, and

@@ -68,3 +68,10 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2026-12-21,route,0.524,0.000,,8,,,trial base on the spare plan: 8 gcell edges over their tracks at the insert channel's mouth; soft blockages at the mouths left 6 and were dropped
 030,2026-12-21,eco,0.205,0.000,0.093,0,0,,metal-only stage: 68 gates and 2 flops on spares; 196 nets routed; 0 markers and antenna violations
 030,2026-12-21,signoff,0.236,0.000,0.103,0,0,766453,metal-only trial: SIGNOFF PASS 30 checks with base_layers kept; cells added 0; moved 0; nets_rerouted 229
+031,2026-12-22,eco,0.382,0.000,0.066,0,0,,scan-enable root buffer at the scan_en pin: pin capacitance 0.2555 to 0.0100 pF; flow's ECO stage after both corners
+031,2026-12-22,signoff,0.440,0.000,0.082,0,0,770037,release 1.3 recorded run with the scan-enable root: SIGNOFF PASS 30 checks; 26.03 mW; 20 of 20 faults; views check passes
+031,2026-12-22,signoff,0.224,0.000,0.106,0,0,774620,metal-only trial on the first rebuilt base: SIGNOFF FAIL 28 passed; one pin over capacitance (307.8 fF) and one clock pin over 150 ps at typical, both in the base
+031,2026-12-22,eco,0.197,0.000,,0,0,,last ECO pass on the trial's base: 3 clock leaf buffers upsized; the capacitance miss repaired; 14 nets routed anew
+031,2026-12-22,eco,0.382,0.000,,0,0,,last ECO pass on release 1.3: 3 clock leaf buffers upsized; 6 nets routed anew
+031,2026-12-22,signoff,0.224,0.000,0.106,0,0,774654,metal-only trial with the last ECO pass in its base: SIGNOFF PASS 30 checks; cells added 0; moved 0; nets_rerouted 230
+031,2026-12-22,signoff,0.440,0.000,0.082,0,0,770053,release 1.3 recorded run with the last ECO pass: SIGNOFF PASS 30 checks; 26.03 mW; 20 of 20 faults; release run 31 passed; clean-clone make signoff exit 0

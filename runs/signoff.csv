@@ -5,35 +5,35 @@ xc,bench_latency_extra_cycles,5
 xc,bench_sessions_per_commit,16
 xc,bench_workload_from_ns,891908
 xc,bench_workload_to_ns,1.07862e+06
-xc,cell_area_um2,770037
+xc,cell_area_um2,770053
 xc,core_area_um2,2.15342e+06
 xc,die_area_um2,2.25542e+06
 xc,excepted_endpoints,11720
 xc,exceptions,16
-xc,hold_slack_ns,0.081753
+xc,hold_slack_ns,0.081676
 xc,max_delays_ns,25
 xc,period_ns,7.3486
-xc,power_mw,26.0258
-xc,setup_slack_ns,0.440346
+xc,power_mw,26.0301
+xc,setup_slack_ns,0.440314
 xc,synth_cells,38721
 xc,timed_endpoints,36334
-xc,wire_length_um,3.89273e+06
+xc,wire_length_um,3.89279e+06
 xc-trial,bench_bytes_per_valid_cycle,12
 xc-trial,bench_cycles,146790
 xc-trial,bench_latency_extra_cycles,5
 xc-trial,bench_sessions_per_commit,16
 xc-trial,bench_workload_from_ns,891908
 xc-trial,bench_workload_to_ns,1.07862e+06
-xc-trial,cell_area_um2,774620
+xc-trial,cell_area_um2,774654
 xc-trial,core_area_um2,2.15342e+06
 xc-trial,die_area_um2,2.25542e+06
 xc-trial,excepted_endpoints,11706
 xc-trial,exceptions,16
-xc-trial,hold_slack_ns,0.105559
+xc-trial,hold_slack_ns,0.105556
 xc-trial,max_delays_ns,25
 xc-trial,period_ns,7.3486
-xc-trial,power_mw,26.3039
-xc-trial,setup_slack_ns,0.22401
+xc-trial,power_mw,26.3085
+xc-trial,setup_slack_ns,0.224006
 xc-trial,synth_cells,38721
 xc-trial,timed_endpoints,36306
-xc-trial,wire_length_um,3.97253e+06
+xc-trial,wire_length_um,3.97218e+06
