@@ -10,37 +10,35 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.3, at commit `e3575b3`. It is a new base: release 1.2's function
-(the session-ready status bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh
-layout at release 1.1's outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2,
-1.75% of the cell area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so
-that later changes can go in metal and vias only (specification, section Release 1.3). A whole
-run of the sign-off command with `--record` on the layout that this commit builds gave
-`SIGNOFF PASS` with the die-area goal, release 1.1's power goal (at most 38.0 mW) and a cell-area
-goal of at most 775,000 um2 (run 029). The release run (`signoff run --release`) passed on the
-same layout (`SIGNOFF PASS`, 31 checks with the record) before one miss of the project's own
-views check was listed in `signoff/pending` (Open items). `make signoff` from a clean clone
-with an empty home (commit `e3575b3`) rebuilt the same final DEF (SHA-256 `69f75626f4dca395...`),
-gave `SIGNOFF PASS` with the record's figures and 20 of 20 faults, passed the scan, four-state,
-random-start and target checks with their bad cases, and stopped at that miss of the views check.
-The sky130 reference, the cell table, the proofs, the spare check and the metal-only trial, which
-that run did not reach, were run from the same committed files in the working build (runs 029
-and 030). `make signoff` now runs the trial ahead of the project's own checks, and all of these.
-Release 1.3 is signed off by the command, with that one project check open.
+**Status.** Release 1.3, at commit `9bed427`. It is a new base: release 1.2's function (the
+session-ready status bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout
+at release 1.1's outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2, 1.74%
+of the cell area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so that
+later changes can go in metal and vias only (specification, section Release 1.3). The scan-enable
+tree is driven from one buffer at the `scan_en` pin, which closed the views check's last item, and
+a last ECO pass holds the finished layout to the library's limits and the clock tree's slew aim at
+the slow corner (run 031). A whole run of the sign-off command with `--record` on the layout that
+this commit builds gave `SIGNOFF PASS` with the die-area goal, release 1.1's power goal (at most
+38.0 mW) and a cell-area goal of at most 775,000 um2, and the release run (`signoff run --release`)
+passed on the same layout: `SIGNOFF PASS`, 31 checks with the record (run 031). `make signoff` from
+a clean clone with an empty home (commit `9bed427`) rebuilt the same final DEF (SHA-256
+`b9bbec393ff2af70...`), gave `SIGNOFF PASS` for release 1.3 and for the metal-only trial, and
+passed every project check with its bad case, the sky130 reference, the cell table and the proofs
+(exit 0, run 031). Release 1.3 is signed off. Nothing is listed in `signoff/pending`.
 
 A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
 metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
-trial`, run 030). Its whole sign-off run gave `SIGNOFF PASS` with `base_layers`, placement and the
-clock tree kept in the `[frozen]` table: 70 spare cells rewired and two version bits moved to their
-spare ties, no cell added, removed, resized or moved, 196 nets routed by the stage and 229 counted
-by sign-off, setup +0.236 ns and hold +0.103 ns.
+trial`, runs 030 and 031). Its whole sign-off run gave `SIGNOFF PASS` with `base_layers`, placement
+and the clock tree kept in the `[frozen]` table: 71 spare cells rewired and two version bits moved
+to their spare ties, no cell added, removed, resized or moved, 193 nets routed by the stage and
+230 counted by sign-off, setup +0.224 ns and hold +0.106 ns (run 031).
 
 | Release | Commit | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `7fb611a` | 44.0 | 764,768 | none | +0.338 / +0.089 | 1,887 cells, 2.375 ns at slow, 9.3 mW | 2,276 |
 | 1.1 | `f2070bf` | 25.8 | 756,276 | none | +0.653 / +0.050 | 1,313 cells, 1.794 ns at slow, 4.5 mW | 1,243 |
 | 1.2 | `2cf8620` | 25.8 | 757,015 | none | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
-| 1.3 | `e3575b3` | 25.9 | 766,234 | 13,383 (1.75%) | +0.511 / +0.102 | 1,156 cells, 1.748 ns at slow, 4.9 mW | 1,341 |
+| 1.3 | `9bed427` | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
 
 Each earlier release is rebuilt and signed off from its own commit, from a clean clone:
 
@@ -55,9 +53,10 @@ A later change is made in metal only as the trial was: synthesize the new RTL, d
 change against the routed netlist, map each new gate onto the nearest free spare of its function
 and each new flop onto a spare flop of its clock, move used pins off their ties, route only the
 nets that gain or lose a pin, time each corner, and sign off with `base_layers` in the `[frozen]`
-table. In the trial this took 68 gates and 2 flops on 70 spares (20 A21O, 18 NAND2, 16 A22OI, 9
-NAND4, 2 flops and 5 others), the farthest 177 um from its pins, and 25 s for the stage, against
-run 028's 66 cells added in the base layers (run 030).
+table. In the trial this took 69 gates and 2 flops on 71 spares (20 A21O, 19 NAND2, 16 A22OI, 8
+NAND4, 2 flops and 6 others), the farthest 177 um from its pins, against run 028's 66 cells added
+in the base layers (run 031; run 030 on the base before the scan-enable root: 68 gates and 2
+flops on 70 spares).
 
 Release 1.0's gains and release 1.1's are in runs 025 and 026: release 1.1 gated the clocks of
 the regrooming sessions, the pointer engine and the map controller's register port, which took
@@ -66,7 +65,7 @@ spans balanced with the kit's wire resistance. Hold is repaired one corner at a 
 scan chains are ordered by clock leaf after the tree.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
-through the 144:1 selectors (runs 026 and 029); hold by `sys_valid`'s port budget at the fast corner. The
+through the 144:1 selectors (runs 026, 029 and 031); hold by `sys_valid`'s port budget at the fast corner. The
 block is one flat level, so no flat timing across levels applies.
 
 The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
@@ -86,35 +85,35 @@ is that of its commit.
 
 ## Targets and results
 
-Figures are release 1.3's and come from its recorded sign-off run (`runs/signoff.csv`, run 029),
+Figures are release 1.3's and come from its recorded sign-off run (`runs/signoff.csv`, run 031),
 and, where sign-off does not measure them, from `make project-checks`, `make reference`,
-`make check-cell-table` and the proofs on the same layout, run by `make signoff` (run 029).
+`make check-cell-table` and the proofs on the same layout, run by `make signoff` (run 031).
 Release 1.2's figures are in run 028 and release 1.1's in run 026.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.511 ns (func), +3.176 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.102 ns (fast), +0.256 ns (slow) | sign-off `slack` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.440 ns (func), +3.316 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.082 ns (fast), +0.251 ns (slow) | sign-off `slack` |
 | APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
 | Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (514 or 515 flops in `clk`, 72 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
-| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.101 ns of it | sign-off `sdc`, `clocks` |
+| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.084 ns of it | sign-off `sdc`, `clocks` |
 | Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
-| Starting utilization | 46% | 46.1% at the floorplan; 54.2% placed and routed | `make check-targets`, sign-off `placement` |
+| Starting utilization | 46% | 46.2% at the floorplan; 54.4% placed and routed | `make check-targets`, sign-off `placement` |
 | Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.08% (0.97 mV) at 25.9 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
-| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 25.9 mW at the typical corner (25.91; release 1.2: 25.84) | sign-off `power`, `goals` |
-| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 766,234 um2, 13,383 of it spare cells (release 1.2: 757,015) | sign-off `placement`, `goals` |
-| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.75%; 193 um at worst to a `clk` spare flop and to each kind, 178 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
+| Static IR drop per rail | 3% | 0.11% (1.28 mV) at 26.0 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.0 mW at the typical corner (26.03; release 1.2: 25.84) | sign-off `power`, `goals` |
+| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 770,053 um2, 13,383 of it spare cells (release 1.2: 757,015) | sign-off `placement`, `goals` |
+| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.74%; 193 um at worst to a `clk` spare flop and to each kind, 178 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,731 of 5,731 flops in 12 chains (46 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck 0 markers on release 1.3's GDS (run 029); the extra rules and the stricter antenna deck 0 markers on the trial's GDS too (run 030) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of the 1.3 RTL, `ready_status` with the cases of findings M2 to M4 included (run 029) | `make reference` |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck 0 markers on release 1.3's GDS and on the trial's (run 031) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of the 1.3 RTL, `ready_status` with the cases of findings M2 to M4 included (runs 029 and 031) | `make reference` |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,819 logic cells, 38,721 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants, control mutants 100% by the main bench (run 029); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (one, a session copy's `normal` stuck at 1, is caught only by the session-state bench; run 031); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
 | Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
 | Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
@@ -164,24 +163,26 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- The views check fails on release 1.3's slow shift view: it gives `scan_en` 0.139 ns more hold
-  slack against `pclk` than the flat run of the netlist with `scan_en` free, where 0.117 ns is
-  allowed (view 1.313 ns, flat 1.790 ns less the mean `pclk` arrival of 0.663 ns). The view is
-  the optimistic one by the check's accounting, so a chip's shift timing from it could miss up to
-  0.14 ns of hold on `scan_en` at `pclk` registers. The cause is not found. It is listed in
-  `signoff/pending`, and `make signoff` ends with it (run 029). The functional views and the fast
-  shift view pass.
+- The last ECO pass upsizes clock leaf buffers over the tree's 0.15 ns aim at the slow corner and
+  does not time hold again; sign-off's hold passed on both layouts (run 031). A leaf that is
+  already a `sg13g2_buf_16` stays over the aim (one on each layout, at 0.163 ns on release 1.3's),
+  and sign-off reads it at 125 ps at typical. The flow's own typical-corner timing read the
+  trial base's worst clock pin at 0.107 ns where sign-off read 150.8 ps, so the flow cannot
+  predict sign-off's clock transition at typical; the difference is not explained.
+- Input pins other than `scan_en` keep their port buffers where the placer put them, so some pins
+  carry a long wire: `sys_frame` 0.171 pF and the scan inputs up to 0.076 pF in the views. The views
+  check passes on them; a chip that drives them sees that wire as a lumped load (run 031).
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
-  that size would reach the grid clusters around them (run 030). The plan has no XOR, OR2 or AND2
+  that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2 or AND2
   (built from other kinds), and its reach of 200 um is met with 7 um to spare at worst.
 - The trial's patch is derived from its own base; a later change to release 1.3 needs its own
   patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's form of
   the ready events missed setup on the trial's base, so the trial takes another form, which the
-  proofs cover (run 030).
+  proofs cover (runs 030 and 031).
 - The trial's base may hand detailed routing up to 10 gcell edges with more wires than tracks
   after hold repair, where release 1.3's layout allows none; one build of it left 2, which
-  detailed routing cleared (run 030).
+  detailed routing cleared (run 030). The build of run 031 left none.
 - The spare flops cost about 0.2 mW of clock power by an estimate from the kit's pin energy; the
   sign-off power run does not split it out.
 - The M3 outcome for `STATUS` bits 0 and 1, and for a clear two clocks after an event, is stated in
@@ -193,8 +194,10 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   file now gives them; each run needs seven frames before its first commit, and run
   `ready_status` a frame for each session that becomes ready alone. Sign-off notes any total over
   40 s.
-- The Liberty views carry no on-chip variation; the chip applies its own derate (see the
-  integration notes). The shift views leave `scan_en` free, so that it has arcs.
+- The Liberty views carry the sign-off constraints' 5% derate in the inputs' setup and hold arcs
+  but not in the clock-to-output arcs or the clock tree paths, as the timer writes them (run 031).
+  The integration notes say which derate the chip applies; earlier notes said that the views
+  carried none. The shift views leave `scan_en` free, so that it has arcs.
 - Hold cells fell from 2,276 to 1,243 (run 026), but hold repair on global routes still adds
   some 880 cells for endpoints that the tree stage had met, and the RAM inputs took 366 cells
   against 275 in release 1.0 although their margin fell from 0.05 to 0.02 ns. Their cause is not
