@@ -24,7 +24,8 @@ passed on the same layout: `SIGNOFF PASS`, 31 checks with the record (run 031). 
 a clean clone with an empty home (commit `9bed427`) rebuilt the same final DEF (SHA-256
 `b9bbec393ff2af70...`), gave `SIGNOFF PASS` for release 1.3 and for the metal-only trial, and
 passed every project check with its bad case, the sky130 reference, the cell table and the proofs
-(exit 0, run 031). Release 1.3 is signed off. Nothing is listed in `signoff/pending`.
+(exit 0, run 031). The final record is in `runs/signoff.csv` of the commits after it, which
+change only records and documents. Release 1.3 is signed off. Nothing is listed in `signoff/pending`.
 
 A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
 metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
