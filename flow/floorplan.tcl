@@ -8,11 +8,17 @@ read_sdc $func_sdc
 
 # CORE SIZE
 # The outline is frozen at the core that 46% utilization at 1.5:1 gave on the frozen RTL, so that
-# a later synthesis or ECO cannot move it. The utilization is measured and recorded.
-set core_width 1797.12
-set core_height 1198.26
+# a later synthesis or ECO cannot move it. The utilization is measured and recorded. The compact
+# derivative's core is 277 rows by 3,272 sites (1.49997:1), which the same netlist fills to 60.6%.
 set site_width 0.48
 set row_height 3.78
+if {$layout_name eq "xc_compact"} {
+    set core_width [expr {3272 * $site_width}]
+    set core_height [expr {277 * $row_height}]
+} else {
+    set core_width 1797.12
+    set core_height 1198.26
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -89,11 +95,22 @@ proc ram_nets {inst} {
 # North to south: insert pair, map pair, capture pair, state pair. The upper RAM of a pair is R0
 # (pins down) and the lower one MX (pins up). The column is flush with the east edge of the core,
 # and shifted so that the map pair lies level with the middle of the core where it fits.
+#
+# The compact core is too low for four pairs, so its state RAMs stand side by side in a row at
+# the foot of the core, both MX, under a channel of their own, and the other three pairs stand
+# on that channel.
+proc find_ram {pattern} {
+    set matched [lsearch -all -inline -glob [lmap inst [ram_instances] {$inst getName}] $pattern]
+    if {[llength $matched] != 1} { error "Floorplan: RAM pattern $pattern matches [llength $matched] instances" }
+    [block] findInst [lindex $matched 0]
+}
 set pairs {
     insert {*u_ins0*   *u_ins1*}
     map    {*u_map0*   *u_map1*}
     capture {*u_cap0*  *u_cap1*}
-    state  {*u_istate* *u_gstate*}
+}
+if {$layout_name eq "xc"} {
+    lappend pairs state {*u_istate* *u_gstate*}
 }
 set pair_gap [expr {4 * $row_height}]
 set west_halo 10.0
@@ -103,12 +120,7 @@ set map_middle 0.0
 set all_inputs 0
 set all_input_pins 0
 foreach {pair patterns} $pairs {
-    set members {}
-    foreach pattern $patterns {
-        set matched [lsearch -all -inline -glob [lmap inst [ram_instances] {$inst getName}] $pattern]
-        if {[llength $matched] != 1} { error "Floorplan: RAM pattern $pattern matches [llength $matched] instances" }
-        lappend members [[block] findInst [lindex $matched 0]]
-    }
+    set members [lmap pattern $patterns {find_ram $pattern}]
     lassign $members upper lower
     set width [microns [[$upper getMaster] getWidth]]
     set load 0.0
@@ -140,10 +152,54 @@ set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
+
+# STATE ROW
+# The row is flush with the east and south edges of the core, the interpreter's RAM west of the
+# generator's, with a keep-out between their pinless sides. Their pin edges lie on a row boundary,
+# and the channel above them is sized as a pair's, over the width of both.
+set column_floor $core_bottom
+set state_row_left $core_right
+if {$layout_name eq "xc_compact"} {
+    set state_rams [list [find_ram *u_istate*] [find_ram *u_gstate*]]
+    set load 0.0
+    set crossing 0
+    set row_width $west_halo
+    foreach inst $state_rams {
+        lassign [ram_nets $inst] inputs input_pins outputs
+        incr all_inputs $inputs
+        incr all_input_pins $input_pins
+        set load [expr {$load + ($inputs + $outputs) * $scan_flop_area + 2 * $input_pins * $delay_cell_area}]
+        incr crossing [expr {$inputs + $outputs}]
+        set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]]}]
+    }
+    set cell_channel [expr {$load / $channel_fill / $row_width}]
+    set route_channel [expr {1.5 * $crossing / $channel_tracks}]
+    set channel [expr {ceil(max($cell_channel, $route_channel) / $row_height) * $row_height}]
+    record_setting 1_floorplan channel_state [format %.2f $channel]
+
+    set height [microns [[[lindex $state_rams 0] getMaster] getHeight]]
+    set pin_edge [expr {$core_bottom + ceil($height / $row_height - 1e-9) * $row_height}]
+    set x $core_right
+    foreach inst [lreverse $state_rams] {
+        set width [microns [[$inst getMaster] getWidth]]
+        set x [expr {$core_left + floor(($x - $width - $core_left) / $site_width) * $site_width}]
+        set y [expr {$pin_edge - $height}]
+        $inst setOrient MX
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        record_setting 1_floorplan macro_[$inst getName] [format "MX %.3f %.3f" $x $y]
+        create_blockage -region [list [expr {$x - $west_halo}] $core_bottom $x $pin_edge]
+        set x [expr {$x - $west_halo}]
+    }
+    set state_row_left [expr {$x + $west_halo}]
+    set column_floor [expr {$pin_edge + $channel}]
+    record_setting 1_floorplan state_row [format "%.3f %.3f %.3f" $state_row_left $pin_edge $column_floor]
+}
+
 set top [expr {$core_bottom + $core_height / 2 + $map_middle}]
-set top [expr {min($core_top, max($core_bottom + $column_height, $top))}]
+set top [expr {min($core_top, max($column_floor + $column_height, $top))}]
 set top [expr {$core_bottom + ceil(($top - $core_bottom) / $row_height - 1e-9) * $row_height}]
-if {$top - $column_height < $core_bottom - 1e-6} { error "Floorplan: the macro column ($column_height um) is taller than the core" }
+if {$top - $column_height < $column_floor - 1e-6} { error "Floorplan: the macro column ($column_height um) is taller than the core" }
 
 # The pins' edges of the RAMs lie on row boundaries, so the channels hold whole rows.
 set column_left $core_right
@@ -175,7 +231,7 @@ foreach entry $stack {
         }
     }
 }
-if {$y + $pair_gap < $core_bottom - 1e-6} { error "Floorplan: the macro column does not fit the core" }
+if {$y + $pair_gap < $column_floor - 1e-6} { error "Floorplan: the macro column does not fit the core" }
 cut_rows
 
 # Keep-outs between the pairs, whose pinless edges face each other.

@@ -127,6 +127,33 @@ source flow/scan_stitch.tcl
 keep_port_buffers
 global_placement -incremental -density $density
 
+# INPUT CELLS AT THE PINS
+# A timing view gives the chip each input as a lumped capacitance, so a port wire's resistance
+# and the chip driver's delay into it are lost (the scan_en views miss of release 1.3). In the
+# compact layout every input that is read, but the two clocks, drives one cell, which is moved to
+# its pin here and legalized with the rest. The clock pins are not yet treated.
+if {$layout_name eq "xc_compact"} {
+    set moved 0
+    foreach port [[block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk}} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set sinks [$net getITerms]
+        if {![llength $sinks]} continue
+        if {[llength $sinks] != 1} { error "Placement: input [$port getName] drives [llength $sinks] cells" }
+        set inst [[lindex $sinks 0] getInst]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set master [$inst getMaster]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    record_setting 5_place input_cells_at_pins $moved
+}
+
 # REPAIR AND LEGAL PLACES
 # Timing is repaired on legal places, and the few cells that repair adds are then legalized.
 estimate_parasitics -placement

@@ -5,6 +5,12 @@ set ram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set build $::env(BUILD_DIR)
 set func_sdc $::env(FUNC_SDC)
 
+# LAYOUTS
+# Release 1.3's outline (xc) and the compact derivative's (xc_compact) are built from the same
+# netlist by the same stages. The few settings that differ are chosen by the layout's name.
+set layout_name [expr {[info exists ::env(LAYOUT_NAME)] && $::env(LAYOUT_NAME) ne "" ? $::env(LAYOUT_NAME) : "xc"}]
+if {$layout_name ni {xc xc_compact}} { error "unknown layout $layout_name" }
+
 # Liberty corners: the slow one times setup, the fast one hold. The RAMs' fast view is at -55 C.
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set ram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}

@@ -4,8 +4,6 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.5
 MAX_PLACED_UTILIZATION = 0.75
 CHAIN_TARGET = 500
@@ -23,6 +21,22 @@ COLUMN = [
     ("capture", "u_cap0", "u_cap1"),
     ("state", "u_istate", "u_gstate"),
 ]
+
+# Each layout's frozen outline. The compact core must be 1.5:1 within 0.5% and start at 60% within
+# one point; its state RAMs stand in a row of their own at the foot of the core, west to east, both
+# MX (pins up).
+LAYOUTS = {
+    "xc": {
+        "utilization": 0.46, "utilization_tolerance": 0.01, "aspect_tolerance": 0.01 * ASPECT_RATIO,
+        "core": (1797.12, 1198.26), "die": (1847.28, 1220.94), "die_area_um2": 2256000,
+        "column": COLUMN, "state_row": None,
+    },
+    "xc_compact": {
+        "utilization": 0.60, "utilization_tolerance": 0.01, "aspect_tolerance": 0.005 * ASPECT_RATIO,
+        "core": (1570.56, 1047.06), "die": (1620.72, 1069.74), "die_area_um2": 1750000,
+        "column": COLUMN[:3], "state_row": ("u_istate", "u_gstate"),
+    },
+}
 PORT_REGISTER_REACH = 150.0
 CHAIN_CLOCKS = {**{chain: "clk" for chain in range(11)}, 11: "pclk"}
 WEST_PORTS = ("clk", "rst_n", "pclk", "presetn", "sys_", "apb_", "scan_", "test_mode")
@@ -150,7 +164,10 @@ class Def:
         self.blockages = []
         section = sections(text, "BLOCKAGES")
         if section is not None:
-            for rect in re.findall(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section, re.S):
+            # Partial blockages only cap the density of a channel.
+            for kind, *rect in re.findall(r"PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section, re.S):
+                if "PARTIAL" in kind:
+                    continue
                 self.blockages.append([int(value) / self.dbu for value in rect])
 
 
@@ -177,10 +194,17 @@ def overlaps(first, second):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_floorplan.py BUILD_DIR")
+    arguments = sys.argv[1:]
+    name = "xc"
+    if len(arguments) == 3 and arguments[0] == "--layout":
+        name = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 or name not in LAYOUTS:
+        print(f"usage: check_floorplan.py [--layout {'|'.join(LAYOUTS)}] BUILD_DIR")
         return 2
-    build = sys.argv[1]
+    build = arguments[0]
+    target = LAYOUTS[name]
+    print(f"layout {name}")
     pdk = os.environ.get("PDK_ROOT")
     flow = os.environ.get("FLOW_HOME")
     if not pdk or not flow:
@@ -212,10 +236,18 @@ def main():
     core_height = core[3] - core[1]
     core_area = core_width * core_height
     planned = (float(settings["cell_area_um2"]) + float(settings["macro_area_um2"])) / core_area
-    result.check(abs(float(settings["utilization"]) - planned) < 0.0005 and abs(planned - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"floorplan utilization {100 * planned:.1f}% (target {100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point)")
-    result.check(abs(core_width / core_height - ASPECT_RATIO) < 0.01,
-                 f"core {core_width:.1f} x {core_height:.1f} um, aspect ratio {core_width / core_height:.3f} (target {ASPECT_RATIO})")
+    result.check(abs(float(settings["utilization"]) - planned) < 0.0005 and abs(planned - target["utilization"]) <= target["utilization_tolerance"],
+                 f"floorplan utilization {100 * planned:.1f}% (target {100 * target['utilization']:.0f}% within {100 * target['utilization_tolerance']:.0f} point)")
+    result.check(abs(core_width / core_height - ASPECT_RATIO) < target["aspect_tolerance"],
+                 f"core {core_width:.1f} x {core_height:.1f} um, aspect ratio {core_width / core_height:.3f} (target {ASPECT_RATIO} within {target['aspect_tolerance']:.4f})")
+    result.check(all(abs(actual - frozen) < 0.005 for actual, frozen in zip((core_width, core_height), target["core"])),
+                 f"core {core_width:.2f} x {core_height:.2f} um (frozen at {target['core'][0]:.2f} x {target['core'][1]:.2f})")
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    result.check(all(abs(actual - frozen) < 0.005 for actual, frozen in zip((die_width, die_height), target["die"]))
+                 and die_width * die_height <= target["die_area_um2"],
+                 f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:,.0f} um2 (frozen at {target['die'][0]:.2f} x "
+                 f"{target['die'][1]:.2f}, at most {target['die_area_um2']:,} um2)")
     rows_inside = all(core[0] - 1e-6 <= x and core[1] - 1e-6 <= y < core[3] for x, y in layout.rows)
     result.check(bool(layout.rows) and rows_inside, f"{len(layout.rows)} rows, all inside the core")
     placed_area = 0.0
@@ -236,7 +268,7 @@ def main():
     halo = float(settings["west_halo"])
     boxes = {}
     order = []
-    for pair, upper_key, lower_key in COLUMN:
+    for pair, upper_key, lower_key in target["column"]:
         members = []
         for key, orient in ((upper_key, "N"), (lower_key, "FS")):
             found = [name for name in rams if f"{key}." in name]
@@ -262,10 +294,39 @@ def main():
                 offset = (members[0][1] + members[1][3]) / 2 - (core[1] + core_height / 2)
                 result.check(abs(offset) <= 0.15 * core_height,
                              f"map pair middle {offset:+.1f} um from the core middle (at most {0.15 * core_height:.0f})")
-    expected = [key for pair in COLUMN for key in pair[1:]]
+    expected = [key for pair in target["column"] for key in pair[1:]]
     ranked = [name for _, name in sorted(order, reverse=True)]
-    in_order = all(f"{key}." in name for key, name in zip(expected, ranked)) and len(ranked) == 8
-    result.check(in_order, "column order from north: insert, map, capture, state pairs")
+    in_order = all(f"{key}." in name for key, name in zip(expected, ranked)) and len(ranked) == len(expected)
+    result.check(in_order, f"column order from north: {', '.join(pair[0] for pair in target['column'])} pairs")
+
+    # STATE ROW
+    array_right = column_left
+    if target["state_row"]:
+        row = []
+        for key in target["state_row"]:
+            found = [name for name in rams if f"{key}." in name]
+            if len(found) != 1:
+                result.check(False, f"state row: {len(found)} instances match {key}")
+                continue
+            name = found[0]
+            component = rams[name]
+            box = box_of(component, masters)
+            boxes[name] = box
+            row.append(box)
+            result.check(component["status"] in ("FIXED", "FIRM") and component["orient"] == "FS",
+                         f"{name} is {component['status']} {component['orient']} (FS expected)")
+            result.check(box[0] >= core[0] and core[1] - 1e-6 <= box[1] < core[1] + ROW_HEIGHT and box[2] <= core[2] + 1e-6,
+                         f"{name} lies inside the core on its south edge")
+            grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in box[:2])
+            result.check(grid, f"{name} lies on the manufacturing grid")
+        if len(row) == 2:
+            result.check(row[0][2] <= row[1][0] - halo + 1e-6 and abs(row[1][2] - core[2]) < 0.48,
+                         f"state row from west: {target['state_row'][0]}, {target['state_row'][1]}, flush with the east edge, "
+                         f"{row[1][0] - row[0][2]:.1f} um apart")
+            floor = min(box[1] for name, box in boxes.items() if name not in [n for n in rams if any(f"{k}." in n for k in target["state_row"])])
+            channel = floor - max(box[3] for box in row)
+            result.check(channel >= 20.0, f"state row faces the column across a channel of {channel:.1f} um")
+            array_right = min(column_left, row[0][0])
     clashes = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     result.check(not clashes, f"RAMs overlap nothing ({len(clashes)} overlaps)")
 
@@ -278,7 +339,7 @@ def main():
             west_keepouts += 1
     result.check(west_keepouts == len(boxes) and halo >= 10.0,
                  f"{west_keepouts} of {len(boxes)} RAMs have a {halo:.0f} um keep-out on their west side")
-    result.check(len(layout.blockages) >= len(boxes) + 3, f"{len(layout.blockages)} placement blockages (RAM sides and gaps between pairs)")
+    result.check(len(layout.blockages) >= len(boxes) + len(target["column"]) - 1, f"{len(layout.blockages)} placement blockages (RAM sides and gaps between pairs)")
     intruders = []
     for name, component in layout.components.items():
         if name in rams or component["x"] is None:
@@ -300,7 +361,7 @@ def main():
         if name.startswith("ln_"):
             edge_ok = abs(pin["y"] - die[3]) < 1.0 and pin["x"] < column_left
         elif name.startswith("ad_"):
-            edge_ok = abs(pin["y"] - die[1]) < 1.0 and pin["x"] < column_left
+            edge_ok = abs(pin["y"] - die[1]) < 1.0 and pin["x"] < array_right
         elif name.startswith(WEST_PORTS):
             edge_ok = abs(pin["x"] - die[0]) < 1.0
         else:
