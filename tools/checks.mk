@@ -17,3 +17,6 @@ FOUR_STATE_NETLIST_SIMULATOR = $(SIMULATOR) -nospecify --threads $(CHECKS_THREAD
 
 # The RTL bench from random start values is compiled, with the kit's cell and RAM models.
 RANDOM_START_SIMULATOR = poppy verilate
+
+# The benches of their own run one simulator thread each, side by side.
+BENCH_SIMULATOR = $(SIMULATOR) --threads 1
