@@ -1,0 +1,683 @@
+`timescale 1ns/1ps
+
+module xc_frame_cut_tb;
+
+localparam int SLOTS = 144;
+localparam int GROUPS = 810;
+localparam int MOVES = 5;
+localparam int SESSIONS_USED = 4;
+localparam int READ_GROUP = 30;           // per-frame register reads, after the page swap
+localparam int LAST_FRAME = 24;
+localparam logic [31:0] ID_VALUE = 32'h5843_0103;
+localparam bit [6:0] CADENCE = 7'b1010101;
+
+localparam logic [11:0] A_ID = 12'h000;
+localparam logic [11:0] A_COMMIT = 12'h008;
+localparam logic [11:0] A_TIMEOUT = 12'h00C;
+localparam logic [11:0] A_STATUS = 12'h010;
+localparam logic [11:0] A_LAST = 12'h018;
+
+// CLOCKS AND RESETS
+
+real         clk_period = 7.3486;
+logic        clk = 1'b0;
+logic        pclk = 1'b0;
+logic        rst_n = 1'b0;
+logic        presetn = 1'b0;
+
+initial begin
+  void'($value$plusargs("period_ns=%f", clk_period));
+  forever #(clk_period / 2.0) clk = ~clk;
+end
+
+// Start pclk 3.3 ns late to keep its edges away from the core clock edges.
+initial begin
+  #3.3;
+  forever #10.0 pclk = ~pclk;
+end
+
+// DUT
+
+logic        sys_frame = 1'b0;
+logic        sys_valid = 1'b0;
+logic [31:0] ln_e_rx_data = '0;
+logic [31:0] ln_w_rx_data = '0;
+logic [31:0] ad_rx_data = '0;
+logic        apb_sel = 1'b0;
+logic        apb_enable = 1'b0;
+logic        apb_write = 1'b0;
+logic [11:0] apb_addr = '0;
+logic [31:0] apb_wdata = '0;
+logic [31:0] apb_rdata;
+logic        apb_ready;
+logic        apb_slverr;
+logic        apb_irq;
+logic [31:0] ln_e_tx_data;
+logic [31:0] ln_w_tx_data;
+logic [31:0] ad_tx_data;
+logic        ln_tx_frame;
+logic        ln_tx_valid;
+logic        ad_tx_frame;
+logic        ad_tx_valid;
+logic [11:0] scan_out;
+
+xc dut (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .pclk         (pclk),
+  .presetn      (presetn),
+  .sys_frame    (sys_frame),
+  .sys_valid    (sys_valid),
+  .apb_sel      (apb_sel),
+  .apb_enable   (apb_enable),
+  .apb_write    (apb_write),
+  .apb_addr     (apb_addr),
+  .apb_wdata    (apb_wdata),
+  .apb_rdata    (apb_rdata),
+  .apb_ready    (apb_ready),
+  .apb_slverr   (apb_slverr),
+  .apb_irq      (apb_irq),
+  .ln_e_rx_data (ln_e_rx_data),
+  .ln_w_rx_data (ln_w_rx_data),
+  .ln_e_tx_data (ln_e_tx_data),
+  .ln_w_tx_data (ln_w_tx_data),
+  .ln_tx_frame  (ln_tx_frame),
+  .ln_tx_valid  (ln_tx_valid),
+  .ad_rx_data   (ad_rx_data),
+  .ad_tx_data   (ad_tx_data),
+  .ad_tx_frame  (ad_tx_frame),
+  .ad_tx_valid  (ad_tx_valid),
+  .scan_en      (1'b0),
+  .test_mode    (1'b0),
+  .scan_in      (12'h000),
+  .scan_out     (scan_out)
+);
+
+// ERRORS
+
+int          errors;
+string       case_name = "interpreter";
+
+function automatic void fail(string message);
+  errors += 1;
+  if (errors <= 40)
+    $display("ERROR t=%0.1f ns case %s: %s", $realtime, case_name, message);
+endfunction
+
+// PATHS
+// Every ingress slot carries a path of its own, except the copy B sources of the sessions,
+// which carry the same path as their copy A sources. All pointers lie between 522 and 782, so
+// J1 falls in rows 0 to 2 of the next frame, ahead of the session evaluation at group 270, and
+// a cut late in a frame leaves the sessions' J1 captures whole.
+
+int          path_of [SLOTS];
+int          pointer_of [SLOTS];         // by path
+int          copy_a [SESSIONS_USED] = '{10, 12, 14, 16};
+int          copy_b [SESSIONS_USED] = '{11, 13, 15, 17};
+int          session_egress [SESSIONS_USED] = '{36, 48, 60, 72};
+localparam int NDF_EGRESS = 24;           // word 0, so the writing pass decides it first
+localparam int NDF_OLD = 30;
+localparam int NDF_NEW = 31;
+
+int          provision [SLOTS];
+int          move_slot [MOVES];
+int          move_code [MOVES];
+
+function automatic void plan_paths();
+  for (int s = 0; s < SLOTS; s++) begin
+    path_of[s] = s;
+    pointer_of[s] = 530 + s;
+    provision[s] = s;
+  end
+  for (int n = 0; n < SESSIONS_USED; n++) begin
+    path_of[copy_b[n]] = copy_a[n];
+    pointer_of[copy_a[n]] = 650 + 3 * n;
+    provision[session_egress[n]] = copy_a[n];
+    move_slot[n] = session_egress[n];
+    move_code[n] = copy_b[n];
+  end
+  pointer_of[NDF_OLD] = 600;
+  pointer_of[NDF_NEW] = 700;
+  provision[NDF_EGRESS] = NDF_OLD;
+  move_slot[SESSIONS_USED] = NDF_EGRESS;
+  move_code[SESSIONS_USED] = NDF_NEW;
+endfunction
+
+function automatic logic [7:0] mix(int unsigned a, int unsigned b, int unsigned c);
+  int unsigned h;
+  h = (a * 32'h9E37_79B1) ^ (b * 32'h7FEB_352D) ^ (c * 32'h846C_A68B);
+  h = h ^ (h >> 16);
+  h = h * 32'h2C1B_3C6D;
+  h = h ^ (h >> 13);
+  return h[23:16];
+endfunction
+
+// H1 and H2 carry normal NDF and the path's pointer in every frame.
+function automatic logic [7:0] ingress_byte(int s, int frame, int group);
+  int path;
+  logic [9:0] value;
+  path = path_of[s];
+  value = 10'(pointer_of[path]);
+  if (group == 270)
+    return {4'b0110, 2'b00, value[9:8]};
+  if (group == 271)
+    return value[7:0];
+  return mix(path + 1, frame + 7, group + 1);
+endfunction
+
+// CUT PLAN
+// The cut is a sys_frame at cut_t of cut_group in the frame whose walk would take the commit.
+// Each case names the position in the walks and the frame that must carry the page swap, counted
+// from that frame.
+
+int          cut_frame = -1;
+int          cut_group;
+int          cut_t;
+bit          cut_back_to_back;            // the cut follows t = 0 in the next clock
+int          swap_after_cut;              // frames from the cut frame to the swap
+int          timeout_value = 16;
+bit          cut_done;
+
+task automatic choose_case();
+  void'($value$plusargs("case=%s", case_name));
+  cut_t = 0;
+  cut_back_to_back = 0;
+  swap_after_cut = 2;
+  case (case_name)
+    "interpreter": cut_group = 280;       // about slot 80 of the interpreter walk
+    "interpreter_end": cut_group = 286;   // the last slots of the interpreter walk
+    "decide": cut_group = 298;            // deciding pass of the generator
+    "write": cut_group = 322;             // writing pass, after the NDF slot's word
+    "write_timeout": begin
+      cut_group = 322;
+      timeout_value = 0;
+    end
+    "running": begin                      // the walk runs on into the new frame
+      cut_group = 272;
+      cut_t = 1;
+      cut_back_to_back = 1;
+    end
+    "after": begin                        // both walks have ended
+      cut_group = 400;
+      swap_after_cut = 1;
+    end
+    default: begin
+      fail($sformatf("unknown case %s", case_name));
+      cut_group = 280;
+    end
+  endcase
+  void'($value$plusargs("cut_group=%d", cut_group));
+endtask
+
+// STIMULUS
+// Inputs change at the falling clock edge. Frame 0 starts at group 760, so the block has time
+// to sweep its RAMs before the first sys_frame.
+
+int          frame = 0;
+int          group = 760;
+int          t = 0;
+int          phase = 0;
+bit          running = 0;
+bit          extra_valid;                 // next clock is valid whatever the cadence
+bit          aligned_drive;
+int          held_frame = -1;             // last whole ingress group, in the hold bank
+int          held_group = -1;
+int          cycle;
+
+localparam int RING = 16;
+localparam int EGRESS_DELAY = 5;
+
+typedef struct {
+  bit valid;
+  bit frame_pulse;
+  bit loose;                              // group order not defined after a cut-short group
+  int frame;                              // egress frame and group, from the hold bank
+  int group;
+  int t;
+} drive_t;
+
+drive_t      ring [RING];
+bit          short_group;                 // the new frame follows a group cut short
+
+function automatic void drive_cycle();
+  bit valid;
+  bit cut;
+  logic [95:0] word;
+  drive_t record;
+  valid = CADENCE[6 - phase] | extra_valid;
+  if (!extra_valid)
+    phase = phase == 6 ? 0 : phase + 1;
+  extra_valid = 0;
+  sys_valid <= valid;
+  sys_frame <= 1'b0;
+  record = '{valid: valid, frame_pulse: 0, loose: 0, frame: held_frame, group: held_group, t: t};
+
+  if (valid) begin
+    cut = frame == cut_frame && group == cut_group && t == cut_t && !cut_done;
+    if (cut) begin
+      short_group = t != 0;
+      frame += 1;
+      group = 0;
+      t = 0;
+      cut_done = 1;
+    end
+    if (group == 0 && t == 0 && frame >= 1) begin
+      sys_frame <= 1'b1;
+      aligned_drive = 1;
+    end
+    record.t = t;
+    record.frame_pulse = aligned_drive && group == 1 && t == 0;
+    record.loose = short_group && group == 0;
+    for (int l = 0; l < 12; l++)
+      word[95 - 8 * l -: 8] = ingress_byte(12 * l + t, frame, group);
+    ln_e_rx_data <= word[95:64];
+    ln_w_rx_data <= word[63:32];
+    ad_rx_data <= word[31:0];
+    if (cut_back_to_back && frame == cut_frame && group == cut_group && t == 0)
+      extra_valid = 1;
+
+    if (t == 11) begin
+      held_frame = frame;
+      held_group = group;
+      if (group == 0)
+        short_group = 0;
+    end
+    t += 1;
+    if (t == 12) begin
+      t = 0;
+      group += 1;
+      if (group == GROUPS) begin
+        group = 0;
+        frame += 1;
+      end
+    end
+  end
+  ring[cycle % RING] = record;
+  cycle += 1;
+endfunction
+
+
+task automatic wait_at(input int f, input int g);
+  while (frame < f || (frame == f && group < g))
+    @(negedge clk);
+endtask
+
+// EGRESS CHECK
+// Each egress byte is compared with the byte of every candidate source of its slot: the entry of
+// the previous frame, the standby entry written by the bench and path AIS. At the end of an
+// egress frame the entry read back from the active page must have matched every byte. H1 and
+// H2 of a moved slot carry NDF in the first frame after the swap when the new source's pointer
+// differs from the old one.
+
+localparam int CANDIDATES = 3;
+
+int          code_active [SLOTS];         // as read back after the last swap
+int          code_standby [SLOTS];        // as written
+bit          swap_into [LAST_FRAME + 8];  // frame whose group 0 carried a page swap
+int          check_from = 1;
+
+int          egress_frame = -1;
+int          candidate [SLOTS][CANDIDATES];
+int          mismatches [SLOTS][CANDIDATES];
+int          first_group [SLOTS][CANDIDATES];
+int          bytes_checked;
+int          egress_frames_checked;
+int          ndf_seen [LAST_FRAME + 8];   // NDF insertions by egress frame
+
+function automatic bit ndf_expected(int s, int k, int f);
+  int old_code;
+  int new_code;
+  old_code = candidate[s][0];
+  new_code = candidate[s][k];
+  if (k == 0 || !swap_into[f] || new_code == old_code || new_code >= SLOTS)
+    return 0;
+  return old_code >= SLOTS || pointer_of[path_of[old_code]] != pointer_of[path_of[new_code]];
+endfunction
+
+function automatic logic [7:0] egress_byte(int s, int k, int f, int g);
+  int code;
+  logic [9:0] value;
+  code = candidate[s][k];
+  if (code >= SLOTS)
+    return 8'hFF;
+  value = 10'(pointer_of[path_of[code]]);
+  if (ndf_expected(s, k, f) && g == 270)
+    return {4'b1001, 2'b00, value[9:8]};
+  if (ndf_expected(s, k, f) && g == 271)
+    return value[7:0];
+  return ingress_byte(code, f, g);
+endfunction
+
+function automatic void close_egress_frame();
+  int k;
+  if (egress_frame < check_from)
+    return;
+  egress_frames_checked += 1;
+  for (int s = 0; s < SLOTS; s++) begin
+    k = -1;
+    for (int j = CANDIDATES - 1; j >= 0; j--)
+      if (candidate[s][j] == code_active[s])
+        k = j;
+    if (k < 0)
+      fail($sformatf("egress frame %0d: slot %0d reads active entry %0d, which the bench never wrote",
+                     egress_frame, s, code_active[s]));
+    else if (mismatches[s][k] != 0)
+      fail($sformatf("egress frame %0d: slot %0d differs from source %0d in %0d bytes, first in group %0d",
+                     egress_frame, s, code_active[s], mismatches[s][k], first_group[s][k]));
+    else if (ndf_expected(s, k, egress_frame))
+      ndf_seen[egress_frame] += 1;
+  end
+endfunction
+
+function automatic void open_egress_frame(int f);
+  egress_frame = f;
+  for (int s = 0; s < SLOTS; s++) begin
+    candidate[s][0] = code_active[s];
+    candidate[s][1] = code_standby[s];
+    candidate[s][2] = 255;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      mismatches[s][k] = 0;
+      first_group[s][k] = -1;
+    end
+  end
+endfunction
+
+function automatic void check_byte(int l, drive_t record, logic [7:0] seen);
+  int s;
+  bit any;
+  s = 12 * l + record.t;
+  if (record.loose) begin
+    // Any byte that the lane's slots select from the held group, with any candidate entry.
+    any = 0;
+    for (int u = 0; u < 12; u++)
+      for (int k = 0; k < CANDIDATES; k++)
+        any |= egress_byte(12 * l + u, k, record.frame, record.group) === seen;
+    if (!any)
+      fail($sformatf("egress frame %0d group %0d lane %0d after a cut-short group: %h is none of the lane's bytes",
+                     record.frame, record.group, l, seen));
+    return;
+  end
+  for (int k = 0; k < CANDIDATES; k++)
+    if (egress_byte(s, k, record.frame, record.group) !== seen) begin
+      if (mismatches[s][k] == 0)
+        first_group[s][k] = record.group;
+      mismatches[s][k] += 1;
+    end
+endfunction
+
+// The outputs are sampled before the next drive, so drive d is seen at the falling edge that
+// would make drive d + EGRESS_DELAY.
+function automatic void check_egress();
+  drive_t record;
+  logic [95:0] word;
+  if (cycle > EGRESS_DELAY) begin
+    record = ring[(cycle - EGRESS_DELAY) % RING];
+    if (rst_n && (ln_tx_valid !== record.valid || ad_tx_valid !== record.valid))
+      fail($sformatf("egress valid %b %b, expected sys_valid of five clocks before (%b)", ln_tx_valid, ad_tx_valid,
+                     record.valid));
+    if (record.valid && record.frame >= check_from) begin
+      if (ln_tx_frame !== record.frame_pulse || ad_tx_frame !== record.frame_pulse)
+        fail($sformatf("egress frame pulse %b %b at egress frame %0d group %0d t %0d, expected %b", ln_tx_frame,
+                       ad_tx_frame, record.frame, record.group, record.t, record.frame_pulse));
+      if (record.frame != egress_frame) begin
+        close_egress_frame();
+        open_egress_frame(record.frame);
+      end
+      word = {ln_e_tx_data, ln_w_tx_data, ad_tx_data};
+      for (int l = 0; l < 12; l++)
+        check_byte(l, record, word[95 - 8 * l -: 8]);
+      bytes_checked += 12;
+    end
+  end
+endfunction
+
+always @(negedge clk)
+  if (running) begin
+    check_egress();
+    drive_cycle();
+  end
+
+// APB MASTER
+
+task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                          output logic [31:0] rdata, output bit error);
+  int waited;
+  @(negedge pclk);
+  apb_sel = 1'b1;
+  apb_enable = 1'b0;
+  apb_write = write;
+  apb_addr = addr;
+  apb_wdata = write ? data : 32'h0;
+  @(negedge pclk);
+  apb_enable = 1'b1;
+  waited = 0;
+  do begin
+    @(negedge pclk);
+    waited += 1;
+  end while (apb_ready !== 1'b1 && waited < 3000);
+  rdata = apb_rdata;
+  error = apb_slverr;
+  if (apb_ready !== 1'b1) begin
+    fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", addr));
+    error = 1;
+  end
+
+  // ready seen here completes the transfer at the next rising edge
+  @(negedge pclk);
+  apb_sel = 1'b0;
+  apb_enable = 1'b0;
+  apb_write = 1'b0;
+endtask
+
+task automatic write_register(input logic [11:0] addr, input logic [31:0] data);
+  logic [31:0] rdata;
+  bit error;
+  apb_access(1'b1, addr, data, rdata, error);
+  if (error)
+    fail($sformatf("write %03h = %h ended with slverr", addr, data));
+endtask
+
+task automatic read_register(input logic [11:0] addr, output logic [31:0] rdata);
+  bit error;
+  apb_access(1'b0, addr, 32'h0, rdata, error);
+  if (error)
+    fail($sformatf("read %03h ended with slverr", addr));
+endtask
+
+function automatic logic [11:0] session_register(int n);
+  return 12'h100 + 12'(4 * n);
+endfunction
+
+function automatic logic [11:0] standby_register(int s);
+  return 12'h400 + 12'(4 * s);
+endfunction
+
+function automatic logic [11:0] active_register(int s);
+  return 12'h800 + 12'(4 * s);
+endfunction
+
+// FRAME READS
+// STATUS[0] read after group 0 tells whether the page swapped at the start of the frame. The
+// active entries are then read back, and the egress check takes them for the whole frame.
+
+int          provision_frame = -1;
+int          commit_frame = -1;           // swap of the commit under test
+int          expected_frame = -1;
+bit          request_made;
+
+task automatic read_active(input int count_from, input int count_to);
+  logic [31:0] word;
+  for (int s = count_from; s < count_to; s++) begin
+    read_register(active_register(s), word);
+    code_active[s] = word[7:0];
+  end
+endtask
+
+task automatic frame_reads(input int f, output bit swapped);
+  logic [31:0] status;
+  read_register(A_STATUS, status);
+  swapped = status[0];
+  if (status[1] === 1'b1)
+    fail($sformatf("frame %0d: STATUS[1] set, a commit was taken at the timeout with slots left behind", f));
+  if (swapped) begin
+    swap_into[f] = 1;
+    write_register(A_STATUS, 32'h3);
+  end
+endtask
+
+task automatic check_commit_result();
+  logic [31:0] word;
+  read_register(A_LAST, word);
+  if (word[7:0] != SESSIONS_USED || word[15:8] != MOVES || word[23:16] != 1)
+    fail($sformatf("LAST_COMMIT %h: %0d sessions moved, %0d slots changed, %0d NDF, expected %0d, %0d and 1",
+                   word, word[7:0], word[15:8], word[23:16], SESSIONS_USED, MOVES));
+  for (int k = 0; k < MOVES; k++) begin
+    read_register(active_register(move_slot[k]), word);
+    code_active[move_slot[k]] = word[7:0];
+    if (word[7:0] != move_code[k])
+      fail($sformatf("egress slot %0d kept source %0d, the commit was to move it to %0d", move_slot[k], word[7:0],
+                     move_code[k]));
+  end
+  for (int n = 0; n < SESSIONS_USED; n++) begin
+    read_register(session_register(n), word);
+    if (word[12] !== 1'b1 || word[8] !== 1'b0)
+      fail($sformatf("session %0d reads %h after the commit: moved %b armed %b, expected moved and disarmed", n, word,
+                     word[12], word[8]));
+  end
+endtask
+
+// RUN
+
+task automatic bring_up();
+  logic [31:0] word;
+  repeat (20) @(negedge clk);
+  @(posedge clk);
+  #1;
+  rst_n = 1'b1;
+  running = 1;
+  @(negedge pclk);
+  presetn = 1'b1;
+  repeat (30) @(negedge clk);
+  read_register(A_ID, word);
+  if (word !== ID_VALUE)
+    fail($sformatf("ID reads %h", word));
+  for (int s = 0; s < SLOTS; s++) begin
+    code_active[s] = 255;
+    code_standby[s] = 255;
+  end
+endtask
+
+// Every egress slot is connected once the sources have locked and been quiet for three frames.
+task automatic provision_page();
+  bit swapped;
+  for (int s = 0; s < SLOTS; s++) begin
+    write_register(standby_register(s), provision[s]);
+    code_standby[s] = provision[s];
+  end
+  write_register(A_COMMIT, 32'h1);
+  for (int f = 2; f < 12 && provision_frame < 0; f++) begin
+    wait_at(f, READ_GROUP);
+    frame_reads(f, swapped);
+    if (swapped)
+      provision_frame = f;
+  end
+  if (provision_frame < 0) begin
+    fail("the provisioning commit was never taken");
+    finish_run();
+  end
+  read_active(0, SLOTS);
+  for (int s = 0; s < SLOTS; s++)
+    if (code_active[s] != provision[s])
+      fail($sformatf("provisioning: active entry of slot %0d reads %0d, expected %0d", s, code_active[s], provision[s]));
+endtask
+
+task automatic arm_sessions();
+  for (int k = 0; k < MOVES; k++) begin
+    write_register(standby_register(move_slot[k]), move_code[k]);
+    code_standby[move_slot[k]] = move_code[k];
+  end
+  for (int n = 0; n < SESSIONS_USED; n++)
+    write_register(session_register(n), 32'h100 | session_egress[n]);
+endtask
+
+// The first frame whose reads find every armed session ready is the cut frame: its walk would
+// take the commit.
+task automatic wait_ready();
+  logic [31:0] status;
+  bit swapped;
+  for (int f = provision_frame + 1; f < provision_frame + 8; f++) begin
+    wait_at(f, READ_GROUP);
+    frame_reads(f, swapped);
+    if (swapped)
+      fail($sformatf("frame %0d: a page swap with no commit requested", f));
+    read_register(A_STATUS, status);
+    if (status[3] === 1'b1) begin
+      cut_frame = f;
+      return;
+    end
+  end
+  fail("the sessions never became ready");
+  finish_run();
+endtask
+
+task automatic run_commit();
+  bit swapped;
+  write_register(A_TIMEOUT, timeout_value);
+  write_register(A_COMMIT, 32'h1);
+  expected_frame = cut_frame + swap_after_cut;
+  $display("case %s: cut at frame %0d group %0d t %0d, commit expected to swap into frame %0d", case_name, cut_frame,
+           cut_group, cut_t, expected_frame);
+  for (int f = cut_frame + 1; f <= expected_frame + 5 && commit_frame < 0; f++) begin
+    wait_at(f, READ_GROUP);
+    frame_reads(f, swapped);
+    if (swapped) begin
+      commit_frame = f;
+      check_commit_result();
+    end
+  end
+  if (commit_frame != expected_frame)
+    fail($sformatf("commit swapped into frame %0d, expected %0d: the first walk after the cut to run to its end saw the request with every changed slot eligible",
+                   commit_frame, expected_frame));
+  if (commit_frame < 0)
+    finish_run();
+
+  // the NDF frame and one more
+  wait_at(commit_frame + 2, 5);
+  if (ndf_seen[commit_frame] != 1)
+    fail($sformatf("egress frame %0d carried %0d NDF insertions, expected 1 (slot %0d)", commit_frame,
+                   ndf_seen[commit_frame], NDF_EGRESS));
+  finish_run();
+endtask
+
+initial begin : run
+  plan_paths();
+  choose_case();
+  bring_up();
+  provision_page();
+  arm_sessions();
+  wait_ready();
+  run_commit();
+end
+
+// WATCHDOG AND VERDICT
+
+always @(negedge clk)
+  if (frame > LAST_FRAME) begin
+    fail($sformatf("watchdog: still running in frame %0d", frame));
+    finish_run();
+  end
+
+function automatic void finish_run();
+  $display("case %s: provisioning swap into frame %0d, cut frame %0d, commit swapped into frame %0d (expected %0d)",
+           case_name, provision_frame, cut_frame, commit_frame, expected_frame);
+  $display("case %s: %0d egress bytes checked in %0d egress frames", case_name, bytes_checked, egress_frames_checked);
+  if (errors == 0) begin
+    $display("BENCH PASS");
+    $finish;
+  end else begin
+    $display("BENCH FAIL: %0d errors", errors);
+    $fatal(1, "frame cut checks failed");
+  end
+endfunction
+
+endmodule
