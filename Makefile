@@ -412,6 +412,47 @@ check-spares-bad:
 		|| { cat $(CHECKS_DIR)/spares_bad.log; echo "the spare check failed on the bad case for another reason"; exit 1; }
 	@echo "the spare check failed on the bad case, as it must"
 
+# BENCHES OF THEIR OWN
+# Early sys_frame cuts later in the interpreter walk, in both generator passes, in the clock after
+# t = 0 of group 272, and after the walks, each with a commit pending. The write, write_timeout
+# and running cases fail on release 1.3 (design review N5), so this target is not in make check.
+FRAME_CUT_CASES = interpreter interpreter_end decide write write_timeout running after
+run_bench = python3 scripts/run_bench.py --simulator "$(BENCH_SIMULATOR)" --design $(DESIGN) --bench $(1) --top $(2) \
+	--jobs $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT_S)
+
+.PHONY: bench-frame-cut bench-frame-cut-bad bench-status-clear bench-status-clear-bad
+
+bench-frame-cut:
+	$(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) $(foreach case,$(FRAME_CUT_CASES),--run +case=$(case)) \
+		--work $(CHECKS_DIR)/frame_cut
+
+# With the interpreter walk not stopped by the cut, the interpreter case's commit comes late.
+bench-frame-cut-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) --run +case=interpreter \
+		--patch tests/cases/frame_cut_bad/interpreter_not_stopped.patch --work $(CHECKS_DIR)/frame_cut_bad \
+		> $(CHECKS_DIR)/frame_cut_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/frame_cut_bad.log; echo "the frame cut bench passed a bad case"; exit 1; fi
+	@grep -E "case=interpreter: ERROR .*commit swapped into frame [0-9]+, expected 14" $(CHECKS_DIR)/frame_cut_bad.log \
+		|| { cat $(CHECKS_DIR)/frame_cut_bad.log; echo "the frame cut bench failed on the bad case for another reason"; exit 1; }
+	@echo "the frame cut bench failed on the bad case, as it must"
+
+# Clears of STATUS[0], STATUS[1] and STATUS[2] one and two clocks after their events.
+bench-status-clear:
+	$(call run_bench,tests/bench/xc_status_clear_tb.sv,xc_status_clear_tb) --work $(CHECKS_DIR)/status_clear
+
+# STATUS[0] set again one clock after its event, which only a clear one clock late can show.
+bench-status-clear-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call run_bench,tests/bench/xc_status_clear_tb.sv,xc_status_clear_tb) \
+		--patch tests/cases/status_clear_bad/status_bit0_set_twice.patch --work $(CHECKS_DIR)/status_clear_bad \
+		> $(CHECKS_DIR)/status_clear_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/status_clear_bad.log; echo "the status clear bench passed a bad case"; exit 1; fi
+	@grep -E "ERROR .*STATUS\[0\] commit taken cleared 1 clock after the event: STATUS reads .* the bit is still set" \
+		$(CHECKS_DIR)/status_clear_bad.log \
+		|| { cat $(CHECKS_DIR)/status_clear_bad.log; echo "the status clear bench failed on the bad case for another reason"; exit 1; }
+	@echo "the status clear bench failed on the bad case, as it must"
+
 include trial/trial.mk
 
 # KIT DECKS BEYOND SIGN-OFF
