@@ -348,7 +348,8 @@ Release 1.3
 Release 1.3 makes release 1.2's function the sources and adds spare cells and a
 metal-programmable version. Its findings come from two readings: one of release 1.2 as released
 (M1 to M8), and one of the spare plan by a reviewer with no part in it, from the requirements and
-the plan alone (S1 to S6).
+the plan alone (S1 to S6). Rows N5 and N6 come from a later reading of release 1.3 as
+released, and each has a bench of its own outside the main testbench.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +460,28 @@ the plan alone (S1 to S6).
      - The plan's list of release 1.2's cells summed to 62 gates, against run 028's 64.
      - The list now follows run 028's table.
      - none needed
+   * - N5
+     - moderate
+     - A ``sys_frame`` cut in the generator's writing pass (group 322), after its deciding pass
+       took a commit, leaves an NDF age of 0 on the moved slot with a new pointer although no NDF
+       is sent. The next walk finds that slot not eligible, so the commit swaps three frames late,
+       and with ``COMMIT_TIMEOUT`` at 0 it is taken at the timeout with the slot left behind. A cut
+       at t = 1 of group 272, in the clock after t = 0, does the same through the walk that runs
+       on into the new frame.
+     - None in release 1.3, whose RTL stays as released. The specification states the outcome.
+       A fix would write the NDF ages only for a commit that is taken at the boundary, for
+       example by writing them in the first walk after the swap.
+     - ``make bench-frame-cut``: cases ``write``, ``write_timeout`` and ``running`` fail, a listed
+       miss kept out of ``make check`` and the sign-off benches; ``interpreter``,
+       ``interpreter_end``, ``decide`` and ``after`` pass. ``make bench-frame-cut-bad``
+   * - N6
+     - minor
+     - M3 stated, but did not run, clears of ``STATUS[0]`` and ``STATUS[1]`` one clock after
+       their event, and clears of any bit two clocks after it.
+     - None needed: every outcome that the interface note states was seen. The note gives no
+       clock for the commit events, and the bench finds it at the third clock edge after the
+       edge that samples slot 11 of group 0. A pulse is missed only when the request's
+       ``pclk`` edge comes within about 1.2 ns before a ``clk`` edge.
+     - ``make bench-status-clear``: bits 0 and 1 cleared one clock late with and without an
+       ``apb_irq`` pulse and two clocks late, bit 2 two clocks late. ``make bench-status-clear-bad``
+       (``STATUS[0]`` set again a clock after its event)

@@ -233,6 +233,24 @@ in the new frame, on the H1 and H2 of the frame that was cut short.
 The interpreter also gives each session the state, pointer and J1 group of the slots that it
 watches, as the walk passes them.
 
+Later cuts were run on release 1.3's RTL with a commit pending, in a bench of their own
+(``make bench-frame-cut``). A cut in the interpreter walk (groups 280 and 286), in the deciding
+pass (group 298) or after both walks (group 400) behaves as stated above. The commit is taken by
+the first walk that runs to its end, all ready sessions move on that boundary, the one moved slot
+with a new pointer carries NDF, and every egress byte follows the active page with the stated
+latency. Two cases fail:
+
+- A cut in the writing pass (group 322). That pass has already written an NDF age of 0 for the
+  moved slot with a new pointer, although no NDF is sent, so the slot is not eligible for the
+  next three walks. The commit swaps three frames late (frame 17 of the bench instead of 14), and with
+  ``COMMIT_TIMEOUT`` at 0 it is taken at the timeout with that slot left behind.
+- A cut at t = 1 of group 272 in the clock after t = 0. The walk that runs on into the new frame
+  takes the commit and writes the same ages, and the walk of the new frame then finds the slot
+  not eligible and withdraws the decision, again three frames late.
+
+No egress byte is errored in either case, and no NDF is sent early. The RTL stays as released in
+release 1.3, and the design review lists the failing cases (N5).
+
 Generator and commit
 --------------------
 
