@@ -27,6 +27,15 @@ passed every project check with its bad case, the sky130 reference, the cell tab
 (exit 0, run 031). The final record is in `runs/signoff.csv` of the commits after it, which
 change only records and documents. Release 1.3 is signed off. Nothing is listed in `signoff/pending`.
 
+**Compact derivative.** A second layout of the same netlist, `xc_compact`, is under way for a
+smaller chip: a 1570.56 x 1047.06 um core (1.5:1, 60.6% starting utilization) in a die of
+1,733,749 um2 against the goal of at most 1,750,000 um2, with the state RAMs in a row at the foot
+of the core (run 032). It is built by the `compact-` targets (`make compact-place`,
+`make compact-check-floorplan`) in `build/xc_compact`, and CI places it and checks its floorplan.
+Its first floorplan places with 0.873 ns of setup slack but fails global routing with congestion
+in the insert channel, so it has no routed layout, no sign-off configuration and no sign-off run.
+Release 1.4 is not named. Release 1.3's layout, built from this commit, gives the same final DEF.
+
 A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
 metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
 trial`, runs 030 and 031). Its whole sign-off run gave `SIGNOFF PASS` with `base_layers`, placement
@@ -164,6 +173,19 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
+- The compact derivative fails global routing in its insert channel, which the placer fills with
+  array logic at 60% (run 032). Its routing, closure, `signoff/xc_compact.toml`, faults, views and
+  project checks, and its early sign-off run in CI, are still to come. The clock pins `clk` and
+  `pclk` do not yet drive one cell at the pin.
+- A `sys_frame` cut in the generator's writing pass, or at t = 1 of group 272, leaves an NDF age on
+  the moved slot that holds the commit back three frames, and with `COMMIT_TIMEOUT` at 0 the commit
+  is taken at the timeout with that slot left behind (review row N5). `make bench-frame-cut` fails
+  on three of its seven cases. It is a listed miss, outside `make check` and the sign-off benches,
+  and the RTL is unchanged.
+- The views check does not yet bound the inputs' pin capacitance, the last ECO pass does not time
+  hold again after a change, and the flow's timer has not been compared with sign-off's at each
+  corner (review findings N1 to N3). No reviewer has read a plan of the derivative yet.
+
 - The last ECO pass upsizes clock leaf buffers over the tree's 0.15 ns aim at the slow corner and
   does not time hold again; sign-off's hold passed on both layouts (run 031). A leaf that is
   already a `sg13g2_buf_16` stays over the aim (one on each layout, at 0.163 ns on release 1.3's),
@@ -186,9 +208,9 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   detailed routing cleared (run 030). The build of run 031 left none.
 - The spare flops cost about 0.2 mW of clock power by an estimate from the kit's pin energy; the
   sign-off power run does not split it out.
-- The M3 outcome for `STATUS` bits 0 and 1, and for a clear two clocks after an event, is stated in
-  the interface note but not run in the bench; only the 12 single-session events are timed so
-  that one interrupt register more or fewer always moves `apb_irq` by a `pclk` cycle.
+- Only the 12 single-session events are timed so that one interrupt register more or fewer always
+  moves `apb_irq` by a `pclk` cycle. The M3 outcomes for `STATUS` bits 0 and 1, and for a clear two
+  clocks after an event, run in their own bench (`make bench-status-clear`, row N6) and pass.
 - The bench still assumes that a read and a clear with the same bus timing are taken in the same
   core clock.
 - The six bench runs take 42 to 53 s of CPU on a shared machine, against the 70 s that the design
