@@ -230,7 +230,7 @@ SHIFT_SDC = constraints/shift.sdc
 write_views = VIEW_CORNERS="$(1)" VIEW_MODE="$(3)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/views_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/views_$(2).log
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad eco-limits-bad
 
 views: $(VIEWS_DIR)/func.sdc
 
@@ -282,6 +282,21 @@ check-views-bad: views
 		|| { cat $(CHECKS_DIR)/views_bad.log; echo "the views check failed on the bad case for another reason"; exit 1; }
 	@echo "the views check failed on the bad case, as it must"
 
+# The last ECO pass on a copy of the fast pass's layout (10_eco_fast, which the ECO target writes), with a least hold slack of 1 ns that no
+# layout meets: it must stop on the hold figures of both corners.
+ECO_LIMITS_BAD_DIR = $(CHECKS_DIR)/eco_limits_bad
+
+eco-limits-bad: $(BUILD_DIR)/10_eco.odb
+	@rm -rf $(ECO_LIMITS_BAD_DIR) && mkdir -p $(ECO_LIMITS_BAD_DIR)
+	cp $(BUILD_DIR)/10_eco_fast.odb $(BUILD_DIR)/10_eco_fast.spef $(ECO_LIMITS_BAD_DIR)/
+	@if BUILD_DIR=$(ECO_LIMITS_BAD_DIR) ECO_FROM=10_eco_fast ECO_TO=10_eco ECO_HOLD_FLOOR=1.0 \
+		$(layout) $(CHECKS_THREADS) flow/eco_limits.tcl > $(ECO_LIMITS_BAD_DIR)/eco_limits.log 2>&1; then \
+		tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass passed a bad case"; exit 1; fi
+	@grep -E "ECO limits: hold misses after the pass at slow -?[0-9.]+ ns and fast -?[0-9.]+ ns, against at least 1.000 ns" \
+		$(ECO_LIMITS_BAD_DIR)/eco_limits.log \
+		|| { tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
+	@echo "the last ECO pass stopped on the bad case, as it must"
+
 # PROJECT CHECKS
 # Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the
 # targets that sign-off does not judge. Each check must also fail on its bad case, for the reason
@@ -295,7 +310,7 @@ SIGNOFF_REPORT ?= build/signoff/xc/report.json
 	random-start random-start-bad check-targets check-targets-bad check-spares check-spares-bad
 
 project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad check-spares check-spares-bad
+	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad eco-limits-bad check-spares check-spares-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl

@@ -1,5 +1,18 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
+
+# HOLD AT ONE CORNER
+# The pass starts this script again in a session of the fast corner alone, which reads the stage
+# just written and only times it.
+if {[info exists ::env(ECO_HOLD_CORNER)]} {
+    set corner $::env(ECO_HOLD_CORNER)
+    open_stage $::env(ECO_TO) 1 $corner
+    read_corner_parasitics $::env(ECO_HOLD_PARASITICS) $corner
+    puts [format "ECO limits: %s corner, hold %.3f ns" $corner [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_checks -path_delay min -group_path_count 3 -digits 3
+    exit
+}
+
 # LIMITS AFTER THE LAST PASS
 # The ECO's fast pass repairs hold at its own corner and routes the nets that it changes anew,
 # which can lengthen a net beyond a limit of the slow corner that nothing checks afterwards: on
@@ -162,4 +175,43 @@ if {[llength $changed_nets] > 0} {
     if {$limits > 0 || $violations > 0 || $antennas > 0} {
         error "ECO limits: the repair left $limits limit, $violations routing and $antennas antenna violations"
     }
+}
+
+# HOLD AFTER THE PASS
+# A resized leaf buffer moves the clock arrival of its registers, so hold is timed again at both
+# corners on the layout as written. Each corner is timed in a session of its own, as at sign-off:
+# with both loaded, the fast corner takes the slow corner's latency up to the clock gates. This
+# session holds the slow corner, and a second one times the fast corner. Neither changes the
+# database. ECO_HOLD_FLOOR raises the least hold slack allowed, for the bad case.
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0.0}]
+set parasitics [expr {[llength $changed_nets] > 0 ? "$build/$to" : "$build/$from"}]
+set hold(slow) [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO limits: slow corner, hold %.3f ns" $hold(slow)]
+if {$hold(slow) < $hold_floor} {
+    report_checks -path_delay min -group_path_count 3 -digits 3
+}
+
+set ::env(ECO_HOLD_CORNER) fast
+set ::env(ECO_HOLD_PARASITICS) $parasitics
+set timed [catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads [thread_count] [info script] 2>@1} output]
+unset ::env(ECO_HOLD_CORNER)
+if {$timed != 0 || ![regexp {ECO limits: fast corner, hold (\S+) ns} $output -> hold(fast)]} {
+    puts $output
+    error "ECO limits: the fast corner's hold was not timed"
+}
+puts [format "ECO limits: fast corner, hold %.3f ns" $hold(fast)]
+if {$hold(fast) < $hold_floor} {
+    puts $output
+}
+record_setting $to hold_slow_ns [format %.3f $hold(slow)]
+record_setting $to hold_fast_ns [format %.3f $hold(fast)]
+
+set misses {}
+foreach corner {slow fast} {
+    if {$hold($corner) < $hold_floor} {
+        lappend misses [format "%s %.3f ns" $corner $hold($corner)]
+    }
+}
+if {[llength $misses] > 0} {
+    error [format "ECO limits: hold misses after the pass at %s, against at least %.3f ns" [join $misses " and "] $hold_floor]
 }
