@@ -257,13 +257,18 @@ $(VIEWS_DIR)/func.sdc: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib $(VIEWS_DIR)/xc_shift
 # The views against the design, each other and the sign-off run of the same layout. The timer
 # reads each Liberty view as the block of a wrapper, and times the netlist with the parasitics
 # and the chip's constraints. Sign-off holds scan_en in shift mode, so the shift views' scan_en
-# arcs are held to a flat run of the netlist in which it is free.
+# arcs are held to a flat run of the netlist in which it is free. The input pins' capacitance is
+# held to the bounds of the layout that LAYOUT_NAME names.
+VIEWS_LAYOUT = $(or $(LAYOUT_NAME),xc)
+
 check-views: views
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(VIEWS_LAYOUT) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
 		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views --timeout $(CHECKS_TIMEOUT_S)
 
 # A copy of the views whose LEF has renamed pin ln_w_rx_data[7], whose slow functional view has
-# lost ad_tx_valid and whose fast shift view has lost the arcs of scan_en against pclk.
+# lost ad_tx_valid, whose fast functional view gives sys_frame 0.2 pF and whose fast shift view
+# has lost the arcs of scan_en against pclk. It is checked against release 1.3's bounds and then
+# against the compact layout's, and sys_frame must fail both.
 VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
 
 check-views-bad: views
@@ -273,14 +278,21 @@ check-views-bad: views
 		if [ -f tests/cases/views_bad/$$name.sed ]; then sed -f tests/cases/views_bad/$$name.sed $$view > $(VIEWS_BAD_DIR)/$$name; \
 		else ln -s $$(realpath $$view) $(VIEWS_BAD_DIR)/$$name; fi; \
 	done
-	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --layout xc --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
 		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views_bad.work --timeout $(CHECKS_TIMEOUT_S) > $(CHECKS_DIR)/views_bad.log 2>&1; then \
 		cat $(CHECKS_DIR)/views_bad.log; echo "the views check passed a bad case"; exit 1; fi
 	@grep -E "^FAIL LEF ports: .*missing ln_w_rx_data\[7\].*not in the design ln_w_rx_data\[77\]" $(CHECKS_DIR)/views_bad.log \
 		&& grep -E "^FAIL Liberty slow_1p08V_125C ports: .*missing ad_tx_valid" $(CHECKS_DIR)/views_bad.log \
+		&& grep -E "^FAIL Liberty fast_1p32V_m40C input capacitance within layout xc's bounds .* over: sys_frame 0\.2000 pF over" $(CHECKS_DIR)/views_bad.log \
 		&& grep -E "^FAIL Liberty shift_fast_1p32V_m40C arcs: .*lacking: scan_en setup/hold against pclk" $(CHECKS_DIR)/views_bad.log \
 		|| { cat $(CHECKS_DIR)/views_bad.log; echo "the views check failed on the bad case for another reason"; exit 1; }
-	@echo "the views check failed on the bad case, as it must"
+	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --layout xc_compact --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views_compact_bad.work --timeout $(CHECKS_TIMEOUT_S) > $(CHECKS_DIR)/views_compact_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/views_compact_bad.log; echo "the views check passed a bad case against the compact bound"; exit 1; fi
+	@grep -E "^FAIL Liberty fast_1p32V_m40C input capacitance within layout xc_compact's bounds .* over: sys_frame 0\.2000 pF over 0\.0150" \
+		$(CHECKS_DIR)/views_compact_bad.log \
+		|| { cat $(CHECKS_DIR)/views_compact_bad.log; echo "the views check failed on the compact bound for another reason"; exit 1; }
+	@echo "the views check failed on the bad cases, as it must"
 
 # The last ECO pass on a copy of the fast pass's layout (10_eco_fast, which the ECO target writes), with a least hold slack of 1 ns that no
 # layout meets: it must stop on the hold figures of both corners.
