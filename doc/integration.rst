@@ -163,6 +163,253 @@ check compares the arcs with sign-off's port paths within 10% of the mean arriva
 and the flat run with the netlist, SPEF and chip SDCs with sign-off's slacks within 2% of the
 period.
 
+Input pin loads
+---------------
+
+A Liberty view gives each input pin one capacitance, the input of the first cell behind the pin
+together with the block's wire from the pin to that cell. The chip's timer drives it as a lumped
+load, so it takes the chip driver's delay into the wire as longer than it is, and hold at the pin
+comes out optimistic. On release 1.3's first layout ``scan_en`` carried 0.26 pF of such wire, and
+its hold arcs were 0.12 ns optimistic (run 031). It now drives one buffer at its pin (0.010 pF).
+
+Every other input pin that is read also drives exactly one cell, its port buffer or the root of
+its clock tree, but the placer kept some of these far from their pins. The pins over 0.015 pF are
+listed below. The figures are the same in both modes, and every other input pin has at most
+0.0148 pF at the slow corner and 0.0129 pF at the fast one. ``signoff/xc_pin_capacitance.csv`` holds the
+figures of all 163 input pins, and the views check holds each pin of release 1.3 to its figure
+there plus 0.0005 pF, so a rebuild whose port wire grows fails it.
+
+For each pin in the table the chip must time its own driver into the block's port wire, not into
+the lumped load of the view. The port nets are in ``xc_slow.spef`` and ``xc_fast.spef``, so a flat
+run with the netlist gives the driver's real delay. Otherwise the chip must take the difference
+off its hold slack at the pin. It was 0.116 ns for a ``sg13g2_buf_4`` into 0.26 pF at the slow
+corner. At ``clk`` and ``pclk`` the same difference moves the block's clock arrival against the
+chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow (pF)
+     - Fast (pF)
+     - First cell
+     - Distance from the pin (um)
+   * - ``sys_frame``
+     - 0.1708
+     - 0.1355
+     - ``sg13g2_buf_4``
+     - 1074
+   * - ``scan_in[11]``
+     - 0.0755
+     - 0.0602
+     - ``sg13g2_buf_2``
+     - 631
+   * - ``clk``
+     - 0.0690
+     - 0.0601
+     - ``sg13g2_buf_16``
+     - 481
+   * - ``pclk``
+     - 0.0609
+     - 0.0537
+     - ``sg13g2_buf_16``
+     - 433
+   * - ``scan_in[10]``
+     - 0.0593
+     - 0.0475
+     - ``sg13g2_buf_2``
+     - 442
+   * - ``apb_wdata[0]``
+     - 0.0398
+     - 0.0326
+     - ``sg13g2_buf_4``
+     - 254
+   * - ``scan_in[9]``
+     - 0.0383
+     - 0.0310
+     - ``sg13g2_buf_2``
+     - 367
+   * - ``scan_in[6]``
+     - 0.0378
+     - 0.0306
+     - ``sg13g2_buf_2``
+     - 349
+   * - ``apb_wdata[6]``
+     - 0.0371
+     - 0.0304
+     - ``sg13g2_buf_4``
+     - 255
+   * - ``apb_addr[7]``
+     - 0.0361
+     - 0.0297
+     - ``sg13g2_buf_4``
+     - 261
+   * - ``apb_write``
+     - 0.0357
+     - 0.0293
+     - ``sg13g2_buf_4``
+     - 224
+   * - ``apb_addr[6]``
+     - 0.0357
+     - 0.0293
+     - ``sg13g2_buf_4``
+     - 208
+   * - ``apb_addr[11]``
+     - 0.0352
+     - 0.0289
+     - ``sg13g2_buf_4``
+     - 219
+   * - ``scan_in[4]``
+     - 0.0350
+     - 0.0284
+     - ``sg13g2_buf_2``
+     - 331
+   * - ``apb_addr[2]``
+     - 0.0349
+     - 0.0287
+     - ``sg13g2_buf_4``
+     - 195
+   * - ``apb_wdata[1]``
+     - 0.0348
+     - 0.0286
+     - ``sg13g2_buf_4``
+     - 272
+   * - ``apb_wdata[8]``
+     - 0.0345
+     - 0.0284
+     - ``sg13g2_buf_4``
+     - 256
+   * - ``apb_wdata[5]``
+     - 0.0344
+     - 0.0283
+     - ``sg13g2_buf_4``
+     - 257
+   * - ``scan_in[7]``
+     - 0.0340
+     - 0.0276
+     - ``sg13g2_buf_2``
+     - 276
+   * - ``apb_addr[3]``
+     - 0.0334
+     - 0.0275
+     - ``sg13g2_buf_4``
+     - 218
+   * - ``apb_addr[4]``
+     - 0.0323
+     - 0.0267
+     - ``sg13g2_buf_4``
+     - 211
+   * - ``apb_wdata[2]``
+     - 0.0308
+     - 0.0255
+     - ``sg13g2_buf_4``
+     - 257
+   * - ``scan_in[8]``
+     - 0.0306
+     - 0.0249
+     - ``sg13g2_buf_2``
+     - 305
+   * - ``apb_wdata[7]``
+     - 0.0302
+     - 0.0250
+     - ``sg13g2_buf_4``
+     - 204
+   * - ``apb_addr[0]``
+     - 0.0299
+     - 0.0247
+     - ``sg13g2_buf_4``
+     - 245
+   * - ``scan_in[2]``
+     - 0.0282
+     - 0.0231
+     - ``sg13g2_buf_2``
+     - 263
+   * - ``apb_addr[5]``
+     - 0.0268
+     - 0.0223
+     - ``sg13g2_buf_4``
+     - 217
+   * - ``apb_wdata[4]``
+     - 0.0252
+     - 0.0211
+     - ``sg13g2_buf_4``
+     - 183
+   * - ``apb_addr[9]``
+     - 0.0249
+     - 0.0209
+     - ``sg13g2_buf_4``
+     - 185
+   * - ``apb_wdata[3]``
+     - 0.0240
+     - 0.0201
+     - ``sg13g2_buf_4``
+     - 192
+   * - ``apb_addr[1]``
+     - 0.0224
+     - 0.0189
+     - ``sg13g2_buf_4``
+     - 166
+   * - ``apb_addr[10]``
+     - 0.0200
+     - 0.0170
+     - ``sg13g2_buf_4``
+     - 166
+   * - ``ln_w_rx_data[0]``
+     - 0.0197
+     - 0.0167
+     - ``sg13g2_buf_4``
+     - 62
+   * - ``ln_w_rx_data[24]``
+     - 0.0180
+     - 0.0154
+     - ``sg13g2_buf_4``
+     - 71
+   * - ``ln_w_rx_data[26]``
+     - 0.0179
+     - 0.0153
+     - ``sg13g2_buf_4``
+     - 82
+   * - ``scan_in[3]``
+     - 0.0179
+     - 0.0149
+     - ``sg13g2_buf_2``
+     - 168
+   * - ``ln_w_rx_data[2]``
+     - 0.0168
+     - 0.0144
+     - ``sg13g2_buf_4``
+     - 81
+   * - ``apb_addr[8]``
+     - 0.0163
+     - 0.0141
+     - ``sg13g2_buf_4``
+     - 119
+   * - ``ln_w_rx_data[3]``
+     - 0.0162
+     - 0.0140
+     - ``sg13g2_buf_4``
+     - 69
+   * - ``ln_w_rx_data[21]``
+     - 0.0158
+     - 0.0137
+     - ``sg13g2_buf_4``
+     - 83
+   * - ``ln_w_rx_data[16]``
+     - 0.0153
+     - 0.0133
+     - ``sg13g2_buf_4``
+     - 59
+   * - ``ln_w_rx_data[9]``
+     - 0.0152
+     - 0.0132
+     - ``sg13g2_buf_4``
+     - 76
+
+The compact derivative (``xc_compact``) places the one cell of every input pin at the pin. Its
+views are held to 0.015 pF at every input pin and 0.030 pF at the clock pins, which allows the
+cell (``sg13g2_buf_4``, 0.004 pF at fast, or ``sg13g2_buf_16`` at a clock pin, 0.019 pF) and
+0.011 pF of wire. Release 1.3's port nets reach that at 55 to 110 um from their pins.
+
 Spare cells and metal-only changes
 ----------------------------------
 
