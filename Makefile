@@ -246,7 +246,7 @@ SHIFT_SDC = constraints/shift.sdc
 write_views = VIEW_CORNERS="$(1)" VIEW_MODE="$(3)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/views_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/views_$(2).log
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad eco-limits-bad
 
 views: $(VIEWS_DIR)/func.sdc
 
@@ -273,13 +273,18 @@ $(VIEWS_DIR)/func.sdc: $(VIEWS_DIR)/xc_fast_1p32V_m40C.lib $(VIEWS_DIR)/xc_shift
 # The views against the design, each other and the sign-off run of the same layout. The timer
 # reads each Liberty view as the block of a wrapper, and times the netlist with the parasitics
 # and the chip's constraints. Sign-off holds scan_en in shift mode, so the shift views' scan_en
-# arcs are held to a flat run of the netlist in which it is free.
+# arcs are held to a flat run of the netlist in which it is free. The input pins' capacitance is
+# held to the bounds of the layout that LAYOUT_NAME names.
+VIEWS_LAYOUT = $(or $(LAYOUT_NAME),xc)
+
 check-views: views
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(VIEWS_LAYOUT) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
 		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views --timeout $(CHECKS_TIMEOUT_S)
 
 # A copy of the views whose LEF has renamed pin ln_w_rx_data[7], whose slow functional view has
-# lost ad_tx_valid and whose fast shift view has lost the arcs of scan_en against pclk.
+# lost ad_tx_valid, whose fast functional view gives sys_frame 0.2 pF and whose fast shift view
+# has lost the arcs of scan_en against pclk. It is checked against release 1.3's bounds and then
+# against the compact layout's, and sys_frame must fail both.
 VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
 
 check-views-bad: views
@@ -289,14 +294,36 @@ check-views-bad: views
 		if [ -f tests/cases/views_bad/$$name.sed ]; then sed -f tests/cases/views_bad/$$name.sed $$view > $(VIEWS_BAD_DIR)/$$name; \
 		else ln -s $$(realpath $$view) $(VIEWS_BAD_DIR)/$$name; fi; \
 	done
-	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --layout xc --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
 		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views_bad.work --timeout $(CHECKS_TIMEOUT_S) > $(CHECKS_DIR)/views_bad.log 2>&1; then \
 		cat $(CHECKS_DIR)/views_bad.log; echo "the views check passed a bad case"; exit 1; fi
 	@grep -E "^FAIL LEF ports: .*missing ln_w_rx_data\[7\].*not in the design ln_w_rx_data\[77\]" $(CHECKS_DIR)/views_bad.log \
 		&& grep -E "^FAIL Liberty slow_1p08V_125C ports: .*missing ad_tx_valid" $(CHECKS_DIR)/views_bad.log \
+		&& grep -E "^FAIL Liberty fast_1p32V_m40C input capacitance within layout xc's bounds .* over: sys_frame 0\.2000 pF over" $(CHECKS_DIR)/views_bad.log \
 		&& grep -E "^FAIL Liberty shift_fast_1p32V_m40C arcs: .*lacking: scan_en setup/hold against pclk" $(CHECKS_DIR)/views_bad.log \
 		|| { cat $(CHECKS_DIR)/views_bad.log; echo "the views check failed on the bad case for another reason"; exit 1; }
-	@echo "the views check failed on the bad case, as it must"
+	@if python3 scripts/check_views.py --views $(VIEWS_BAD_DIR) --layout xc_compact --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--timer "$(VIEW_TIMER)" --work $(CHECKS_DIR)/views_compact_bad.work --timeout $(CHECKS_TIMEOUT_S) > $(CHECKS_DIR)/views_compact_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/views_compact_bad.log; echo "the views check passed a bad case against the compact bound"; exit 1; fi
+	@grep -E "^FAIL Liberty fast_1p32V_m40C input capacitance within layout xc_compact's bounds .* over: sys_frame 0\.2000 pF over 0\.0150" \
+		$(CHECKS_DIR)/views_compact_bad.log \
+		|| { cat $(CHECKS_DIR)/views_compact_bad.log; echo "the views check failed on the compact bound for another reason"; exit 1; }
+	@echo "the views check failed on the bad cases, as it must"
+
+# The last ECO pass on a copy of the fast pass's layout (10_eco_fast, which the ECO target writes), with a least hold slack of 1 ns that no
+# layout meets: it must stop on the hold figures of both corners.
+ECO_LIMITS_BAD_DIR = $(CHECKS_DIR)/eco_limits_bad
+
+eco-limits-bad: $(BUILD_DIR)/10_eco.odb
+	@rm -rf $(ECO_LIMITS_BAD_DIR) && mkdir -p $(ECO_LIMITS_BAD_DIR)
+	cp $(BUILD_DIR)/10_eco_fast.odb $(BUILD_DIR)/10_eco_fast.spef $(ECO_LIMITS_BAD_DIR)/
+	@if BUILD_DIR=$(ECO_LIMITS_BAD_DIR) ECO_FROM=10_eco_fast ECO_TO=10_eco ECO_HOLD_FLOOR=1.0 \
+		$(layout) $(CHECKS_THREADS) flow/eco_limits.tcl > $(ECO_LIMITS_BAD_DIR)/eco_limits.log 2>&1; then \
+		tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass passed a bad case"; exit 1; fi
+	@grep -E "ECO limits: hold misses after the pass at slow -?[0-9.]+ ns and fast -?[0-9.]+ ns, against at least 1.000 ns" \
+		$(ECO_LIMITS_BAD_DIR)/eco_limits.log \
+		|| { tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
+	@echo "the last ECO pass stopped on the bad case, as it must"
 
 # PROJECT CHECKS
 # Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the
@@ -311,7 +338,7 @@ SIGNOFF_REPORT ?= build/signoff/$(LAYOUT_NAME)/report.json
 	random-start random-start-bad check-targets check-targets-bad check-spares check-spares-bad
 
 project-checks: scan-sim scan-sim-bad xstate-sim xstate-sim-bad xstate-sim-netlist xstate-sim-netlist-bad \
-	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad check-spares check-spares-bad
+	random-start random-start-bad check-targets check-targets-bad check-views check-views-bad eco-limits-bad check-spares check-spares-bad
 
 # final.odb is copied with final.def and has no rule of its own.
 $(ROUTED_NETLIST): $(BUILD_DIR)/final.odb scripts/routed_netlist.tcl
