@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 # limits, and routes anew only the nets that change, as the ECO passes do.
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-set clock_slew_aim 0.15
 set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 open_stage $from 1 slow

@@ -416,3 +416,5 @@ set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+source flow/correlation.tcl
