@@ -26,3 +26,9 @@ IMAGE = convert
 shrink_image = $(IMAGE) $(1) -colors 32 -define png:exclude-chunks=date,time -set comment "$(3)" $(2)
 
 SIGNOFF = signoff
+
+# CORRELATION WITH SIGN-OFF
+# The router's timer reads the flow's extraction, and the open timer, which sign-off runs, reads
+# sign-off's parasitics.
+router_timer = $(layout) $(THREADS)
+open_timer = $(VIEWER) -no_init -no_splash -exit -threads 1
