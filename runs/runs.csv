@@ -75,3 +75,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,2026-12-22,eco,0.382,0.000,,0,0,,last ECO pass on release 1.3: 3 clock leaf buffers upsized; 6 nets routed anew
 031,2026-12-22,signoff,0.224,0.000,0.106,0,0,774654,metal-only trial with the last ECO pass in its base: SIGNOFF PASS 30 checks; cells added 0; moved 0; nets_rerouted 230
 031,2026-12-22,signoff,0.440,0.000,0.082,0,0,770053,release 1.3 recorded run with the last ECO pass: SIGNOFF PASS 30 checks; 26.03 mW; 20 of 20 faults; release run 31 passed; clean-clone make signoff exit 0
+032,2026-12-22,correlation,0.382,0.000,0.066,,,,flow's timer and extraction against sign-off on release 1.3's final DEF: clock pins within +2.5% at each corner; setup -59 ps at slow; hold -16 ps at fast
