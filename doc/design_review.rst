@@ -348,8 +348,9 @@ Release 1.3
 Release 1.3 makes release 1.2's function the sources and adds spare cells and a
 metal-programmable version. Its findings come from two readings: one of release 1.2 as released
 (M1 to M8), and one of the spare plan by a reviewer with no part in it, from the requirements and
-the plan alone (S1 to S6). Rows N5 and N6 come from a later reading of release 1.3 as
-released, and each has a bench of its own outside the main testbench.
+the plan alone (S1 to S6). Rows N1 to N3, N5 and N6 come from a later reading of release 1.3
+as released. N5 and N6 each have a bench of their own outside the main testbench, and N4, on the
+compact layout's clock tree, waits for that layout's tree.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +486,34 @@ released, and each has a bench of its own outside the main testbench.
      - ``make bench-status-clear``: bits 0 and 1 cleared one clock late with and without an
        ``apb_irq`` pulse and two clocks late, bit 2 two clocks late. ``make bench-status-clear-bad``
        (``STATUS[0]`` set again a clock after its event)
+   * - N1
+     - serious
+     - Read inputs other than ``scan_en`` keep long port wires in release 1.3 (``sys_frame``
+       0.171 pF, ``scan_in[11]`` 0.076 pF, ``clk`` 0.069 pF). A Liberty pin gives them as a lumped
+       load, so the chip's driver delay into the wire is lost and hold at the pin reads
+       optimistic, as it did for ``scan_en`` by 0.12 ns.
+     - The views check bounds each input pin by layout. Release 1.3 is held to its run 031 figure
+       plus 0.0005 pF (the table in the integration notes), and the chip times its driver into
+       these wires. The compact layout is held to 0.015 pF, 0.030 pF at the clock pins, with one
+       cell at each pin. Its input cells are moved to their pins at placement; its clock pins
+       are not yet treated.
+     - ``make check-views`` with the layout's bound; ``make check-views-bad`` with ``sys_frame``
+       at 0.2 pF, which fails both bounds. The compact views do not exist yet.
+   * - N2
+     - serious
+     - The flow's timing read a clock pin of the trial's base at 0.107 ns at typical where
+       sign-off read 150.8 ps, and the cause was not known.
+     - On release 1.3's final DEF the flow's extraction and timer read every top clock pin within
+       +2.5% of sign-off at each corner, and the flow is the higher. The flow does not model the
+       typical corner. The compact layout's last ECO pass aims at 0.135 ns at the slow corner,
+       10% under 150 ps at typical at the worst ratio seen; release 1.3 keeps 0.15 ns.
+     - ``make correlation`` on release 1.3 (run 033), ``make correlation-bad``. The table on the
+       compact layout's final DEF is not made yet.
+   * - N3
+     - moderate
+     - The last ECO pass resizes clock leaf buffers on the finished layout and never times hold
+       again, so a hold miss at either corner would reach the final DEF unseen.
+     - After the pass, hold is timed at the slow corner and then at the fast one in a session of
+       its own, both read-only, and a miss stops the pass. Release 1.3's final DEF is unchanged.
+     - ECO rebuild of release 1.3 (hold 0.194 ns slow, 0.066 ns fast); ``make eco-limits-bad``
+       with a 1 ns floor stops on both corners.

@@ -182,19 +182,19 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   is taken at the timeout with that slot left behind (review row N5). `make bench-frame-cut` fails
   on three of its seven cases. It is a listed miss, outside `make check` and the sign-off benches,
   and the RTL is unchanged.
-- The views check does not yet bound the inputs' pin capacitance, the last ECO pass does not time
-  hold again after a change, and the flow's timer has not been compared with sign-off's at each
-  corner (review findings N1 to N3). No reviewer has read a plan of the derivative yet.
+- The views check bounds each input pin's capacitance by layout, the last ECO pass times hold at
+  both corners and stops on a miss, and the flow's timing was compared with sign-off's on release
+  1.3's final DEF (review rows N1 to N3, run 033). The compact layout's side of each is still to
+  come, with N4 (no `sg13g2_buf_16` leaf over the slow aim), the plan section of the
+  specification and its review, and the review rows L1 to L5.
 
-- The last ECO pass upsizes clock leaf buffers over the tree's 0.15 ns aim at the slow corner and
-  does not time hold again; sign-off's hold passed on both layouts (run 031). A leaf that is
-  already a `sg13g2_buf_16` stays over the aim (one on each layout, at 0.163 ns on release 1.3's),
-  and sign-off reads it at 125 ps at typical. The flow's own typical-corner timing read the
-  trial base's worst clock pin at 0.107 ns where sign-off read 150.8 ps, so the flow cannot
-  predict sign-off's clock transition at typical; the difference is not explained.
+- A clock leaf that is already a `sg13g2_buf_16` stays over the last ECO pass's 0.15 ns aim (one on
+  each layout, at 0.163 ns on release 1.3's), and sign-off reads it at 125 ps at typical. The
+  trial base's clock pin that the flow read at 0.107 ns and sign-off at 150.8 ps could not be read
+  again, since that base was rebuilt; on release 1.3's final DEF the two agree within 2.5% (run 033).
 - Input pins other than `scan_en` keep their port buffers where the placer put them, so some pins
   carry a long wire: `sys_frame` 0.171 pF and the scan inputs up to 0.076 pF in the views. The views
-  check passes on them; a chip that drives them sees that wire as a lumped load (run 031).
+  check holds each to its figure, and the integration notes list them for the chip (run 031).
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
   that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2 or AND2
