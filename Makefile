@@ -192,7 +192,7 @@ CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place equiv-bad early \
-	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad
+	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad compact-early
 
 .PHONY: check model-test function-checks check-floorplan-bad check-floorplan-compact-bad signoff signoff-run
 
@@ -224,15 +224,17 @@ check-floorplan-compact-bad: build/xc/5_place.odb
 		|| { cat build/check-floorplan-compact-bad.log; echo "the floorplan check failed on the bad case for another reason"; exit 1; }
 	@echo "the floorplan check failed on the compact bad case, as it must"
 
-# The whole sign-off of release 1.3 from a clean build folder: the layout and its views, the
-# command on the layout, the metal-only trial, and the project's own scripts. These run last and
-# all of them, so that one miss hides none of the others.
+# The whole sign-off of release 1.3 and the compact derivative from a clean build folder: both
+# layouts and their views, the command on each (side by side), the metal-only trial, and the
+# project's own scripts on both layouts. These run last and all of them, so that one miss hides
+# none of the others.
 signoff:
-	rm -rf $(BUILD_DIR) $(REF_DIR) $(CHECKS_DIR)
+	rm -rf $(BUILD_DIR) $(COMPACT_DIR) $(REF_DIR) $(CHECKS_DIR) build/checks_compact
 	$(MAKE) gds views
-	$(MAKE) signoff-run
+	$(MAKE) compact-gds compact-views
+	$(MAKE) -j 2 signoff-run compact-signoff-run CHECK_THREADS=7
 	$(MAKE) trial
-	$(MAKE) -k project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
+	$(MAKE) -k project-checks compact-project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --out build/signoff/$(LAYOUT_NAME)
@@ -503,13 +505,21 @@ include trial/trial.mk
 # each of its targets is the same target of release 1.3 run there (make compact-place,
 # make compact-gds, make compact-views and so on).
 COMPACT_DIR = build/xc_compact
-compact = $(MAKE) --no-print-directory LAYOUT_NAME=xc_compact BUILD_DIR=$(COMPACT_DIR) NETLIST=build/xc/synth.v \
+compact = $(MAKE) --no-print-directory LAYOUT_NAME=xc_compact BUILD_DIR=$(COMPACT_DIR) NETLIST=$(COMPACT_DIR)/synth.v \
 	CHECKS_DIR=build/checks_compact EXTRA_LAYOUT=$(COMPACT_DIR) \
 	PICTURE_PREFIX=layout_compact
 
 .PHONY: compact-%
-compact-%: build/xc/synth.v
+compact-%: $(COMPACT_DIR)/synth.v
 	$(compact) $*
+
+# The derivative's netlist is a copy of release 1.3's, kept in its own folder so that a fault can
+# synthesize a patched one there.
+ifneq ($(BUILD_DIR),$(COMPACT_DIR))
+$(COMPACT_DIR)/synth.v: build/xc/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+endif
 
 # KIT DECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules run through the sign-off command's deck check with its own

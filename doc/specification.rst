@@ -809,3 +809,129 @@ neighbour, the 16 version bits each have their own tie with a tie of the other l
 every standard cell lies within 200 um of a spare flop and of each gate kind, and the spare area
 is 1 to 2% of the cell area. It is run once on a damaged layout, with a spare removed and a spare
 input left floating, and must fail there.
+
+Derivative: compact outline
+---------------------------
+
+The compact derivative ``xc_compact`` takes release 1.3's RTL and its synthesized netlist into a
+smaller chip. Its floorplan gives the block a die of at most 1,750,000 um2, against release 1.3's
+2,255,418 um2. Everything else is release 1.3's: ``ID``, clocks and modes, every budget and
+uncertainty of requirement 4, the pin names, edges and order, the grid's layers and the IR bound.
+Release 1.3 stays the product at the requirements' outline and is built from the same commit with
+its own decisions unchanged. The derivative is built in ``build/xc_compact`` by the targets
+``make compact-<target>`` and signed off by its own configuration.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+This is the derivative's form of requirement 4's outline item:
+
+- The core is a landscape rectangle of 1.5:1 within 0.5%, and utilization (synthesized
+  standard-cell area plus macro area, over the core) is 60% within 1 point at the floorplan.
+- On release 1.3's netlist (593,859 um2 of cells, 401,912 um2 of RAMs) that gives a core of 3,272
+  sites by 277 rows, 1570.56 by 1047.06 um (1.49997:1) at 60.55%. The margins are release 1.3's
+  (21 sites and 3 rows on each side, and a 30 um corridor east of the core), so the die is
+  1620.72 by 1069.74 um, 1,733,749 um2. These figures are frozen: a later synthesis or ECO
+  cannot move them.
+- Line pins go north and add/drop pins south, over the array and west of the RAMs; APB, timing,
+  reset, test and scan pins go west. Their order is release 1.3's.
+- Every input that the design reads, except ``clk`` and ``pclk``, drives one cell, which
+  placement puts at its pin (review finding N1). The views check holds each input pin of the
+  derivative to 0.015 pF (0.030 pF at ``clk`` and ``pclk``): one cell's input and the short wire
+  to it, so that the chip's driver delay into a port wire is never hidden in a lumped load.
+
+The floorplan check and the target check have constants of their own for the derivative (core,
+die, utilization, RAM arrangement and channels), and release 1.3's constants stay as they are.
+Each fails on a bad case of the derivative's.
+
+Macros
+~~~~~~
+
+The six 64x64 RAMs measure 784.48 by 64.36 um and the two 256x32 RAMs 416.64 by 118.78 um. Release
+1.3's column of four pairs with its channels (91, 129, 113 and 57 um) and gaps needs about
+1,075 um, and the core is 1,047 um high, so the column does not fit.
+
+- The two 256x32 state RAMs stand side by side in a row at the foot of the core, flush with its
+  east edge, both MX (pins up), the interpreter's RAM west of the generator's, with a 10 um
+  keep-out between them. Their pin edges lie on a row boundary.
+- A channel of 56.70 um runs over both state RAMs. It is sized by release 1.3's rule (run 010):
+  the larger of the cells that it holds at half density (a register for each RAM net, two delay
+  cells for each input pin) and the tracks that the RAMs' nets need at its mouth, with half as
+  many again for nets between channels.
+- The insert, map and capture pairs stand on that channel in release 1.3's order, each an R0 RAM
+  above an MX one, flush with the core's east edge. The map and capture channels keep release
+  1.3's sizes (128.52 and 113.40 um).
+- The column reaches the top of the core. The rows that remain above the three pairs
+  (105.84 um) go to the insert channel, which is then 196.56 um. Core above the column can be
+  left only westward, and at 60% it took more logic than its tracks could carry (run 034,
+  floorplan 2).
+- The map pair lies near the middle of the core's height, level with the crossbar's select
+  registers west of it; the select registers stand at the map RAMs' pins.
+- Each RAM has a 10 um keep-out on its pinless west side, and the pairs are 15.12 um apart.
+
+Data flow. Line lanes enter at the north pins into the I1 registers of the north strip, and
+add/drop lanes at the south pins into the south strip. The slot store and crossbar form the
+array west of the RAMs, eight bit planes side by side. The pointer engine's capture registers
+take bytes from I2 and write them into the capture pair; the interpreter reads them back and
+keeps each slot's state in the interpreter's state RAM; the generator writes the insert pair and
+its NDF ages into the generator's state RAM. The map pair gives the crossbar its selects each
+valid cycle. Egress bytes leave the crossbar at X, pass E1, and the E2 registers of the north and
+south strips drive the line and add/drop outputs. All RAM nets leave their channel through its
+west mouth, into the pointer engine and map control between the column and the array.
+
+Channels and placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 60% utilization the global placer fills the channels with array logic, whose nets must then
+leave through the channels' mouths, which are sized for the RAMs' own nets (run 032, floorplan 1:
+1,350 nets across 552 tracks at the insert channel's mouth).
+
+- Each of the four channels is a soft placement blockage. Global placement keeps out of it, and
+  legalization, which ignores soft blockages, may put cells there.
+- After the first global placement, every cell on a net of a RAM signal pin is moved into that
+  RAM's channel, over the mean of its pins there, and held while spares, scan stitching and the
+  incremental placement follow. A net with more than eight other cells keeps its cells where the
+  placer put them, and so does a cell with pins in two channels. Legalization then sets the cells
+  in the channel's rows. Hold cells and repair buffers on RAM nets are legalized beside their
+  loads, in the channels.
+- The array then takes the rest of the free core at about 78% before repair. Placement is
+  timing- and routability-driven, at a target density of 0.80.
+
+Congestion
+~~~~~~~~~~
+
+The crossbar and the channels' mouths are the risk. Each floorplan is judged at global placement
+and global route, from the router's congestion report and the picture. Global routing must leave
+no gcell edge over its tracks after hold repair; there is no overflow allowance, unlike the
+metal-only trial's base. The stage figures and congestion of each floorplan are in run 034.
+
+Spares
+~~~~~~
+
+Release 1.3's spare plan and rules hold: 1 to 2% of the cell area, every gate kind and a spare
+flop of each clock within about 200 um of every standard cell. The clusters are placed again for
+this outline by release 1.3's procedure, each at the nearest free place to its aim. The channels'
+soft blockages do not keep clusters out. The spare check runs on the derivative with its bad case.
+
+Clock, scan and grid
+~~~~~~~~~~~~~~~~~~~~
+
+- The clock trees are built as in release 1.3 (fanout 8, buffers every 600 um, buffers only), to
+  a slow-corner aim of 0.135 ns at the register clock pins instead of 0.15 ns, so that the
+  denser layout keeps 10% of sign-off's 150 ps in hand (review finding N2, run 033). The last ECO
+  pass holds the pins to the same aim, times hold at both corners after any change, and fails on
+  a leaf that is already the largest buffer and over the aim (review findings N3 and N4).
+- Scan: release 1.3's chains by clock leaf, 11 chains in ``clk`` and one in ``pclk``; the spare
+  flops that the derivative's clusters add join them.
+- Grid: Metal1 rails, Metal5 and TopMetal1 straps, and Metal5 straps over each RAM, at release
+  1.3's pitches over the new core; static IR drop at most 3% on each rail.
+
+Sign-off
+~~~~~~~~
+
+The derivative's configuration takes the locked limits for the compact outline, release 1.3's
+power goal (at most 38.0 mW) and cell-area goal (at most 775,000 um2), and its own faults, which
+are planted in its own build folder, one of them in its floorplan. CI places the derivative and
+runs its early sign-off and its floorplan check. If 1,750,000 um2 cannot be routed and timed after
+three floorplans, the die-area goal stays listed under ``xc_compact`` with the best figure and
+what limits it, the smallest outline that closed is reported, and no release is named.

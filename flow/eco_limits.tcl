@@ -89,6 +89,8 @@ if {$limits > 0 || [llength $drivers] > 0} {
         set at [lsearch -exact $tree_sizes $master]
         if {$at < 0 || $at == [llength $tree_sizes] - 1} {
             puts "ECO limits: $name ($master) has no larger tree buffer, left as it is"
+            # The compact layout's tree must leave no such leaf (design review N4).
+            if {$layout_name eq "xc_compact"} { error "ECO limits: leaf $name is $master and over the aim" }
             continue
         }
         replace_cell $name [lindex $tree_sizes $at+1]

@@ -13,8 +13,10 @@ read_sdc $func_sdc
 set site_width 0.48
 set row_height 3.78
 if {$layout_name eq "xc_compact"} {
-    set core_width [expr {3272 * $site_width}]
-    set core_height [expr {277 * $row_height}]
+    # COMPACT_CORE ("sites rows") sizes a trial outline; the derivative's own is frozen here.
+    lassign [expr {[info exists ::env(COMPACT_CORE)] ? $::env(COMPACT_CORE) : {3272 277}}] core_sites core_rows
+    set core_width [expr {$core_sites * $site_width}]
+    set core_height [expr {$core_rows * $row_height}]
 } else {
     set core_width 1797.12
     set core_height 1198.26
@@ -198,6 +200,22 @@ if {$layout_name eq "xc_compact"} {
 
 set top [expr {$core_bottom + $core_height / 2 + $map_middle}]
 set top [expr {min($core_top, max($column_floor + $column_height, $top))}]
+
+# In the compact layout the core above the column can only be left westward, through fewer tracks
+# than the logic that the placer put there needed (run 032, floorplan 2). The column is therefore
+# flush with the top of the core, and the rows that it frees widen the insert channel, whose mouth
+# was the most crowded.
+if {$layout_name eq "xc_compact"} {
+    set slack [expr {floor(($core_top - $column_floor - $column_height) / $row_height + 1e-9) * $row_height}]
+    if {$slack > 0} {
+        set entry [lindex $stack 0]
+        lset entry 3 [expr {[lindex $entry 3] + $slack}]
+        lset stack 0 $entry
+        set column_height [expr {$column_height + $slack}]
+        record_setting 1_floorplan channel_insert_widened [format %.2f [lindex $entry 3]]
+    }
+    set top [expr {$column_floor + $column_height}]
+}
 set top [expr {$core_bottom + ceil(($top - $core_bottom) / $row_height - 1e-9) * $row_height}]
 if {$top - $column_height < $column_floor - 1e-6} { error "Floorplan: the macro column ($column_height um) is taller than the core" }
 
@@ -233,6 +251,30 @@ foreach entry $stack {
 }
 if {$y + $pair_gap < $column_floor - 1e-6} { error "Floorplan: the macro column does not fit the core" }
 cut_rows
+
+# CHANNELS OF THE COMPACT LAYOUT
+# At 60% the global placer fills the RAM channels with array logic, whose nets must then leave
+# through the channels' mouths, which are sized for the RAMs' own nets (run 032). Each channel of
+# the compact layout gets a soft blockage: global placement keeps out of it, and legalization,
+# which ignores soft blockages, may put the RAMs' pin cells, hold cells and repair buffers there.
+# Placement moves the pin cells into their channel after global placement.
+if {$layout_name eq "xc_compact"} {
+    set channels {}
+    foreach entry $stack {
+        lassign $entry pair upper lower channel offset
+        set left [microns [lindex [$upper getLocation] 0]]
+        set bottom [expr {[microns [lindex [$lower getLocation] 1]] + [microns [[$lower getMaster] getHeight]]}]
+        set top_edge [microns [lindex [$upper getLocation] 1]]
+        lappend channels [list $pair $left $bottom $core_right $top_edge]
+    }
+    lappend channels [list state $state_row_left $pin_edge $core_right $column_floor]
+    foreach entry $channels {
+        lassign $entry pair left bottom right top_edge
+        set blockage [odb::dbBlockage_create [block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top_edge]]
+        $blockage setSoft
+        record_setting 1_floorplan soft_channel_$pair [format "%.3f %.3f %.3f %.3f" $left $bottom $right $top_edge]
+    }
+}
 
 # Keep-outs between the pairs, whose pinless edges face each other.
 foreach entry [lrange $stack 0 end-1] {

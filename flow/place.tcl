@@ -115,9 +115,68 @@ foreach inst [[block] getInsts] {
 # GLOBAL PLACEMENT
 # Utilization is near 50% after the scan swap, so a target density a little above it keeps the
 # array compact and leaves the channels room.
-set density 0.60
-global_placement -timing_driven -density $density
+#
+# In the compact layout the channels are soft blockages, so the array takes the rest of the free
+# core at about 72%, and the target density is set above that.
+set density [expr {$layout_name eq "xc_compact" ? 0.80 : 0.60}]
+# The compact layout's placement is routability-driven as well, since its array is dense.
+global_placement -timing_driven {*}[expr {$layout_name eq "xc_compact" ? "-routability_driven" : ""}] -density $density
 record_setting 5_place density $density
+
+# PIN CELLS IN THE CHANNELS
+# In the compact layout each cell on a net of a RAM signal pin is moved into that RAM's channel,
+# over the mean of its pins there, and held while spares, scan stitching and the incremental
+# placement follow; legalization then sets it in the channel's rows. A net with more than eight
+# other cells (a shared bus or a reset) keeps its cells where the placer put them, and so does a
+# cell whose RAM pins lie in more than one channel.
+set channel_cells {}
+if {$layout_name eq "xc_compact"} {
+    set channel_boxes {}
+    foreach blockage [[block] getBlockages] {
+        if {![$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set targets {}
+    foreach ram [ram_instances] {
+        foreach iterm [$ram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set others {}
+            foreach other [$net getITerms] {
+                if {![[[$other getInst] getMaster] isBlock]} { lappend others [$other getInst] }
+            }
+            if {![llength $others] || [llength $others] > 8} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} continue
+            set channel -1
+            foreach box $channel_boxes index [lsearch -all $channel_boxes *] {
+                lassign $box x0 y0 x1 y1
+                if {$pin_x >= $x0 && $pin_x <= $x1 && $pin_y >= $y0 - [dbu 10] && $pin_y <= $y1 + [dbu 10]} { set channel $index }
+            }
+            if {$channel < 0} continue
+            foreach inst $others {
+                dict lappend targets [$inst getName] [list $channel $pin_x $pin_y]
+            }
+        }
+    }
+    dict for {name pins} $targets {
+        set inst [[block] findInst $name]
+        if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
+        set channels [lsort -unique [lmap pin $pins {lindex $pin 0}]]
+        if {[llength $channels] != 1} continue
+        lassign [lindex $channel_boxes [lindex $channels 0]] x0 y0 x1 y1
+        set master [$inst getMaster]
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])) - [$master getWidth] / 2}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / double([llength $pins])) - [$master getHeight] / 2}]
+        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend channel_cells $inst
+    }
+    record_setting 5_place channel_cells [llength $channel_cells]
+}
 
 # SPARES
 source flow/spares.tcl
@@ -125,7 +184,58 @@ source flow/spares.tcl
 # SCAN
 source flow/scan_stitch.tcl
 keep_port_buffers
+
+# CORE RESET TREE
+# In the compact layout, repair strung the core reset to the far spare flops through chains of
+# up to 30 buffers, which missed recovery by 0.3 ns at the slow corner. The buffers that placement
+# has put on the reset so far are taken out, and the reset pins hang on a buffer tree of fanout 8
+# built by location, as scan_en's, which repair may resize.
+if {$layout_name eq "xc_compact"} {
+    # The core reset leaves the synchronizer through the test-mode bypass mux.
+    set reset_net ""
+    foreach inst [[block] getInsts] {
+        if {![string match {u_rst_core.u_sync.stage\[1\]*} [string map {\\ {}} [$inst getName]]]} continue
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+                set reset_net [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    if {$reset_net eq ""} { error "Placement: the core reset's bypass mux was not found" }
+    set pins {}
+    set removed 0
+    set pending [list $reset_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {$net ne $reset_net} { $iterm disconnect }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                lappend pending [[$inst findITerm X] getNet]
+                continue
+            }
+            lappend pins [list $iterm {*}[centre $inst]]
+        }
+        if {$net ne $reset_net} {
+            set buffer [[driver_of $net] getInst]
+            foreach iterm [$buffer getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    foreach pin $pins {
+        [lindex $pin 0] disconnect
+    }
+    set reset_buffers [build_tree $reset_net $pins core_reset_tree sg13g2_buf_2 sg13g2_buf_4 8]
+    record_setting 5_place core_reset_tree [format "%s %d pins, %d buffers removed, %d added" [$reset_net getName] [llength $pins] $removed $reset_buffers]
+}
 global_placement -incremental -density $density
+foreach inst $channel_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # INPUT CELLS AT THE PINS
 # A timing view gives the chip each input as a lumped capacitance, so a port wire's resistance

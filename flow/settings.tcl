@@ -36,6 +36,9 @@ proc read_views {{corners slow}} {
 
 # Options that only the installed router takes come from the tools' set-up, as a dictionary of
 # extra arguments by command (LAYOUT_OPTIONS names the file).
+# The clock-slew aim of each layout, which the tree builder and the last ECO pass take.
+source flow/correlation.tcl
+
 set tool_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
     source $::env(LAYOUT_OPTIONS)
@@ -423,4 +426,3 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-source flow/correlation.tcl

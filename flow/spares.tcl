@@ -43,6 +43,8 @@ foreach inst [[block] getInsts] {
     lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 foreach blockage [[block] getBlockages] {
+    # The compact layout's channels are soft blockages, which legalization may fill.
+    if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

@@ -34,7 +34,7 @@ LAYOUTS = {
     "xc_compact": {
         "utilization": 0.60, "utilization_tolerance": 0.01, "aspect_tolerance": 0.005 * ASPECT_RATIO,
         "core": (1570.56, 1047.06), "die": (1620.72, 1069.74), "die_area_um2": 1750000,
-        "column": COLUMN[:3], "state_row": ("u_istate", "u_gstate"),
+        "column": COLUMN[:3], "state_row": ("u_istate", "u_gstate"), "soft_channels": 4,
     },
 }
 PORT_REGISTER_REACH = 150.0
@@ -162,11 +162,16 @@ class Def:
                     self.supply_straps.append((layer, int(width) / self.dbu, int(y_start) / self.dbu))
 
         self.blockages = []
+        self.soft_blockages = []
         section = sections(text, "BLOCKAGES")
         if section is not None:
-            # Partial blockages only cap the density of a channel.
+            # Partial blockages only cap the density of a channel. Soft ones keep global placement
+            # out of a channel, and legalization may put cells there.
             for kind, *rect in re.findall(r"PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section, re.S):
                 if "PARTIAL" in kind:
+                    continue
+                if "SOFT" in kind:
+                    self.soft_blockages.append([int(value) / self.dbu for value in rect])
                     continue
                 self.blockages.append([int(value) / self.dbu for value in rect])
 
@@ -340,6 +345,9 @@ def main():
     result.check(west_keepouts == len(boxes) and halo >= 10.0,
                  f"{west_keepouts} of {len(boxes)} RAMs have a {halo:.0f} um keep-out on their west side")
     result.check(len(layout.blockages) >= len(boxes) + len(target["column"]) - 1, f"{len(layout.blockages)} placement blockages (RAM sides and gaps between pairs)")
+    soft = target.get("soft_channels", 0)
+    if soft:
+        result.check(len(layout.soft_blockages) == soft, f"{len(layout.soft_blockages)} soft blockages over the RAM channels ({soft} expected)")
     intruders = []
     for name, component in layout.components.items():
         if name in rams or component["x"] is None:

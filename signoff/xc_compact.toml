@@ -1,0 +1,37 @@
+# The compact derivative: release 1.3's netlist laid out in the compact outline of the
+# specification's section "Derivative: compact outline", in build/xc_compact.
+include = ["signoff/xc_compact.limits.toml", "signoff/xc.common.toml", "signoff/xc.faults_design.toml", "signoff/xc_compact.faults_flow.toml"]
+design = "design.json"
+
+[vars]
+build = "xc_compact"
+
+# The derivative is laid out from release 1.3's synthesized netlist.
+[files]
+synth = "build/xc/synth.v"
+def = "build/$build/final.def"
+gds = "build/$build/final.gds"
+
+# RELEASE 1.3 GOALS, HELD BY THE DERIVATIVE
+# Release 1.1's power goal, set against release 1.0's 44.0 mW at the workload (commit 7fb611a).
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+# Release 1.0's 764,768 um2 of standard cells plus the spare cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 775000
+
+# The clock gate check is bound onto the kit's gate cells inside the design, which the main bench
+# may not do, so it runs as a bench of its own.
+[[extra_bench]]
+top = "xc_tb"
+files = ["tb/xc_tb.sv", "tb/xc_tb_gate_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=gates"]
+
+# Every session armed with either copy in AIS or LOP on equal pointers and J1 bytes, never ready.
+[[extra_bench]]
+top = "xc_session_state_tb"
+files = ["tests/bench/xc_session_state_tb.sv"]
