@@ -9,6 +9,7 @@ export PDK_ROOT FLOW_HOME
 # Release 1.3's layout is xc; the compact derivative xc_compact has targets of its own below.
 LAYOUT_NAME ?= xc
 BUILD_DIR ?= build/xc
+COMPACT_DIR = build/xc_compact
 SIGNOFF_CONFIG ?= signoff/$(LAYOUT_NAME).toml
 FUNC_SDC = constraints/func.sdc
 NETLIST ?= $(BUILD_DIR)/synth.v
@@ -192,9 +193,9 @@ CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place equiv-bad early \
-	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad compact-early
+	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad check-floorplan-compact-first-bad compact-early
 
-.PHONY: check model-test function-checks check-floorplan-bad check-floorplan-compact-bad signoff signoff-run
+.PHONY: check model-test function-checks check-floorplan-bad check-floorplan-compact-bad check-floorplan-compact-first-bad signoff signoff-run
 
 check:
 	@passed=0; failed=0; \
@@ -223,6 +224,21 @@ check-floorplan-compact-bad: build/xc/5_place.odb
 		&& grep -E "^FAIL die 1847\.28 x 1220\.94 um" build/check-floorplan-compact-bad.log \
 		|| { cat build/check-floorplan-compact-bad.log; echo "the floorplan check failed on the bad case for another reason"; exit 1; }
 	@echo "the floorplan check failed on the compact bad case, as it must"
+
+# The compact layout with its first floorplan's insert pair: the upper insert RAM 105.84 um lower,
+# so that the channel is 90.72 um and free core lies above the column (run 032).
+FLOORPLAN_COMPACT_BAD = build/checks_compact/floorplan_first
+
+check-floorplan-compact-first-bad: $(COMPACT_DIR)/5_place.odb
+	rm -rf $(FLOORPLAN_COMPACT_BAD) && mkdir -p $(FLOORPLAN_COMPACT_BAD)
+	cp $(COMPACT_DIR)/*.settings $(COMPACT_DIR)/5_place.def $(COMPACT_DIR)/scan_chains.txt $(COMPACT_DIR)/scan_first_stages.txt $(FLOORPLAN_COMPACT_BAD)/
+	python3 tests/cases/floorplan_compact_bad/move_ram.py $(FLOORPLAN_COMPACT_BAD)/5_place.def u_ptr_engine.u_ins0.u_macro 105.84
+	@if python3 scripts/check_floorplan.py --layout xc_compact $(FLOORPLAN_COMPACT_BAD) > $(FLOORPLAN_COMPACT_BAD).log 2>&1; then \
+		cat $(FLOORPLAN_COMPACT_BAD).log; echo "the floorplan check passed a bad case"; exit 1; fi
+	@grep -E "^FAIL insert channel 90\.72 um \(196\.56 planned\)" $(FLOORPLAN_COMPACT_BAD).log \
+		&& grep -E "^FAIL column top 948\.88 um" $(FLOORPLAN_COMPACT_BAD).log \
+		|| { cat $(FLOORPLAN_COMPACT_BAD).log; echo "the floorplan check failed on the bad case for another reason"; exit 1; }
+	@echo "the floorplan check failed on the compact layout with its first floorplan's insert pair, as it must"
 
 # The whole sign-off of release 1.3 and the compact derivative from a clean build folder: both
 # layouts and their views, the command on each (side by side), the metal-only trial, and the
@@ -423,18 +439,22 @@ random-start-bad:
 	@echo "the random start bench failed on the bad case, as it must"
 
 check-targets:
-	python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)
+	python3 scripts/check_targets.py --layout $(LAYOUT_NAME) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT)
 
-# A floorplan at 52% utilization, and one whose core is 1.42:1.
+# A floorplan at 52% utilization, and one whose core is 1.42:1 (66% and 1.42:1 for the compact
+# layout).
+TARGETS_BAD = tests/cases/targets_bad$(if $(filter xc_compact,$(LAYOUT_NAME)),_compact)
+TARGETS_BAD_CORE = tests/cases/targets_bad$(if $(filter xc_compact,$(LAYOUT_NAME)),_compact)_core
+
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
-		--floorplan-settings tests/cases/targets_bad/1_floorplan.settings > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
+	@if python3 scripts/check_targets.py --layout $(LAYOUT_NAME) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--floorplan-settings $(TARGETS_BAD)/1_floorplan.settings > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
 		cat $(CHECKS_DIR)/targets_bad.log; echo "the target check passed a bad case"; exit 1; fi
 	@grep "^FAIL floorplan utilization" $(CHECKS_DIR)/targets_bad.log \
 		|| { cat $(CHECKS_DIR)/targets_bad.log; echo "the target check failed on the bad case for another reason"; exit 1; }
-	@if python3 scripts/check_targets.py --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
-		--floorplan-settings tests/cases/targets_bad_core/1_floorplan.settings > $(CHECKS_DIR)/targets_bad_core.log 2>&1; then \
+	@if python3 scripts/check_targets.py --layout $(LAYOUT_NAME) --build $(BUILD_DIR) --report $(SIGNOFF_REPORT) \
+		--floorplan-settings $(TARGETS_BAD_CORE)/1_floorplan.settings > $(CHECKS_DIR)/targets_bad_core.log 2>&1; then \
 		cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check passed a bad case"; exit 1; fi
 	@grep "^FAIL core outline" $(CHECKS_DIR)/targets_bad_core.log \
 		|| { cat $(CHECKS_DIR)/targets_bad_core.log; echo "the target check failed on the bad case for another reason"; exit 1; }
@@ -504,7 +524,6 @@ include trial/trial.mk
 # xc_compact is laid out from release 1.3's synthesized netlist in a build folder of its own, and
 # each of its targets is the same target of release 1.3 run there (make compact-place,
 # make compact-gds, make compact-views and so on).
-COMPACT_DIR = build/xc_compact
 compact = $(MAKE) --no-print-directory LAYOUT_NAME=xc_compact BUILD_DIR=$(COMPACT_DIR) NETLIST=$(COMPACT_DIR)/synth.v \
 	CHECKS_DIR=build/checks_compact EXTRA_LAYOUT=$(COMPACT_DIR) \
 	PICTURE_PREFIX=layout_compact
@@ -564,7 +583,7 @@ doc/$(PICTURE_PREFIX)_spares.png: $(BUILD_DIR)/final.def scripts/layout_picture.
 # Sign-off's timing checks run on the final layout, then the router's timer reads the flow's own
 # extraction and the open timer sign-off's parasitics, one corner a session. The table compares
 # slack, the top clock pins' transition and the largest nets' capacitance.
-CORRELATION_CONFIG ?= signoff/xc.toml
+CORRELATION_CONFIG ?= $(SIGNOFF_CONFIG)
 CORRELATION_DIR ?= $(BUILD_DIR)/correlation
 CORRELATION_SIGNOFF ?= build/signoff/correlation-$(notdir $(BUILD_DIR))
 CORRELATION_BAD_DIR = $(CORRELATION_DIR)-bad

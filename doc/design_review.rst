@@ -349,8 +349,8 @@ Release 1.3 makes release 1.2's function the sources and adds spare cells and a
 metal-programmable version. Its findings come from two readings: one of release 1.2 as released
 (M1 to M8), and one of the spare plan by a reviewer with no part in it, from the requirements and
 the plan alone (S1 to S6). Rows N1 to N3, N5 and N6 come from a later reading of release 1.3
-as released. N5 and N6 each have a bench of their own outside the main testbench, and N4, on the
-compact layout's clock tree, waits for that layout's tree.
+as released. N5 and N6 each have a bench of their own outside the main testbench, and N4 concerns
+the compact layout's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +517,148 @@ compact layout's clock tree, waits for that layout's tree.
        its own, both read-only, and a miss stops the pass. Release 1.3's final DEF is unchanged.
      - ECO rebuild of release 1.3 (hold 0.194 ns slow, 0.066 ns fast); ``make eco-limits-bad``
        with a 1 ns floor stops on both corners.
+   * - N4
+     - minor
+     - A leaf already at ``sg13g2_buf_16`` stays over the slow aim (0.163 ns) in release 1.3, since
+       the last ECO pass has no larger buffer to give it.
+     - The compact layout's tree is built to its own aim of 0.135 ns (the tree builder's slew
+       bound), and in that layout the last pass stops on a leaf that is the largest buffer and
+       still over the aim.
+     - ``make compact-gds``: the last pass upsized 28 to 50 smaller leaves and met no
+       ``sg13g2_buf_16`` leaf over the aim (run 034). No bad case forces such a leaf.
+
+Compact derivative
+------------------
+
+Rows L1 to L5 come from one reading of the compact derivative's targets. Rows D1 to D10 come from
+one reviewer with no part in the plan, who read the specification's section "Derivative: compact
+outline" against the requirements, release 1.3's records and the locked limits, and stopped at
+five serious faults. The reading was made after floorplans 1 and 2 had been tried, and before
+the derivative's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - A die-area goal missed after three floorplans and listed as pending makes ``--release``
+       fail, so no release could be named with it open. The same holds for a listed bench miss.
+     - A missed goal stops the derivative at SIGNOFF OPEN with that row alone. The frame-cut miss
+       (N5) stays outside the sign-off benches and CI, with its own target.
+     - The derivative's third floorplan met the goal; its recorded run and ``--release`` on both
+       layouts (runs/signoff.csv)
+   * - L2
+     - serious
+     - A pin bound near one cell's input fails release 1.3's unchanged layout (``sys_frame``
+       0.171 pF), and one that release 1.3 meets accepts long port wires on the derivative.
+     - Bounds by layout: release 1.3 held to its run 031 figures, the derivative to 0.015 pF
+       (0.030 pF at the clock pins) with one cell or root buffer at each input pin.
+     - ``make check-views``, ``make compact-check-views`` and ``check-views-bad``
+   * - L3
+     - serious
+     - The derivative's outline had no tolerances, and the checks, faults and CI were wired to
+       release 1.3's constants and build folder, so a wider floorplan or a check of the wrong
+       layout would pass.
+     - Core 1.5:1 within 0.5%, 60% within a point, die frozen; the floorplan and target checks
+       take ``--layout``; the derivative's faults are planted in ``build/xc_compact``.
+     - ``make compact-check-floorplan``, ``check-floorplan-compact-bad``,
+       ``check-floorplan-compact-first-bad``, ``make compact-check-targets`` and its bad cases;
+       the faults of ``signoff/xc_compact.toml``
+   * - L4
+     - serious
+     - The lock's pending row ``*`` also takes rows under ``xc`` and ``xc-trial``, so either could
+       end SIGNOFF OPEN with exit 0 and pass.
+     - ``signoff/pending`` stays empty, and each run counts by its verdict line.
+     - ``SIGNOFF PASS`` lines for ``xc``, ``xc-trial`` and ``xc_compact``; ``--release`` on ``xc``
+       and ``xc_compact``
+   * - L5
+     - serious
+     - Correcting the flow's extraction or aim for run 031's gap changes release 1.3's repair
+       and DEF, and a table taken at 46% says little about 60%.
+     - The 0.135 ns aim is a setting of the derivative alone; release 1.3 keeps 0.15 ns. The
+       table is repeated on the derivative's final DEF.
+     - Release 1.3's rebuilt DEF hash; ``make correlation`` and ``make compact-correlation``
+       (runs 033 and 034)
+   * - D1
+     - serious
+     - The floorplan check held each channel only to 20 um and counted four soft blockages, so
+       run 032's first floorplan (insert channel 90.72 um, 109.5 um of free core above the
+       column), which failed global routing, would pass with soft blockages added.
+     - The check holds each channel to its planned width, the column's top to the core's top
+       row, and each soft blockage to its channel's box.
+     - ``make compact-check-floorplan``; ``check-floorplan-compact-first-bad`` (the derivative with
+       its first insert pair) fails on the channel and the column top
+   * - D2
+     - serious
+     - Release 1.3 gained about 95,000 um2 of cells after placement. On the array's 78% at
+       placement that gives about 90%, and legalization, which ignores soft blockages, would put
+       the overflow into the channels, while the check's 75% bound over the whole core passes.
+     - Judged at global and detailed routing rather than by a new bound. The array's density and
+       the cells in the channels on the final layout are in run 034.
+     - ``make compact-route`` (no gcell edge over its tracks after hold repair) and
+       ``make compact-droute`` (0 violations). No density check with a bad case was added.
+   * - D3
+     - serious
+     - The 0.135 ns aim rests on ratios seen only at 46%, and the plan had no table on the
+       derivative's final DEF, so a pin the flow reads at 0.134 ns could read 150 ps at sign-off.
+     - The table is repeated on the derivative's final DEF with its own configuration, with the
+       bound of run 033 (clock pins within 5%).
+     - ``make compact-correlation`` (run 034) and ``correlation-bad``
+   * - D4
+     - serious
+     - CI places the derivative but proves nothing about its netlist, and its placement rebuilds
+       the core reset tree, which the plan did not state. A reset pin left off the tree would pass
+       CI.
+     - The plan states the reset tree. Sign-off's ``structure``, ``equiv`` and recovery slack
+       judge the derivative's final netlist.
+     - The derivative's whole sign-off run. CI's early run judges the placed layout's structure
+       and constraints; no equivalence proof of the derivative's placed netlist was added to CI.
+   * - D5
+     - serious
+     - The fallback reports the smallest outline that closed, but the outline is frozen in the
+       floorplan and its check, and "three floorplans" named no attempts; the plan cited a run
+       record that did not yet exist.
+     - The plan names the three floorplans (run 032's and run 034's two). The third closed at the
+       frozen outline, so no fallback outline was built.
+     - Runs 032 and 034; ``make compact-check-floorplan``
+   * - D6
+     - moderate
+     - ``clk`` and ``pclk`` had no cell at the pin, yet were held to 0.030 pF. The first closed
+       layout gave 0.041 and 0.068 pF, and the APB inputs up to 0.054 pF, since legalization moved
+       their cells up to 170 um from the pins.
+     - A buf_8 root buffer at each clock pin, and every input cell set on a legal site at its pin
+       and fixed there.
+     - ``make compact-check-views`` and ``check-views-bad``
+   * - D7
+     - moderate
+     - The last pass stops on a ``sg13g2_buf_16`` leaf over 0.135 ns, and no earlier step prevents
+       one; release 1.3's layout has 379 clock pins over 0.135 ns (run 033).
+     - The tree is built to the 0.135 ns aim. Splitting such a leaf at the tree stage was not
+       added, and the stop stays as the check.
+     - ``make compact-gds`` (no such leaf, run 034). No bad case forces one.
+   * - D8
+     - moderate
+     - The plan named no hand-off for the derivative and did not require ``SIGNOFF PASS``.
+     - The integration notes give the derivative's views, pin loads, clock arrivals and outline;
+       its runs count by the verdict line (L4).
+     - ``make compact-views compact-check-views``; the recorded run and ``--release``
+   * - D9
+     - minor
+     - The spare rule as worded asked for a ``pclk`` spare flop near every standard cell, and grid
+       clusters may sit in the channels.
+     - The plan cites release 1.3's rule. Clusters may stand in the channels, which legalization
+       fills with RAM pin cells only.
+     - ``make compact-check-spares`` and ``check-spares-bad``
+   * - D10
+     - minor
+     - The 0.5% tolerance covers the core only, since the die is 1.515:1, and no check holds the
+       pin order.
+     - The plan says the ratio is the core's. Pin sides are checked; the order is the pin stage's,
+       which both layouts share, and is not checked.
+     - ``make compact-check-floorplan`` (pin sides)

@@ -826,7 +826,8 @@ Outline and pins
 
 This is the derivative's form of requirement 4's outline item:
 
-- The core is a landscape rectangle of 1.5:1 within 0.5%, and utilization (synthesized
+- The core (not the die, which the margins make 1.515:1) is a landscape rectangle of 1.5:1
+  within 0.5%, and utilization (synthesized
   standard-cell area plus macro area, over the core) is 60% within 1 point at the floorplan.
 - On release 1.3's netlist (593,859 um2 of cells, 401,912 um2 of RAMs) that gives a core of 3,272
   sites by 277 rows, 1570.56 by 1047.06 um (1.49997:1) at 60.55%. The margins are release 1.3's
@@ -835,8 +836,9 @@ This is the derivative's form of requirement 4's outline item:
   cannot move them.
 - Line pins go north and add/drop pins south, over the array and west of the RAMs; APB, timing,
   reset, test and scan pins go west. Their order is release 1.3's.
-- Every input that the design reads, except ``clk`` and ``pclk``, drives one cell, which
-  placement puts at its pin (review finding N1). The views check holds each input pin of the
+- Every input that the design reads drives one cell, which placement sets on a legal site at its
+  pin and fixes there (review finding N1). ``clk`` and ``pclk`` drive a buf_8 root buffer at the
+  pin, from which the tree is built. The views check holds each input pin of the
   derivative to 0.015 pF (0.030 pF at ``clk`` and ``pclk``): one cell's input and the short wire
   to it, so that the chip's driver delay into a port wire is never hidden in a lumped load.
 
@@ -864,7 +866,8 @@ The six 64x64 RAMs measure 784.48 by 64.36 um and the two 256x32 RAMs 416.64 by 
 - The column reaches the top of the core. The rows that remain above the three pairs
   (105.84 um) go to the insert channel, which is then 196.56 um. Core above the column can be
   left only westward, and at 60% it took more logic than its tracks could carry (run 034,
-  floorplan 2).
+  floorplan 2). The floorplan check holds each channel to its planned width and the column's
+  top to the core's top row.
 - The map pair lies near the middle of the core's height, level with the crossbar's select
   registers west of it; the select registers stand at the map RAMs' pins.
 - Each RAM has a 10 um keep-out on its pinless west side, and the pairs are 15.12 um apart.
@@ -896,6 +899,12 @@ leave through the channels' mouths, which are sized for the RAMs' own nets (run 
   loads, in the channels.
 - The array then takes the rest of the free core at about 78% before repair. Placement is
   timing- and routability-driven, at a target density of 0.80.
+- The core reset leaves its synchronizer through the test-mode bypass mux and reaches about
+  5,650 reset pins. In the compact layout, repair strung it to the far spare flops through chains
+  of up to 30 buffers, which missed recovery by 0.34 ns at the slow corner. After scan stitching
+  the buffers that placement had put on it are taken out, and the pins hang on a buffer tree of
+  fanout 8 built by location (buf_2 leaves, buf_4 above), as ``scan_en``'s. Repair may resize it.
+  Sign-off's ``structure``, ``equiv`` and recovery slack cover it.
 
 Congestion
 ~~~~~~~~~~
@@ -908,8 +917,9 @@ metal-only trial's base. The stage figures and congestion of each floorplan are 
 Spares
 ~~~~~~
 
-Release 1.3's spare plan and rules hold: 1 to 2% of the cell area, every gate kind and a spare
-flop of each clock within about 200 um of every standard cell. The clusters are placed again for
+Release 1.3's spare plan and rules hold (section "Release 1.3: spare cells and a
+metal-programmable version"): 1 to 2% of the cell area, and every standard cell within about
+200 um of each gate kind and of a spare flop. The clusters are placed again for
 this outline by release 1.3's procedure, each at the nearest free place to its aim. The channels'
 soft blockages do not keep clusters out. The spare check runs on the derivative with its bad case.
 
@@ -934,4 +944,8 @@ power goal (at most 38.0 mW) and cell-area goal (at most 775,000 um2), and its o
 are planted in its own build folder, one of them in its floorplan. CI places the derivative and
 runs its early sign-off and its floorplan check. If 1,750,000 um2 cannot be routed and timed after
 three floorplans, the die-area goal stays listed under ``xc_compact`` with the best figure and
-what limits it, the smallest outline that closed is reported, and no release is named.
+what limits it, the smallest outline that closed is reported, and no release is named. The three
+floorplans are run 032's (the stacked pairs under free core, with the channels open to the
+placer) and run 034's two (soft channel blockages, then the column at the core's top). The third
+routed and timed at the frozen outline. The derivative's views and their notes are in the
+integration notes, and its runs count only by their verdict line.

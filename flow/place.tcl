@@ -240,12 +240,31 @@ foreach inst $channel_cells {
 # INPUT CELLS AT THE PINS
 # A timing view gives the chip each input as a lumped capacitance, so a port wire's resistance
 # and the chip driver's delay into it are lost (the scan_en views miss of release 1.3). In the
-# compact layout every input that is read, but the two clocks, drives one cell, which is moved to
-# its pin here and legalized with the rest. The clock pins are not yet treated.
+# compact layout every input that is read drives one cell, set on a legal site at its pin and
+# fixed there, since legalization in the crowded edge rows moved some 170 um away. The clocks
+# get a root buffer at the pin, which the tree hangs from.
+proc row_orient_at {y} {
+    foreach row [[block] getRows] {
+        if {[[$row getBBox] yMin] == $y} { return [$row getOrient] }
+    }
+    error "Placement: no row at [microns $y] um"
+}
 if {$layout_name eq "xc_compact"} {
+    foreach clock {clk pclk} {
+        insert_buffer -net $clock -buffer_cell sg13g2_buf_8 -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+    }
+    set taken {}
+    foreach inst [[block] getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set site [dbu 0.48]
+    set row [dbu 3.78]
     set moved 0
     foreach port [[block] getBTerms] {
-        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk}} continue
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} continue
         set net [$port getNet]
         if {$net eq "NULL"} continue
         set sinks [$net getITerms]
@@ -254,11 +273,34 @@ if {$layout_name eq "xc_compact"} {
         set inst [[lindex $sinks 0] getInst]
         set pin_box [[lindex [$port getBPins] 0] getBBox]
         set master [$inst getMaster]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set width [$master getWidth]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax] - $row) / 2}]
+        set x [expr {[$core xMin] + round(double(min(max($x, [$core xMin]), [$core xMax] - $width) - [$core xMin]) / $site) * $site}]
+        set y [expr {[$core yMin] + round(double(min(max($y, [$core yMin]), [$core yMax] - $row) - [$core yMin]) / $row) * $row}]
+        # Along the edge to the nearest free place.
+        set west [expr {[$pin_box xMax] <= [$core xMin]}]
+        set placed 0
+        for {set step 0} {$step < 80 && !$placed} {incr step} {
+            set offset [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1) * ($west ? $row : $width + $site)}]
+            set x0 [expr {$west ? $x : $x + $offset}]
+            set y0 [expr {$west ? $y + $offset : $y}]
+            set clash 0
+            foreach box $taken {
+                lassign $box left bottom right top
+                if {$x0 < $right && $left < $x0 + $width && $y0 < $top && $bottom < $y0 + $row} { set clash 1; break }
+            }
+            if {$clash} continue
+            set x $x0
+            set y $y0
+            set placed 1
+        }
+        if {!$placed} { error "Placement: no free site at the pin of [$port getName]" }
+        lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $row}]]
+        $inst setOrient [row_orient_at $y]
         $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
         incr moved
     }
     record_setting 5_place input_cells_at_pins $moved

@@ -35,6 +35,7 @@ LAYOUTS = {
         "utilization": 0.60, "utilization_tolerance": 0.01, "aspect_tolerance": 0.005 * ASPECT_RATIO,
         "core": (1570.56, 1047.06), "die": (1620.72, 1069.74), "die_area_um2": 1750000,
         "column": COLUMN[:3], "state_row": ("u_istate", "u_gstate"), "soft_channels": 4,
+        "channels": {"insert": 196.56, "map": 128.52, "capture": 113.40}, "column_at_top": True,
     },
 }
 PORT_REGISTER_REACH = 150.0
@@ -273,6 +274,7 @@ def main():
     halo = float(settings["west_halo"])
     boxes = {}
     order = []
+    channel_boxes = {}
     for pair, upper_key, lower_key in target["column"]:
         members = []
         for key, orient in ((upper_key, "N"), (lower_key, "FS")):
@@ -295,6 +297,10 @@ def main():
         if len(members) == 2:
             channel = members[0][1] - members[1][3]
             result.check(channel >= 20.0, f"{pair} pair faces across a channel of {channel:.1f} um")
+            planned = target.get("channels", {}).get(pair)
+            if planned is not None:
+                result.check(abs(channel - planned) < 0.01, f"{pair} channel {channel:.2f} um ({planned:.2f} planned)")
+                channel_boxes[pair] = (members[0][0], members[1][3], core[2], members[0][1])
             if pair == "map":
                 offset = (members[0][1] + members[1][3]) / 2 - (core[1] + core_height / 2)
                 result.check(abs(offset) <= 0.15 * core_height,
@@ -303,6 +309,10 @@ def main():
     ranked = [name for _, name in sorted(order, reverse=True)]
     in_order = all(f"{key}." in name for key, name in zip(expected, ranked)) and len(ranked) == len(expected)
     result.check(in_order, f"column order from north: {', '.join(pair[0] for pair in target['column'])} pairs")
+    if target.get("column_at_top") and boxes:
+        column_top = max(box[3] for box in boxes.values())
+        result.check(column_top >= core[3] - ROW_HEIGHT - 1e-6,
+                     f"column top {column_top:.2f} um within a row of the core top {core[3]:.2f} um (no free core above it)")
 
     # STATE ROW
     array_right = column_left
@@ -332,6 +342,8 @@ def main():
             channel = floor - max(box[3] for box in row)
             result.check(channel >= 20.0, f"state row faces the column across a channel of {channel:.1f} um")
             array_right = min(column_left, row[0][0])
+            if target.get("soft_channels"):
+                channel_boxes["state"] = (row[0][0], max(box[3] for box in row), core[2], floor)
     clashes = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     result.check(not clashes, f"RAMs overlap nothing ({len(clashes)} overlaps)")
 
@@ -348,6 +360,11 @@ def main():
     soft = target.get("soft_channels", 0)
     if soft:
         result.check(len(layout.soft_blockages) == soft, f"{len(layout.soft_blockages)} soft blockages over the RAM channels ({soft} expected)")
+        for pair, box in channel_boxes.items():
+            # The state channel's blockage ends on the row boundary below the column's foot.
+            covered = any(abs(block[0] - box[0]) < 0.01 and abs(block[1] - box[1]) < 0.01 and abs(block[2] - box[2]) < 0.01
+                          and box[3] - ROW_HEIGHT - 1e-6 <= block[3] <= box[3] + 0.01 for block in layout.soft_blockages)
+            result.check(covered, f"{pair} channel ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) is a soft blockage")
     intruders = []
     for name, component in layout.components.items():
         if name in rams or component["x"] is None:

@@ -6,12 +6,14 @@ import os
 import re
 import sys
 
-UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.005
-DIE_UM = (1847.28, 1220.94)  # frozen outline
-CORE_UM = (1797.12, 1198.26)
+# Each layout's starting utilization and frozen outline
+LAYOUTS = {
+    "xc": {"utilization_pct": 46.0, "die_um": (1847.28, 1220.94), "core_um": (1797.12, 1198.26)},
+    "xc_compact": {"utilization_pct": 60.0, "die_um": (1620.72, 1069.74), "core_um": (1570.56, 1047.06)},
+}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 STRAP_LAYERS = ["Metal5", "TopMetal1"]
 CHIP_LAYER = "TopMetal2"
@@ -173,7 +175,13 @@ def main():
     parser.add_argument("--build", default="build/xc", help="layout build folder (final.def, scan_chains.txt, settings)")
     parser.add_argument("--report", default="build/signoff/xc/report.json", help="report.json of a whole sign-off run")
     parser.add_argument("--floorplan-settings", help="default: BUILD/1_floorplan.settings")
+    parser.add_argument("--layout", default="xc", choices=sorted(LAYOUTS), help="the layout whose targets apply")
     arguments = parser.parse_args()
+    target = LAYOUTS[arguments.layout]
+    UTILIZATION_PCT = target["utilization_pct"]
+    DIE_UM = target["die_um"]
+    CORE_UM = target["core_um"]
+    print(f"layout {arguments.layout}")
 
     pdk = os.environ.get("PDK_ROOT")
     flow = os.environ.get("FLOW_HOME")
