@@ -69,19 +69,12 @@ if {$setup_wanted || $hold < $hold_margin || $limits > 0} {
     repair_timing -hold -hold_margin $hold_margin
 
     # LEGAL PLACES
-    # Cells that kept their master are locked, so that only new and resized cells move.
-    set locked {}
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    set label ECO
+    lassign [legalize_changed $masters] farthest farthest_name
+    puts [format "%s: legalization moved %s by %.1f um at most" $label $farthest_name $farthest]
+    record_setting $to farthest_move_um [format %.1f $farthest]
+    if {$layout_name eq "xc_compact" && $farthest > 50.0} {
+        error [format "%s: legalization moved %s by %.1f um" $label $farthest_name $farthest]
     }
 
     # WIRES OF CHANGED NETS

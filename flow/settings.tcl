@@ -206,6 +206,45 @@ proc record_setting {stage name value} {
     close $file
 }
 
+# Legal places after an ECO's edits. Cells that kept their master are locked, so that only new
+# and resized cells move. The compact layout locks none: in its dense rows a resized leaf buffer
+# found its nearest free site 430 um away (0.26 ns at its clock pins). Returns legalization's
+# farthest move of a cell, as "distance name".
+proc legalize_changed {masters} {
+    global layout_name
+    set places {}
+    foreach inst [[block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {$layout_name eq "xc_compact" || ![dict exists $masters $name]
+                || [dict get $masters $name] ne [[$inst getMaster] getName]
+                || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set farthest 0
+    set farthest_name ""
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} continue
+        lassign [dict get $places $name] x0 y0
+        lassign [$inst getLocation] x y
+        set moved [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$moved > $farthest} {
+            set farthest $moved
+            set farthest_name $name
+        }
+    }
+    list [microns $farthest] $farthest_name
+}
+
 proc block {} { ord::get_db_block }
 proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
 proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
