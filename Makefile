@@ -241,19 +241,20 @@ check-floorplan-compact-first-bad: $(COMPACT_DIR)/5_place.odb
 	@echo "the floorplan check failed on the compact layout with its first floorplan's insert pair, as it must"
 
 # The whole sign-off of release 1.3 and the compact derivative from a clean build folder: both
-# layouts and their views, the command on each (side by side), the metal-only trial, and the
+# layouts and their views, the command on each with the release bars (side by side), the
+# metal-only trial, and the
 # project's own scripts on both layouts. These run last and all of them, so that one miss hides
 # none of the others.
 signoff:
 	rm -rf $(BUILD_DIR) $(COMPACT_DIR) $(REF_DIR) $(CHECKS_DIR) build/checks_compact
 	$(MAKE) gds views
 	$(MAKE) compact-gds compact-views
-	$(MAKE) -j 2 signoff-run compact-signoff-run CHECK_THREADS=7
+	$(MAKE) -j 2 signoff-run compact-signoff-run CHECK_THREADS=7 SIGNOFF_FLAGS=--release
 	$(MAKE) trial
 	$(MAKE) -k project-checks compact-project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --out build/signoff/$(LAYOUT_NAME)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out build/signoff/$(LAYOUT_NAME)
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with its own corner and mode alone, the functional
