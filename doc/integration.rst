@@ -733,3 +733,32 @@ The clusters of release 1.3's layout, as its spare stage wrote them (generated b
 - grid: 1 flop, 2 nand2, 1 nand3, 1 nand4, 2 nor2, 1 nor3, 1 nor4, 1 a21o, 1 a22oi, 1 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
 - control: 2 flop, 3 nand2, 2 nand3, 4 nand4, 3 nor2, 1 nor3, 1 nor4, 2 a21o, 4 a22oi, 2 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
 - session: 2 nand2, 2 nand3, 1 nand4, 1 nor2, 1 a21o, 1 a22oi, 1 inv, 1 antenna, with their tie cells
+
+Compact derivative
+------------------
+
+``xc_compact`` is release 1.3's netlist in a smaller outline, for a chip whose floorplan gives the
+block at most 1,750,000 um2. Function, ``ID`` (0x0103), ports, clocks, modes, budgets and views
+are release 1.3's, so both layouts read the same ``ID`` and take the same software. Everything
+above holds for it except the figures in this section, which come from its recorded sign-off run
+and its views (run 034). ``make compact-views`` writes the same set of views into
+``build/xc_compact/views/``, and ``make compact-check-views`` holds them to its sign-off run.
+
+- Outline. The die is 1620.72 x 1069.74 um (1,733,749 um2), origin at the lower left corner. The
+  core starts at (10.08, 11.34) um and is 1570.56 x 1047.06 um. Pins are on the same edges and in
+  the same order as release 1.3's, at places of their own, which the LEF gives. The east edge has
+  no pins; the RAM column and the two state RAMs fill the core's east half.
+- Placement rules are release 1.3's: any orientation but a turn by 90 degrees, 10 um clear of the
+  edges, the chip's fill over the block, TopMetal1 blocked over it, TopMetal2 free.
+- Supply. 21 ``VDD`` and 21 ``VSS`` straps on TopMetal1, 2.2 um wide, from y = 11.12 um to
+  y = 1058.62 um, ``VDD`` centred at x = 61.48 + 75.6 k um and ``VSS`` at x = 23.68 + 75.6 k um,
+  for k = 0 to 20. The chip's TopMetal2 grid crosses and joins every strap.
+- Clock arrivals. The mean insertion from the clock pin to the registers is 1.554 ns (slow) and
+  0.641 ns (fast) for ``clk``, and 0.592 and 0.247 ns for ``pclk``. A chip balanced to release
+  1.3's arrivals (1.671 and 0.716 ns for ``clk``) must balance again to these. Port budgets count
+  from the mean arrival as for release 1.3.
+- Input pin loads. Every input that is read, the clocks included, drives one cell on a site at its
+  pin: a port buffer, or a buf_8 root buffer at ``clk`` and ``pclk``. No input pin exceeds
+  0.0129 pF in the views (``apb_addr[7]``), and the views check holds each to 0.015 pF and the
+  clock pins to 0.030 pF, so the lumped load of a view stands for the chip's driver delay and no
+  port wire needs the treatment of release 1.3's pins above.

@@ -931,6 +931,9 @@ Clock, scan and grid
   denser layout keeps 10% of sign-off's 150 ps in hand (review finding N2, run 033). The last ECO
   pass holds the pins to the same aim, times hold at both corners after any change, and fails on
   a leaf that is already the largest buffer and over the aim (review findings N3 and N4).
+- The ECO stages legalize with no cell locked, since in the dense rows a resized cell with locked
+  neighbours could land hundreds of microns away, and they stop when legalization moves a cell
+  more than 50 um.
 - Scan: release 1.3's chains by clock leaf, 11 chains in ``clk`` and one in ``pclk``; the spare
   flops that the derivative's clusters add join them.
 - Grid: Metal1 rails, Metal5 and TopMetal1 straps, and Metal5 straps over each RAM, at release

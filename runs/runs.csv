@@ -77,3 +77,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,2026-12-22,signoff,0.440,0.000,0.082,0,0,770053,release 1.3 recorded run with the last ECO pass: SIGNOFF PASS 30 checks; 26.03 mW; 20 of 20 faults; release run 31 passed; clean-clone make signoff exit 0
 032,2026-12-22,place,0.873,0.000,,,,1140039,xc_compact floorplan 1: placed at 60.6%; global route failed with congestion in the insert channel (1350 nets across 552 tracks)
 033,2026-12-22,correlation,0.382,0.000,0.066,,,,flow's timer and extraction against sign-off on release 1.3's final DEF: clock pins within +2.5% at each corner; setup -59 ps at slow; hold -16 ps at fast
+034,2026-12-22,route,,,,1687,,,xc_compact floorplan 2: soft channel blockages with the RAM pin cells moved in; global route failed at the free core above the column (1047 nets across 514 tracks; 1687 gcell edges short)
+034,2026-12-22,route,0.587,0.000,0.051,0,,1159150,xc_compact floorplan 3: column at the core top and the insert channel widened to 196.56 um; no gcell edge short of tracks after hold repair
+034,2026-12-22,final,0.171,0.000,0.028,0,0,,xc_compact floorplan 3 closed in the flow at 1733749 um2 of die: core reset tree; clock pins and input cells at the pins; ECO legalization unlocked

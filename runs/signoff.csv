@@ -37,3 +37,22 @@ xc-trial,setup_slack_ns,0.224006
 xc-trial,synth_cells,38721
 xc-trial,timed_endpoints,36306
 xc-trial,wire_length_um,3.97218e+06
+xc_compact,bench_bytes_per_valid_cycle,12
+xc_compact,bench_cycles,146790
+xc_compact,bench_latency_extra_cycles,5
+xc_compact,bench_sessions_per_commit,16
+xc_compact,bench_workload_from_ns,891908
+xc_compact,bench_workload_to_ns,1.07862e+06
+xc_compact,cell_area_um2,762701
+xc_compact,core_area_um2,1.64447e+06
+xc_compact,die_area_um2,1.73375e+06
+xc_compact,excepted_endpoints,11708
+xc_compact,exceptions,16
+xc_compact,hold_slack_ns,0.028614
+xc_compact,max_delays_ns,25
+xc_compact,period_ns,7.3486
+xc_compact,power_mw,25.2373
+xc_compact,setup_slack_ns,0.266408
+xc_compact,synth_cells,38721
+xc_compact,timed_endpoints,36310
+xc_compact,wire_length_um,3.37279e+06

@@ -151,7 +151,8 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
 | `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, every bench run on the RTL from four random start states, target check, views check and spare check, each with its bad case |
 | `make check-spares` | the spare cells of the final layout against the plan in `flow/spare_plan.csv` |
-| `make signoff` | release 1.3's whole sign-off from a clean build folder: the layout and its views, the sign-off run of `signoff/xc.toml`, the project's own scripts and the proofs, and `make trial` |
+| `make signoff` | the whole sign-off of both layouts from a clean build folder: release 1.3's layout and the compact derivative's with their views, the release runs of `signoff/xc.toml` and `signoff/xc_compact.toml`, `make trial`, the project's own scripts on both layouts, the sky130 reference and the proofs |
+| `make compact-TARGET` | any layout or check target above for the compact derivative, in `build/xc_compact` from release 1.3's netlist (`make compact-gds compact-views`, `make compact-project-checks`, `make compact-signoff-run`) |
 | `make trial` | the metal-only trial from clean folders: base of release 1.1's function on the spare plan, target synthesis and its proof, the patch on spares with its bad case, the metal stage and its timing with their bad cases, GDS, sign-off run of `signoff/xc-trial.toml`, proof of the routed netlist and the scan shift |
 | `make extra-drc strict-antenna EXTRA_LAYOUT=build/NAME` | the kit's extra DRC rules through the sign-off command, and the stricter copy of the kit's antenna deck, on a layout folder |
 | `make picture-routed picture-spares` | the pictures of the routed layout and of its spare clusters |
@@ -173,28 +174,24 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- The compact derivative fails global routing in its insert channel, which the placer fills with
-  array logic at 60% (run 032). Its routing, closure, `signoff/xc_compact.toml`, faults, views and
-  project checks, and its early sign-off run in CI, are still to come. The clock pins `clk` and
-  `pclk` do not yet drive one cell at the pin.
 - A `sys_frame` cut in the generator's writing pass, or at t = 1 of group 272, leaves an NDF age on
   the moved slot that holds the commit back three frames, and with `COMMIT_TIMEOUT` at 0 the commit
   is taken at the timeout with that slot left behind (review row N5). `make bench-frame-cut` fails
   on three of its seven cases. It is a listed miss, outside `make check` and the sign-off benches,
   and the RTL is unchanged.
-- The views check bounds each input pin's capacitance by layout, the last ECO pass times hold at
-  both corners and stops on a miss, and the flow's timing was compared with sign-off's on release
-  1.3's final DEF (review rows N1 to N3, run 033). The compact layout's side of each is still to
-  come, with N4 (no `sg13g2_buf_16` leaf over the slow aim), the plan section of the
-  specification and its review, and the review rows L1 to L5.
-
-- A clock leaf that is already a `sg13g2_buf_16` stays over the last ECO pass's 0.15 ns aim (one on
-  each layout, at 0.163 ns on release 1.3's), and sign-off reads it at 125 ps at typical. The
+- The compact layout's array, outside the RAM channels, is 94% filled with cells (run 034). It
+  routed with no violation, but the plan's review (row D2) asked for a density bound with a check,
+  and none was added. No bad case forces a `sg13g2_buf_16` leaf over the aim (row D7), and no
+  equivalence proof of the compact layout's placed netlist runs in CI (row D4); sign-off proves
+  its final netlist.
+- A clock leaf that is already a `sg13g2_buf_16` stays over the last ECO pass's 0.15 ns aim on
+  release 1.3's layout (0.163 ns), and sign-off reads it at 125 ps at typical. The
   trial base's clock pin that the flow read at 0.107 ns and sign-off at 150.8 ps could not be read
   again, since that base was rebuilt; on release 1.3's final DEF the two agree within 2.5% (run 033).
-- Input pins other than `scan_en` keep their port buffers where the placer put them, so some pins
-  carry a long wire: `sys_frame` 0.171 pF and the scan inputs up to 0.076 pF in the views. The views
-  check holds each to its figure, and the integration notes list them for the chip (run 031).
+- On release 1.3's layout, input pins other than `scan_en` keep their port buffers where the placer
+  put them, so some pins carry a long wire: `sys_frame` 0.171 pF and the scan inputs up to
+  0.076 pF in the views. The views check holds each to its figure, and the integration notes list
+  them for the chip (run 031). The compact layout has a cell at every input pin.
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
   that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2 or AND2
