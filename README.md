@@ -10,31 +10,31 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.3, at commit `9bed427`. It is a new base: release 1.2's function (the
-session-ready status bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout
-at release 1.1's outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2, 1.74%
-of the cell area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so that
-later changes can go in metal and vias only (specification, section Release 1.3). The scan-enable
-tree is driven from one buffer at the `scan_en` pin, which closed the views check's last item, and
-a last ECO pass holds the finished layout to the library's limits and the clock tree's slew aim at
-the slow corner (run 031). A whole run of the sign-off command with `--record` on the layout that
-this commit builds gave `SIGNOFF PASS` with the die-area goal, release 1.1's power goal (at most
-38.0 mW) and a cell-area goal of at most 775,000 um2, and the release run (`signoff run --release`)
-passed on the same layout: `SIGNOFF PASS`, 31 checks with the record (run 031). `make signoff` from
-a clean clone with an empty home (commit `9bed427`) rebuilt the same final DEF (SHA-256
-`b9bbec393ff2af70...`), gave `SIGNOFF PASS` for release 1.3 and for the metal-only trial, and
-passed every project check with its bad case, the sky130 reference, the cell table and the proofs
-(exit 0, run 031). The final record is in `runs/signoff.csv` of the commits after it, which
-change only records and documents. Release 1.3 is signed off. Nothing is listed in `signoff/pending`.
+**Status.** Release 1.4, at commit `dea4277`, holds two layouts of release 1.3's RTL and
+netlist. `xc` is release 1.3's layout at the requirements' outline, rebuilt unchanged from this
+commit (final DEF SHA-256 `b9bbec393ff2af70...`). `xc_compact` is a derivative for a smaller chip
+whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
+starting utilization) in a die of 1620.72 x 1069.74 um = 1,733,749 um2, with the two state RAMs
+in a row at the foot of the core, the three other pairs in a column on it up to the core's top,
+soft blockages over the RAM channels with the RAMs' pin cells moved in, a core reset tree, and a
+cell at every input pin (specification, section Derivative: compact outline; runs 032 and 034).
+Its whole sign-off run with `--record` gave `SIGNOFF PASS` with the die-area goal, release 1.1's
+power goal (at most 38.0 mW) and the cell-area goal of at most 775,000 um2 (run 034).
+`make signoff` from a clean clone with an empty home rebuilds both layouts, runs the sign-off
+command on each with `--release`, the metal-only trial and every project check on both layouts
+(run 034). Nothing is listed in `signoff/pending`.
 
-**Compact derivative.** A second layout of the same netlist, `xc_compact`, is under way for a
-smaller chip: a 1570.56 x 1047.06 um core (1.5:1, 60.6% starting utilization) in a die of
-1,733,749 um2 against the goal of at most 1,750,000 um2, with the state RAMs in a row at the foot
-of the core (run 032). It is built by the `compact-` targets (`make compact-place`,
-`make compact-check-floorplan`) in `build/xc_compact`, and CI places it and checks its floorplan.
-Its first floorplan places with 0.873 ns of setup slack but fails global routing with congestion
-in the insert channel, so it has no routed layout, no sign-off configuration and no sign-off run.
-Release 1.4 is not named. Release 1.3's layout, built from this commit, gives the same final DEF.
+Release 1.3 (commit `9bed427`) is a new base: release 1.2's function (the session-ready status
+bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout at release 1.1's
+outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2, 1.74% of the cell
+area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so that later
+changes can go in metal and vias only (specification, section Release 1.3). Both layouts of
+release 1.4 read the same `ID`.
+
+| Layout | Die area (um2) | Utilization, start / routed | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
+|---|---|---|---|---|---|---|---|---|
+| `xc` | 2,255,418 | 46.2% / 54.4% | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
+| `xc_compact` | 1,733,749 | 60.6% / 70.8% | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
 
 A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
 metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
@@ -49,13 +49,17 @@ to their spare ties, no cell added, removed, resized or moved, 193 nets routed b
 | 1.1 | `f2070bf` | 25.8 | 756,276 | none | +0.653 / +0.050 | 1,313 cells, 1.794 ns at slow, 4.5 mW | 1,243 |
 | 1.2 | `2cf8620` | 25.8 | 757,015 | none | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
 | 1.3 | `9bed427` | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
+| 1.4 `xc_compact` | `dea4277` | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
 
-Each earlier release is rebuilt and signed off from its own commit, from a clean clone:
+Release 1.4's `xc` row is release 1.3's layout, rebuilt with the same DEF. Each earlier release is
+rebuilt and signed off from its own commit, from a clean clone:
 
 - Release 1.0: `git checkout 7fb611a`, then `make signoff`.
 - Release 1.1: `git checkout f2070bf`, then `make signoff` (or `make signoff-1.1` at `2cf8620`).
 - Release 1.2: `git checkout 2cf8620`, then `make signoff`, which rebuilds release 1.1's layout,
   checks its final DEF against release 1.1's, and applies the all-layer ECO (run 028).
+- Release 1.3: `git checkout 9bed427`, then `make signoff`; release 1.4's `make signoff` rebuilds
+  the same layout.
 
 ![Release 1.3's spare cells, outlined in red](doc/layout_spares.png)
 
@@ -127,6 +131,21 @@ Release 1.2's figures are in run 028 and release 1.1's in run 026.
 | Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
 | Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
+
+The compact derivative's figures where they differ, from its recorded sign-off run and the
+project checks on its layout (run 034):
+
+| Target | Limit | Measured `xc_compact` | Source |
+|---|---|---|---|
+| Setup and hold, both modes | slack >= 0 | setup +0.266 ns (func, slow), +3.277 ns (shift); hold +0.029 ns (fast), +0.166 ns (slow) | sign-off `slack` |
+| Outline (locked die-area goal) | core 1.5:1 within 0.5%; at most 1,750,000 um2 | die 1620.72 x 1069.74 um = 1,733,749 um2, core 1570.56 x 1047.06 um (1.49997:1), frozen | sign-off `goals`, `make compact-check-targets compact-check-floorplan` |
+| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.8% placed and routed | `make compact-check-targets`, sign-off `placement` |
+| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.2 mW; 762,701 um2, 11,870 of it spare cells | sign-off `power`, `goals` |
+| Static IR drop per rail | 3% | 0.10% (1.16 mV) | sign-off `ir` |
+| Spare cells | as release 1.3 | 1.56% in 51 clusters; every cell within 200 um of each kind and of a `clk` spare flop | `make compact-check-spares` |
+| Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0129 pF (`apb_addr[7]`) | `make compact-check-views` |
+| Scan | every flop | 5,725 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
+| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean, the stricter antenna deck 0 markers | sign-off `drc`, `lvs`, `make compact-strict-antenna` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
