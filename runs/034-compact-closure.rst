@@ -172,6 +172,15 @@ The flow is pessimistic in setup at every corner (95 ps at slow, where release 1
 and agrees on hold at fast, the binding check. It is 83 ps optimistic in hold at the slow corner,
 where sign-off still reads +0.166 ns; the cause of that offset was not looked into.
 
+Other checks
+------------
+
+On the final layout, ``make compact-extra-drc`` (the kit's extra rules through the sign-off
+command's deck check) passed with 0 markers, and ``make compact-strict-antenna`` reported
+``strict antenna deck: 0 markers``. The scan shift through the routed netlist, the four-state
+netlist run, the target, spare and views checks, and the last pass's hold floor each passed and
+failed on their bad cases (``make compact-project-checks`` targets, run in the build folder).
+
 Not run
 -------
 

@@ -145,7 +145,7 @@ project checks on its layout (run 034):
 | Spare cells | as release 1.3 | 1.56% in 51 clusters; every cell within 200 um of each kind and of a `clk` spare flop | `make compact-check-spares` |
 | Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0129 pF (`apb_addr[7]`) | `make compact-check-views` |
 | Scan | every flop | 5,725 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
-| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean, the stricter antenna deck 0 markers | sign-off `drc`, `lvs`, `make compact-strict-antenna` |
+| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the kit's extra rules and the stricter antenna deck 0 markers | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
