@@ -181,6 +181,20 @@ command's deck check) passed with 0 markers, and ``make compact-strict-antenna``
 netlist run, the target, spare and views checks, and the last pass's hold floor each passed and
 failed on their bad cases (``make compact-project-checks`` targets, run in the build folder).
 
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit ``dea4277`` with an empty home took 89 minutes and
+ended with exit 0. It rebuilt release 1.3's final DEF unchanged (SHA-256 ``b9bbec393ff2af70...``)
+and the derivative's equal to the recorded run's (``2af169eb4319a6c1...``), and gave::
+
+    SIGNOFF PASS xc: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS xc_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS xc-trial: 31 passed; not applicable: rebuilt, levels, faults
+
+The first two are ``--release`` runs. Every project check of both layouts passed and failed on
+its bad case, and the sky130 reference, the cell table and the proofs passed.
+
 Not run
 -------
 

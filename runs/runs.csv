@@ -81,3 +81,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,2026-12-22,route,0.587,0.000,0.051,0,,1159150,xc_compact floorplan 3: column at the core top and the insert channel widened to 196.56 um; no gcell edge short of tracks after hold repair
 034,2026-12-22,final,0.171,0.000,0.028,0,0,,xc_compact floorplan 3 closed in the flow at 1733749 um2 of die: core reset tree; clock pins and input cells at the pins; ECO legalization unlocked
 034,2026-12-22,correlation,0.171,0.000,0.028,,,,xc_compact final DEF against sign-off: clock pins +0.7 to +3.7% at each corner (bound 5%); setup -95 ps at slow; hold at fast equal; hold at slow +83 ps optimistic
+034,2026-12-22,signoff,0.266,0.000,0.029,0,0,762701,xc_compact recorded run SIGNOFF PASS; clean-clone make signoff at dea4277: SIGNOFF PASS with --release for xc and xc_compact and for xc-trial; all project checks on both layouts

@@ -20,9 +20,13 @@ soft blockages over the RAM channels with the RAMs' pin cells moved in, a core r
 cell at every input pin (specification, section Derivative: compact outline; runs 032 and 034).
 Its whole sign-off run with `--record` gave `SIGNOFF PASS` with the die-area goal, release 1.1's
 power goal (at most 38.0 mW) and the cell-area goal of at most 775,000 um2 (run 034).
-`make signoff` from a clean clone with an empty home rebuilds both layouts, runs the sign-off
-command on each with `--release`, the metal-only trial and every project check on both layouts
-(run 034). Nothing is listed in `signoff/pending`.
+`make signoff` from a clean clone with an empty home at commit `dea4277` rebuilt both layouts
+(final DEFs SHA-256 `b9bbec393ff2af70...` for `xc`, the same as release 1.3's, and
+`2af169eb4319a6c1...` for `xc_compact`, the same as the recorded run's), gave `SIGNOFF PASS` with
+`--release` for `xc` and `xc_compact` (31 checks each, the record included) and `SIGNOFF PASS` for
+the metal-only trial, and passed every project check with its bad case on both layouts, the
+sky130 reference, the cell table and the proofs (89 minutes, exit 0, run 034). The commits after
+it change only documents. Nothing is listed in `signoff/pending`.
 
 Release 1.3 (commit `9bed427`) is a new base: release 1.2's function (the session-ready status
 bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout at release 1.1's
