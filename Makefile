@@ -192,7 +192,7 @@ clean-layout:
 CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-CHECK_STEPS = model-test function-checks check-floorplan check-floorplan-bad equiv-place equiv-bad early \
+CHECK_STEPS = model-test function-checks bench-frame-cut bench-frame-cut-bad check-floorplan check-floorplan-bad equiv-place equiv-bad early \
 	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad check-floorplan-compact-first-bad compact-early
 
 .PHONY: check model-test function-checks check-floorplan-bad check-floorplan-compact-bad check-floorplan-compact-first-bad signoff signoff-run
@@ -480,8 +480,8 @@ check-spares-bad:
 
 # BENCHES OF THEIR OWN
 # Early sys_frame cuts later in the interpreter walk, in both generator passes, in the clock after
-# t = 0 of group 272, and after the walks, each with a commit pending. The write, write_timeout
-# and running cases fail on release 1.3 (design review N5), so this target is not in make check.
+# t = 0 of group 272, and after the walks, each with a commit pending. Both sign-off
+# configurations also run these cases as an extra bench.
 FRAME_CUT_CASES = interpreter interpreter_end decide write write_timeout running after
 run_bench = python3 scripts/run_bench.py --simulator "$(BENCH_SIMULATOR)" --design $(DESIGN) --bench $(1) --top $(2) \
 	--jobs $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT_S)

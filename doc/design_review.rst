@@ -472,9 +472,10 @@ the compact layout's clock tree.
      - None in release 1.3, whose RTL stays as released. The specification states the outcome.
        A fix would write the NDF ages only for a commit that is taken at the boundary, for
        example by writing them in the first walk after the swap.
-     - ``make bench-frame-cut``: cases ``write``, ``write_timeout`` and ``running`` fail, a listed
-       miss kept out of ``make check`` and the sign-off benches; ``interpreter``,
-       ``interpreter_end``, ``decide`` and ``after`` pass. ``make bench-frame-cut-bad``
+     - ``make bench-frame-cut``, in ``make check`` and an extra bench of both sign-off
+       configurations: cases ``write``, ``write_timeout`` and ``running`` fail, a miss listed in
+       ``signoff/pending``; ``interpreter``, ``interpreter_end``, ``decide`` and ``after`` pass.
+       ``make bench-frame-cut-bad``
    * - N6
      - minor
      - M3 stated, but did not run, clears of ``STATUS[0]`` and ``STATUS[1]`` one clock after
@@ -549,8 +550,9 @@ the derivative's closure.
      - serious
      - A die-area goal missed after three floorplans and listed as pending makes ``--release``
        fail, so no release could be named with it open. The same holds for a listed bench miss.
-     - A missed goal stops the derivative at SIGNOFF OPEN with that row alone. The frame-cut miss
-       (N5) stays outside the sign-off benches and CI, with its own target.
+     - A missed goal stops the derivative at SIGNOFF OPEN with that row alone, and no release is
+       named while a row stands. The frame cut bench (N5) runs in CI and in both sign-off
+       configurations, and ``signoff/pending`` lists its miss while a case fails.
      - The derivative's third floorplan met the goal; its recorded run and ``--release`` on both
        layouts (runs/signoff.csv)
    * - L2

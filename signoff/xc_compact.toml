@@ -35,3 +35,10 @@ plusargs = ["+test=gates"]
 [[extra_bench]]
 top = "xc_session_state_tb"
 files = ["tests/bench/xc_session_state_tb.sv"]
+
+# Early sys_frame cuts with a commit pending: in the interpreter walk, in both generator passes,
+# in the clock after t = 0 of group 272, and after the walks.
+[[extra_bench]]
+top = "xc_frame_cut_tb"
+files = ["tests/bench/xc_frame_cut_tb.sv"]
+plusargs = ["+case=interpreter", "+case=interpreter_end", "+case=decide", "+case=write", "+case=write_timeout", "+case=running", "+case=after"]
