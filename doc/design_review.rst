@@ -480,9 +480,9 @@ the compact layout's clock tree.
      - minor
      - M3 stated, but did not run, clears of ``STATUS[0]`` and ``STATUS[1]`` one clock after
        their event, and clears of any bit two clocks after it.
-     - None needed: every outcome that the interface note states was seen. The note gives no
-       clock for the commit events, and the bench finds it at the third clock edge after the
-       edge that samples slot 11 of group 0. A pulse is missed only when the request's
+     - None needed: every outcome that the interface note states was seen. The note gives the
+       clock of each commit event (section Commit), and the bench sees ``STATUS[0]`` set at the
+       third clock edge after the edge that samples slot 11 of group 0, as the note says. A pulse is missed only when the request's
        ``pclk`` edge comes within about 1.2 ns before a ``clk`` edge.
      - ``make bench-status-clear``: bits 0 and 1 cleared one clock late with and without an
        ``apb_irq`` pulse and two clocks late, bit 2 two clocks late. ``make bench-status-clear-bad``

@@ -208,7 +208,7 @@ ignored on write. Reset values apply after a core reset.
      - 0
      - write: [0] = 1 requests a commit. Read: [0] pending, [1] active page,
        [15:8] generator walks that have seen the request and left it pending (saturates
-       at 255)
+       at 255, and keeps its value after the commit is taken until the next request)
    * - 0x00C
      - ``COMMIT_TIMEOUT``
      - RW
@@ -218,10 +218,11 @@ ignored on write. Reset values apply after a core reset.
      - ``STATUS``
      - RW1C / RO
      - 0
-     - [0] commit taken, sticky, write 1 to clear. [1] commit taken at the timeout with
-       sessions left behind, sticky, write 1 to clear. [2] a session became ready, sticky, write
+     - [0] commit taken, sticky, write 1 to clear. [1] commit taken at the timeout with a
+       changed slot left behind, sticky, write 1 to clear. [2] a session became ready, sticky, write
        1 to clear. [3] RO every armed session ready, with at least one armed.
-       [8] RO aligned to ``sys_frame``. [9] RO reset sweep finished. [10] RO interpreter warm
+       [8] RO aligned to ``sys_frame``. [9] RO reset sweep finished, which rises when the state
+       sweep, 256 clocks from the core leaving reset, has ended. [10] RO interpreter warm
        (four walks done)
    * - 0x014
      - ``IRQ_ENABLE``
@@ -316,7 +317,7 @@ crossbar reads in every valid cycle. They use an idle cycle (one in which ``sys_
 the input register). If no idle cycle comes within 1024 clocks of the core taking the request, the access completes
 with ``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks, up to about 1,200 clocks.
 
-Map accesses also wait while the reset sweep runs and while the standby page is being copied
+Map accesses also wait while the map sweep runs and while the standby page is being copied
 after a commit. Neither takes more than 200 clocks with the regular cadence.
 
 Refused accesses (``apb_slverr``, no effect):
@@ -337,7 +338,8 @@ frame boundary:
 
 - the commit is taken when the interpreter has completed four walks since the core reset, and
   every changed egress slot is eligible, or, with the interpreter warm, at the walk that finds
-  ``COMMIT[15:8]`` equal to ``COMMIT_TIMEOUT`` or above it;
+  ``COMMIT[15:8]`` equal to ``COMMIT_TIMEOUT`` or above it. The deciding pass compares
+  ``COMMIT[15:8]`` with ``COMMIT_TIMEOUT`` when it ends;
 - a changed egress slot (standby entry differs from the active one) is eligible when its new code
   is 144 or higher, or when its new source, its old source (if below 144) and the egress slot
   itself have had no pointer event in the last three frames, and, if an armed session names the
@@ -349,6 +351,11 @@ swap. A changed slot whose new source is in LOP gets code 255, so it carries pat
 swap takes effect at egress slot 0 of egress group 0 of the next frame, for all lanes in that one
 valid cycle. The standby page is then loaded with a copy of the new active page, so software
 writes only the changes for the next commit. All sessions are disarmed.
+
+The page swap is made at the ``clk`` edge after the one that samples ingress slot 11 of group 0.
+``COMMIT[1]`` and ``MAP_ACTIVE`` show the new page from that edge, ``COMMIT[0]`` and
+``LAST_COMMIT`` change at the next edge, and ``STATUS[0]``, ``STATUS[1]`` and the disarm of the
+sessions at the edge after that.
 
 H1 and H2 of a moved egress slot, in the first egress frame after the swap:
 

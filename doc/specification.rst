@@ -195,10 +195,10 @@ pointer and fewer than three D bits do, and a decrement the other way round.
      - counts clear
    * - NORM
      - NDF enabled, in range
-     - active pointer = P, event
+     - active pointer = P, event, counts clear
    * - NORM
      - increment or decrement
-     - active pointer + 1 or - 1, modulo 783, event
+     - active pointer + 1 or - 1, modulo 783, event, counts clear
    * - NORM
      - normal NDF, in range, other value
      - candidate logic (below), invalid count + 1
@@ -210,7 +210,7 @@ pointer and fewer than three D bits do, and a decrement the other way round.
      - invalid count + 1; at 8 the state becomes LOP
    * - LOP
      - anything else
-     - no change
+     - AIS and candidate counts clear
 
 Candidate logic: a value equal to the candidate adds one to the candidate count, and any other
 value becomes the candidate with a count of 1. At a count of 3 the state becomes NORM with that
@@ -225,9 +225,10 @@ pointer 0 and age 0.
 
 The walk starts at ingress group 272 and takes two clocks a slot, about 14 groups. A
 ``sys_frame`` that comes early, while a walk runs, stops the walks of that frame, and no commit is
-taken in it. The walk starts in the second clock after slot 0 of group 272 is sampled, and a
-``sys_frame`` sampled in the clock between does not stop it. That can happen only when slot 1
-comes in the clock right after slot 0. The interpreter and generator walks then run to their end
+taken in it. A stopped walk has interpreted the slots that it passed, about one every two clocks
+from its start, and leaves the others as they were. The walk starts in the second clock after
+slot 0 of group 272 is sampled, and a ``sys_frame`` sampled in the clock between does not stop
+it. That can happen only when slot 1 comes in the clock right after slot 0. The interpreter and generator walks then run to their end
 in the new frame, on the H1 and H2 of the frame that was cut short.
 
 The interpreter also gives each session the state, pointer and J1 group of the slots that it

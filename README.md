@@ -262,11 +262,6 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 - `make random-start` runs every bench run on the RTL from four random start states, with the
   reset low from time zero, which is how review finding C6 was found. It is a sample: the session
   gate of C6 without its opening in reset fails it at only one of seeds 0 to 16 (run 027).
-- Early `sys_frame` cases run only at t = 1 and t = 3 of group 272. A cut later in the
-  interpreter walk or during the generator walk is not run. From reading the RTL, not from a
-  run: a walk that runs on across a cut at t = 1 and decides to take a commit may leave NDF ages
-  that hold the next frame's commit back for up to three frames; the specification does not
-  state the outcome.
 - The scan simulation covers shifting only, with no capture and no timing, and the netlist
   four-state run has no timing either. The four-state run takes two commits but no
   justification, no session that becomes ready and no reset during a commit.
