@@ -192,7 +192,7 @@ clean-layout:
 CHECK_THREADS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-CHECK_STEPS = model-test function-checks bench-frame-cut bench-frame-cut-bad check-floorplan check-floorplan-bad equiv-place equiv-bad early \
+CHECK_STEPS = model-test function-checks bench-frame-cut bench-frame-cut-bad bench-frame-cut-again-bad check-floorplan check-floorplan-bad equiv-place equiv-bad early \
 	check-cell-table check-cell-table-bad compact-check-floorplan check-floorplan-compact-bad check-floorplan-compact-first-bad compact-early
 
 .PHONY: check model-test function-checks check-floorplan-bad check-floorplan-compact-bad check-floorplan-compact-first-bad signoff signoff-run
@@ -482,25 +482,40 @@ check-spares-bad:
 # Early sys_frame cuts later in the interpreter walk, in both generator passes, in the clock after
 # t = 0 of group 272, and after the walks, each with a commit pending. Both sign-off
 # configurations also run these cases as an extra bench.
-FRAME_CUT_CASES = interpreter interpreter_end decide write write_timeout running after
+FRAME_CUT_CASES = interpreter interpreter_stop interpreter_end decide write write_timeout running after write_again running_again
 run_bench = python3 scripts/run_bench.py --simulator "$(BENCH_SIMULATOR)" --design $(DESIGN) --bench $(1) --top $(2) \
 	--jobs $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT_S)
 
-.PHONY: bench-frame-cut bench-frame-cut-bad bench-status-clear bench-status-clear-bad
+.PHONY: bench-frame-cut bench-frame-cut-bad bench-frame-cut-again-bad bench-status-clear bench-status-clear-bad
 
 bench-frame-cut:
 	$(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) $(foreach case,$(FRAME_CUT_CASES),--run +case=$(case)) \
 		--work $(CHECKS_DIR)/frame_cut
 
-# With the interpreter walk not stopped by the cut, the interpreter case's commit comes late.
+# With the interpreter walk not stopped by the cut, the walk interprets a slot that it had not
+# reached, whose new pointer then shows in POINTER.
 bench-frame-cut-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) --run +case=interpreter \
+	@if $(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) --run +case=interpreter_stop \
 		--patch tests/cases/frame_cut_bad/interpreter_not_stopped.patch --work $(CHECKS_DIR)/frame_cut_bad \
 		> $(CHECKS_DIR)/frame_cut_bad.log 2>&1; then \
 		cat $(CHECKS_DIR)/frame_cut_bad.log; echo "the frame cut bench passed a bad case"; exit 1; fi
-	@grep -E "case=interpreter: ERROR .*commit swapped into frame [0-9]+, expected 14" $(CHECKS_DIR)/frame_cut_bad.log \
+	@grep -E "case=interpreter_stop: ERROR .*POINTER\[143\] read after the cut: [0-9a-f]+, state 0, pointer 200, age 0, expected state 0, pointer 673, age 3" \
+		$(CHECKS_DIR)/frame_cut_bad.log \
 		|| { cat $(CHECKS_DIR)/frame_cut_bad.log; echo "the frame cut bench failed on the bad case for another reason"; exit 1; }
+	@echo "the frame cut bench failed on the bad case, as it must"
+
+# With the NDF of a taken commit not counted after its swap, the second move of that slot comes
+# early.
+bench-frame-cut-again-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call run_bench,tests/bench/xc_frame_cut_tb.sv,xc_frame_cut_tb) --run +case=write_again --run +case=running_again \
+		--patch tests/cases/frame_cut_bad/ndf_not_counted.patch --work $(CHECKS_DIR)/frame_cut_again_bad \
+		> $(CHECKS_DIR)/frame_cut_again_bad.log 2>&1; then \
+		cat $(CHECKS_DIR)/frame_cut_again_bad.log; echo "the frame cut bench passed a bad case"; exit 1; fi
+	@grep -E "case=write_again: ERROR .*second commit swapped into frame [0-9]+, expected 18" $(CHECKS_DIR)/frame_cut_again_bad.log \
+		&& grep -E "case=running_again: ERROR .*second commit swapped into frame [0-9]+, expected 18" $(CHECKS_DIR)/frame_cut_again_bad.log \
+		|| { cat $(CHECKS_DIR)/frame_cut_again_bad.log; echo "the frame cut bench failed on the bad case for another reason"; exit 1; }
 	@echo "the frame cut bench failed on the bad case, as it must"
 
 # Clears of STATUS[0], STATUS[1] and STATUS[2] one and two clocks after their events.

@@ -463,19 +463,20 @@ the compact layout's clock tree.
      - none needed
    * - N5
      - moderate
-     - A ``sys_frame`` cut in the generator's writing pass (group 322), after its deciding pass
-       took a commit, leaves an NDF age of 0 on the moved slot with a new pointer although no NDF
-       is sent. The next walk finds that slot not eligible, so the commit swaps three frames late,
-       and with ``COMMIT_TIMEOUT`` at 0 it is taken at the timeout with the slot left behind. A cut
-       at t = 1 of group 272, in the clock after t = 0, does the same through the walk that runs
-       on into the new frame.
-     - None in release 1.3, whose RTL stays as released. The specification states the outcome.
-       A fix would write the NDF ages only for a commit that is taken at the boundary, for
-       example by writing them in the first walk after the swap.
+     - In release 1.3, a ``sys_frame`` cut in the generator's writing pass (group 322), after its
+       deciding pass took a commit, left an NDF age of 0 on the moved slot with a new pointer
+       although no NDF was sent. The next walk found that slot not eligible, so the commit swapped
+       three frames late, and with ``COMMIT_TIMEOUT`` at 0 it was taken at the timeout with the
+       slot left behind. A cut at t = 1 of group 272, in the clock after t = 0, did the same
+       through the walk that runs on into the new frame.
+     - An NDF age of 0 written for a taken commit is held in the generator state word until the
+       page swap that sends the NDF, and a walk that reads the word before that swap reads the
+       age without the NDF (specification, section Generator and commit).
      - ``make bench-frame-cut``, in ``make check`` and an extra bench of both sign-off
-       configurations: cases ``write``, ``write_timeout`` and ``running`` fail, a miss listed in
-       ``signoff/pending``; ``interpreter``, ``interpreter_end``, ``decide`` and ``after`` pass.
-       ``make bench-frame-cut-bad``
+       configurations: all ten cases pass, ``write_again`` and ``running_again`` with a second
+       move of the NDF slot four frames later. ``make bench-frame-cut-bad`` (the interpreter walk
+       not stopped, seen by ``POINTER``), ``make bench-frame-cut-again-bad`` (a sent NDF not
+       counted)
    * - N6
      - minor
      - M3 stated, but did not run, clears of ``STATUS[0]`` and ``STATUS[1]`` one clock after

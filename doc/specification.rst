@@ -149,7 +149,8 @@ Memories
    * - ``u_gstate``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - egress slot ``s``
-     - [19:18] frames since the last NDF on the slot (saturates at 3), other bits zero
+     - [19:18] NDF age, [20] age held for a page swap, [21] swap parity after that swap,
+       [23:22] NDF age without that NDF, other bits zero
 
 Writes use byte enables only, so the sky130 wrapper maps each 64x64 RAM onto two
 sky130_sram_1kbyte_1rw1r_32x256_8 macros and each 256x32 RAM onto one. The IHP read data appear
@@ -234,23 +235,16 @@ in the new frame, on the H1 and H2 of the frame that was cut short.
 The interpreter also gives each session the state, pointer and J1 group of the slots that it
 watches, as the walk passes them.
 
-Later cuts were run on release 1.3's RTL with a commit pending, in a bench of their own
-(``make bench-frame-cut``). A cut in the interpreter walk (groups 280 and 286), in the deciding
-pass (group 298) or after both walks (group 400) behaves as stated above. The commit is taken by
-the first walk that runs to its end, all ready sessions move on that boundary, the one moved slot
-with a new pointer carries NDF, and every egress byte follows the active page with the stated
-latency. Two cases fail:
-
-- A cut in the writing pass (group 322). That pass has already written an NDF age of 0 for the
-  moved slot with a new pointer, although no NDF is sent, so the slot is not eligible for the
-  next three walks. The commit swaps three frames late (frame 17 of the bench instead of 14), and with
-  ``COMMIT_TIMEOUT`` at 0 it is taken at the timeout with that slot left behind.
-- A cut at t = 1 of group 272 in the clock after t = 0. The walk that runs on into the new frame
-  takes the commit and writes the same ages, and the walk of the new frame then finds the slot
-  not eligible and withdraws the decision, again three frames late.
-
-No egress byte is errored in either case, and no NDF is sent early. The RTL stays as released in
-release 1.3, and the design review lists the failing cases (N5).
+A commit is taken by the first walk after the request that runs to its end, whether the walks
+before it were stopped in the interpreter walk, in the deciding pass or in the writing pass. A
+writing pass that is stopped may already have written NDF ages for its commit, and a walk that
+runs on into the new frame writes them before a boundary that the new frame's own walk decides for
+again. Such ages count only from the page swap (section Generator and commit), so the next walk
+reads each slot's NDF age as the walk that took the commit did. The frame cut bench
+(``make bench-frame-cut``) runs cuts at groups 280, 286, 298, 322 and 400 and at t = 1 of group
+272, each with a commit pending. It also reads ``POINTER`` of a slot that a stopped interpreter
+walk passed and of one that it had not reached, and after the cuts in the writing pass and at
+t = 1 it moves the slot that carried NDF again, which must wait until its NDF age is 3.
 
 Generator and commit
 --------------------
@@ -267,6 +261,11 @@ H2 carried after a move are given in the interface note, section Commit. The wal
   page, and for each move onto a source in LOP, the write of code 255;
 - the insert words and enables, and the new generator state (NDF age 0 where an NDF is inserted,
   otherwise one more, up to 3).
+
+The NDF is sent only after the page swap, so an age of 0 written for a taken commit is held: the
+word also keeps the age without that NDF and the parity of the page swap count that the swap will
+give. A walk that reads a held word before that swap reads the age without the NDF. Every writing
+pass that runs to its end writes all 144 words, so no held word waits across a later swap.
 
 The generator walks twice in a frame: a deciding pass, which samples the commit request when it
 starts, and a writing pass. Both end near ingress group 330. An egress slot is eligible only when

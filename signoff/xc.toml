@@ -38,8 +38,20 @@ files = ["tests/bench/xc_session_state_tb.sv"]
 extra_rules = false
 
 # Early sys_frame cuts with a commit pending: in the interpreter walk, in both generator passes,
-# in the clock after t = 0 of group 272, and after the walks.
+# in the clock after t = 0 of group 272, and after the walks, two of them with a second commit
+# on the slot that carried NDF.
 [[extra_bench]]
 top = "xc_frame_cut_tb"
 files = ["tests/bench/xc_frame_cut_tb.sv"]
-plusargs = ["+case=interpreter", "+case=interpreter_end", "+case=decide", "+case=write", "+case=write_timeout", "+case=running", "+case=after"]
+plusargs = [
+    "+case=interpreter",
+    "+case=interpreter_stop",
+    "+case=interpreter_end",
+    "+case=decide",
+    "+case=write",
+    "+case=write_timeout",
+    "+case=running",
+    "+case=after",
+    "+case=write_again",
+    "+case=running_again",
+]

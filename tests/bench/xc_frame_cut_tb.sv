@@ -143,6 +143,14 @@ function automatic void plan_paths();
   move_code[SESSIONS_USED] = NDF_NEW;
 endfunction
 
+// Case interpreter_stop sends an NDF with a new pointer on two slots that no move uses, in the
+// cut frame only. The walk passes slot 2 about 160 clocks before the cut and would reach slot 143
+// about 120 clocks after it.
+localparam int PASSED_SLOT = 2;
+localparam int UNREACHED_SLOT = 143;
+localparam int PROBE_POINTER = 200;
+int          probe_frame = -1;
+
 function automatic logic [7:0] mix(int unsigned a, int unsigned b, int unsigned c);
   int unsigned h;
   h = (a * 32'h9E37_79B1) ^ (b * 32'h7FEB_352D) ^ (c * 32'h846C_A68B);
@@ -152,12 +160,19 @@ function automatic logic [7:0] mix(int unsigned a, int unsigned b, int unsigned 
   return h[23:16];
 endfunction
 
-// H1 and H2 carry normal NDF and the path's pointer in every frame.
+// H1 and H2 carry normal NDF and the path's pointer in every frame, except on the probed slots.
 function automatic logic [7:0] ingress_byte(int s, int frame, int group);
   int path;
   logic [9:0] value;
   path = path_of[s];
   value = 10'(pointer_of[path]);
+  if (frame == probe_frame && (s == PASSED_SLOT || s == UNREACHED_SLOT)) begin
+    value = 10'(PROBE_POINTER);
+    if (group == 270)
+      return {4'b1001, 2'b00, value[9:8]};
+    if (group == 271)
+      return value[7:0];
+  end
   if (group == 270)
     return {4'b0110, 2'b00, value[9:8]};
   if (group == 271)
@@ -177,6 +192,8 @@ bit          cut_back_to_back;            // the cut follows t = 0 in the next c
 int          swap_after_cut;              // frames from the cut frame to the swap
 int          timeout_value = 16;
 bit          cut_done;
+bit          again;                       // a second commit moves the NDF slot right after the swap
+bit          pointer_probe;               // POINTER of a passed and an unreached slot after the cut
 
 task automatic choose_case();
   void'($value$plusargs("case=%s", case_name));
@@ -185,6 +202,10 @@ task automatic choose_case();
   swap_after_cut = 2;
   case (case_name)
     "interpreter": cut_group = 280;       // about slot 80 of the interpreter walk
+    "interpreter_stop": begin
+      cut_group = 280;
+      pointer_probe = 1;
+    end
     "interpreter_end": cut_group = 286;   // the last slots of the interpreter walk
     "decide": cut_group = 298;            // deciding pass of the generator
     "write": cut_group = 322;             // writing pass, after the NDF slot's word
@@ -196,6 +217,16 @@ task automatic choose_case();
       cut_group = 272;
       cut_t = 1;
       cut_back_to_back = 1;
+    end
+    "write_again": begin
+      cut_group = 322;
+      again = 1;
+    end
+    "running_again": begin
+      cut_group = 272;
+      cut_t = 1;
+      cut_back_to_back = 1;
+      again = 1;
     end
     "after": begin                        // both walks have ended
       cut_group = 400;
@@ -496,6 +527,10 @@ function automatic logic [11:0] active_register(int s);
   return 12'h800 + 12'(4 * s);
 endfunction
 
+function automatic logic [11:0] pointer_register(int s);
+  return 12'hC00 + 12'(4 * s);
+endfunction
+
 // FRAME READS
 // STATUS[0] read after group 0 tells whether the page swapped at the start of the frame. The
 // active entries are then read back, and the egress check takes them for the whole frame.
@@ -613,6 +648,11 @@ task automatic wait_ready();
     read_register(A_STATUS, status);
     if (status[3] === 1'b1) begin
       cut_frame = f;
+      if (pointer_probe) begin
+        probe_frame = f;
+        check_pointer(PASSED_SLOT, pointer_of[path_of[PASSED_SLOT]], 3, "before the cut", "its steady pointer");
+        check_pointer(UNREACHED_SLOT, pointer_of[path_of[UNREACHED_SLOT]], 3, "before the cut", "its steady pointer");
+      end
       return;
     end
   end
@@ -634,12 +674,19 @@ task automatic run_commit();
       commit_frame = f;
       check_commit_result();
     end
+    if (pointer_probe && f == cut_frame + 1) begin
+      check_pointer(PASSED_SLOT, PROBE_POINTER, 0, "after the cut", "the stopped walk passed the slot");
+      check_pointer(UNREACHED_SLOT, pointer_of[path_of[UNREACHED_SLOT]], 3, "after the cut",
+                    "the walk was to stop before the slot");
+    end
   end
   if (commit_frame != expected_frame)
     fail($sformatf("commit swapped into frame %0d, expected %0d: the first walk after the cut to run to its end saw the request with every changed slot eligible",
                    commit_frame, expected_frame));
   if (commit_frame < 0)
     finish_run();
+  if (again)
+    run_second_commit();
 
   // the NDF frame and one more
   wait_at(commit_frame + 2, 5);
@@ -647,6 +694,74 @@ task automatic run_commit();
     fail($sformatf("egress frame %0d carried %0d NDF insertions, expected 1 (slot %0d)", commit_frame,
                    ndf_seen[commit_frame], NDF_EGRESS));
   finish_run();
+endtask
+
+// POINTER READS
+// Both reads of a slot end before group 272, so the first shows the state that the last whole
+// walk left and the second the state that the stopped walk left.
+
+task automatic check_pointer(input int s, input int pointer, input int age, input string when, input string reason);
+  logic [31:0] word;
+  int          read_frame;
+  read_frame = frame;
+  read_register(pointer_register(s), word);
+  $display("case %s: POINTER[%0d] read %s in frame %0d group %0d: %h", case_name, s, when, frame, group, word);
+  if (frame != read_frame || group >= 272)
+    fail($sformatf("POINTER[%0d] read %s ended in frame %0d group %0d, after the walk of frame %0d started", s, when,
+                   frame, group, read_frame));
+  if (word !== {18'd0, 2'(age), 10'(pointer), 2'd0})
+    fail($sformatf("POINTER[%0d] read %s: %h, state %0d, pointer %0d, age %0d, expected state 0, pointer %0d, age %0d (%s)",
+                   s, when, word, word[1:0], word[11:2], word[13:12], pointer, age, reason));
+endtask
+
+// SECOND COMMIT
+// The NDF slot moves back to its first source, whose pointer differs, so the move carries NDF
+// again. The walk before the first swap leaves the slot's NDF age at 0, the walks of the swap
+// frame and the two frames after it raise it to 3, and the walk of the next frame takes the commit.
+
+localparam int NDF_SPACING = 4;           // an NDF in frame f allows the next one in frame f + 4
+int          second_frame = -1;
+int          second_expected = -1;
+
+task automatic check_second_result();
+  logic [31:0] word;
+  read_register(A_LAST, word);
+  if (word[7:0] != 0 || word[15:8] != 1 || word[23:16] != 1)
+    fail($sformatf("second commit: LAST_COMMIT %h: %0d sessions moved, %0d slots changed, %0d NDF, expected 0, 1 and 1",
+                   word, word[7:0], word[15:8], word[23:16]));
+  read_register(active_register(NDF_EGRESS), word);
+  code_active[NDF_EGRESS] = word[7:0];
+  if (word[7:0] != NDF_OLD)
+    fail($sformatf("second commit: egress slot %0d reads source %0d, expected %0d", NDF_EGRESS, word[7:0], NDF_OLD));
+endtask
+
+task automatic run_second_commit();
+  bit swapped;
+  write_register(standby_register(NDF_EGRESS), NDF_OLD);
+  code_standby[NDF_EGRESS] = NDF_OLD;
+  write_register(A_TIMEOUT, 16);
+  write_register(A_COMMIT, 32'h1);
+  second_expected = commit_frame + NDF_SPACING;
+  $display("case %s: second commit requested in frame %0d, expected to swap into frame %0d", case_name, frame,
+           second_expected);
+  for (int f = commit_frame + 1; f <= second_expected + 3 && f <= LAST_FRAME && second_frame < 0; f++) begin
+    wait_at(f, READ_GROUP);
+    frame_reads(f, swapped);
+    if (swapped) begin
+      second_frame = f;
+      check_second_result();
+    end
+  end
+  if (second_frame != second_expected)
+    fail($sformatf("second commit swapped into frame %0d, expected %0d: slot %0d carried NDF in frame %0d, and the next NDF may come in frame %0d at the earliest",
+                   second_frame, second_expected, NDF_EGRESS, commit_frame, second_expected));
+  if (second_frame < 0)
+    return;
+
+  wait_at(second_frame + 2, 5);
+  if (ndf_seen[second_frame] != 1)
+    fail($sformatf("egress frame %0d carried %0d NDF insertions after the second commit, expected 1 (slot %0d)",
+                   second_frame, ndf_seen[second_frame], NDF_EGRESS));
 endtask
 
 initial begin : run
@@ -670,6 +785,8 @@ always @(negedge clk)
 function automatic void finish_run();
   $display("case %s: provisioning swap into frame %0d, cut frame %0d, commit swapped into frame %0d (expected %0d)",
            case_name, provision_frame, cut_frame, commit_frame, expected_frame);
+  if (again)
+    $display("case %s: second commit swapped into frame %0d (expected %0d)", case_name, second_frame, second_expected);
   $display("case %s: %0d egress bytes checked in %0d egress frames", case_name, bytes_checked, egress_frames_checked);
   if (errors == 0) begin
     $display("BENCH PASS");

@@ -10,11 +10,9 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** The design at this commit is not signed off, and no release is named on it. The
-frame cut bench (`make bench-frame-cut`) runs in `make check` and as an extra bench of both
-sign-off configurations, fails three of its seven cases (review row N5), and `signoff/pending`
-lists the miss, so sign-off reads `SIGNOFF OPEN` and `--release` fails. Release 1.4 was signed
-off with that bench outside its checks.
+**Status.** The design at this commit is not signed off, and no release is named on it. Its RTL
+mends review row N5 (an early `sys_frame` could hold a commit back three frames), and all ten
+cases of the frame cut bench pass, but neither layout has been signed off with this RTL.
 
 Release 1.4, at commit `dea4277`, holds two layouts of release 1.3's RTL and
 netlist. `xc` is release 1.3's layout at the requirements' outline, rebuilt unchanged from this
@@ -203,11 +201,6 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- A `sys_frame` cut in the generator's writing pass, or at t = 1 of group 272, leaves an NDF age on
-  the moved slot that holds the commit back three frames, and with `COMMIT_TIMEOUT` at 0 the commit
-  is taken at the timeout with that slot left behind (review row N5). `make bench-frame-cut` fails
-  on three of its seven cases. It runs in `make check` and in both sign-off configurations, and
-  `signoff/pending` lists the miss. The RTL is unchanged.
 - The compact layout's array, outside the RAM channels, is 94% filled with cells (run 034). It
   routed with no violation, but the plan's review (row D2) asked for a density bound with a check,
   and none was added. No bad case forces a `sg13g2_buf_16` leaf over the aim (row D7), and no
