@@ -251,7 +251,7 @@ signoff:
 	$(MAKE) compact-gds compact-views
 	$(MAKE) -j 2 signoff-run compact-signoff-run CHECK_THREADS=7 SIGNOFF_FLAGS=--release
 	$(MAKE) trial
-	$(MAKE) -k project-checks compact-project-checks reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
+	$(MAKE) -k project-checks compact-project-checks eco-limits-leaf-bad reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out build/signoff/$(LAYOUT_NAME)
@@ -265,7 +265,7 @@ SHIFT_SDC = constraints/shift.sdc
 write_views = VIEW_CORNERS="$(1)" VIEW_MODE="$(3)" $(layout) $(BACKEND_THREADS) flow/views.tcl > $(BUILD_DIR)/views_$(2).log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/views_$(2).log; exit 1; }; ! grep -E "STA-(0349|0473|3294)" $(BUILD_DIR)/views_$(2).log
 
-.PHONY: views check-views check-views-bad eco-limits-bad
+.PHONY: views check-views check-views-bad eco-limits-bad eco-limits-leaf-bad
 
 views: $(VIEWS_DIR)/func.sdc
 
@@ -343,6 +343,20 @@ eco-limits-bad: $(BUILD_DIR)/10_eco.odb
 		$(ECO_LIMITS_BAD_DIR)/eco_limits.log \
 		|| { tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
 	@echo "the last ECO pass stopped on the bad case, as it must"
+
+# The compact layout's last ECO pass with the split of its largest leaves turned off: the buf_16
+# leaf that its fast pass leaves over the aim must stop the pass (design review N4).
+ECO_LIMITS_LEAF_BAD_DIR = build/checks_compact/eco_limits_leaf_bad
+
+eco-limits-leaf-bad: $(COMPACT_DIR)/10_eco.odb
+	@rm -rf $(ECO_LIMITS_LEAF_BAD_DIR) && mkdir -p $(ECO_LIMITS_LEAF_BAD_DIR)
+	cp $(COMPACT_DIR)/10_eco_fast.odb $(COMPACT_DIR)/10_eco_fast.spef $(ECO_LIMITS_LEAF_BAD_DIR)/
+	@if LAYOUT_NAME=xc_compact BUILD_DIR=$(ECO_LIMITS_LEAF_BAD_DIR) ECO_FROM=10_eco_fast ECO_TO=10_eco ECO_SPLIT_LEAVES=0 \
+		$(layout) $(CHECKS_THREADS) flow/eco_limits.tcl > $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log 2>&1; then \
+		tail -20 $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log; echo "the last ECO pass passed a bad case"; exit 1; fi
+	@grep -E "ECO limits: leaf \S+ is sg13g2_buf_16 and over the aim" $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log \
+		|| { tail -20 $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
+	@echo "the last ECO pass stopped on the compact layout's buf_16 leaf, as it must"
 
 # PROJECT CHECKS
 # Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the

@@ -83,26 +83,134 @@ if {$limits > 0 || [llength $drivers] > 0} {
     }
 
     global_route -start_incremental
+
+    # SPLIT THE LARGEST LEAVES
+    # A buf_16 leaf over the aim is slowed by the spread of its sinks, not by its drive (one
+    # compact leaf had five flops 350 um apart). Its sinks are cut in two at the widest gap along
+    # the longer side of their box, and the far group gets a buffer of the same size on the same
+    # input, set at the middle of its group before legalization.
+    set split_leaves [expr {![info exists ::env(ECO_SPLIT_LEAVES)] || $::env(ECO_SPLIT_LEAVES)}]
+    set resized {}
+    set splits {}
     foreach name $drivers {
         set inst [[block] findInst $name]
         set master [[$inst getMaster] getName]
         set at [lsearch -exact $tree_sizes $master]
-        if {$at < 0 || $at == [llength $tree_sizes] - 1} {
+        if {$at >= 0 && $at < [llength $tree_sizes] - 1} {
+            lappend resized $name [lindex $tree_sizes $at+1]
+            continue
+        }
+        set output [$inst findITerm X]
+        set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+        if {!$split_leaves || $at < 0 || [llength $sinks] < 2} {
             puts "ECO limits: $name ($master) has no larger tree buffer, left as it is"
             # The compact layout's tree must leave no such leaf (design review N4).
             if {$layout_name eq "xc_compact"} { error "ECO limits: leaf $name is $master and over the aim" }
             continue
         }
-        replace_cell $name [lindex $tree_sizes $at+1]
-        puts "ECO limits: $name from $master to [lindex $tree_sizes $at+1]"
+
+        set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+        set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -index 1 [lmap iterm $sinks {
+            list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+        }]]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set gap [expr {[lindex $order $i 1] - [lindex $order $i-1 1]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        set far [lmap pair [lrange $order $cut end] { lindex $pair 0 }]
+
+        set split [odb::dbInst_create [block] [$inst getMaster] ${name}_split]
+        set net [odb::dbNet_create [block] [[$output getNet] getName]_split]
+        $net setSigType CLOCK
+        [$split findITerm A] connect [[$inst findITerm A] getNet]
+        [$split findITerm X] connect $net
+        set x 0
+        set y 0
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set middle [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+        $split setLocation {*}$middle
+        $split setPlacementStatus PLACED
+        lappend splits $split $middle
+        puts [format "ECO limits: %s split, %d sinks kept and %d on %s, %.1f um apart" $name \
+            [expr {[llength $sinks] - [llength $far]}] [llength $far] ${name}_split [microns $widest]]
+    }
+    connect_supplies
+
+    foreach {name master} $resized {
+        puts "ECO limits: $name from [[[[block] findInst $name] getMaster] getName] to $master"
+        replace_cell $name $master
     }
     if {$limits > 0} { repair_design }
 
     # LEGAL PLACES
+    # Parts of the compact array, such as the port register strips, are full to the last site, so
+    # a leaf upsized there pushes a neighbour far away. Where legalization moves a cell more than
+    # 50 um, each leaf upsized within 80 um of that cell's place keeps its size, every cell goes
+    # back to its place, and legalization runs again. Such a leaf stays over the aim, and sign-off
+    # judges its clock pins.
     set label "ECO limits"
-    lassign [legalize_changed $masters] farthest farthest_name
+    set edited {}
+    set orients {}
+    foreach inst [[block] getInsts] {
+        dict set edited [$inst getName] [$inst getLocation]
+        dict set orients [$inst getName] [$inst getOrient]
+    }
+    set leaves_kept 0
+    for {set round 1} {1} {incr round} {
+        lassign [legalize_changed $masters] farthest farthest_name
+        if {$layout_name ne "xc_compact" || $farthest <= 50.0 || $round > 3} break
+        set pushed {}
+        foreach inst [[block] getInsts] {
+            lassign [dict get $edited [$inst getName]] x0 y0
+            lassign [$inst getLocation] x y
+            if {abs($x - $x0) + abs($y - $y0) > [dbu 50]} { lappend pushed [list $x0 $y0] }
+        }
+        set kept {}
+        foreach {name master} $resized {
+            lassign [dict get $edited $name] x y
+            foreach place $pushed {
+                lassign $place x0 y0
+                if {abs($x - $x0) + abs($y - $y0) <= [dbu 80]} {
+                    lappend kept $name
+                    break
+                }
+            }
+        }
+        if {[llength $kept] == 0} break
+        foreach name $kept {
+            puts "ECO limits: $name keeps [dict get $masters $name], since its rows have no room"
+            replace_cell $name [dict get $masters $name]
+            set resized [dict remove $resized $name]
+            incr leaves_kept
+        }
+        foreach inst [[block] getInsts] {
+            $inst setOrient [dict get $orients [$inst getName]]
+            $inst setLocation {*}[dict get $edited [$inst getName]]
+        }
+    }
     puts [format "%s: legalization moved %s by %.1f um at most" $label $farthest_name $farthest]
+    record_setting $to leaves_kept $leaves_kept
     record_setting $to farthest_move_um [format %.1f $farthest]
+    foreach {split middle} $splits {
+        lassign $middle x0 y0
+        lassign [$split getLocation] x y
+        puts [format "ECO limits: %s placed %.1f um from the middle of its sinks" [$split getName] \
+            [microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+    }
     if {$layout_name eq "xc_compact" && $farthest > 50.0} {
         error [format "%s: legalization moved %s by %.1f um" $label $farthest_name $farthest]
     }

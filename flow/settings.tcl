@@ -207,8 +207,10 @@ proc record_setting {stage name value} {
 }
 
 # Legal places after an ECO's edits. Cells that kept their master are locked, so that only new
-# and resized cells move. The compact layout locks none: in its dense rows a resized leaf buffer
-# found its nearest free site 430 um away (0.26 ns at its clock pins). Returns legalization's
+# and resized cells move. The compact layout's rows are nearly full, so there the cells within
+# 40 to 80 um of a new or resized cell stay free as well: with all of them locked a resized leaf
+# buffer found its nearest free site 430 um away (0.26 ns at its clock pins), and with none
+# locked one neighbour of a resized leaf was pushed 140 um (run 035). Returns legalization's
 # farthest move of a cell, as "distance name".
 proc legalize_changed {masters} {
     global layout_name
@@ -216,12 +218,29 @@ proc legalize_changed {masters} {
     foreach inst [[block] getInsts] {
         dict set places [$inst getName] [$inst getLocation]
     }
+    set bin [dbu 40]
+    set near {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        lassign [$inst getLocation] x y
+        dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
+    }
     set locked {}
     foreach inst [[block] getInsts] {
         set name [$inst getName]
-        if {$layout_name eq "xc_compact" || ![dict exists $masters $name]
-                || [dict get $masters $name] ne [[$inst getMaster] getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
                 || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {$layout_name eq "xc_compact"} {
+            lassign [$inst getLocation] x y
+            set close 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    if {[dict exists $near [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]]} { set close 1 }
+                }
+            }
+            if {$close} continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
