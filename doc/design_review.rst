@@ -471,7 +471,7 @@ the compact layout's clock tree.
        through the walk that runs on into the new frame.
      - An NDF age of 0 written for a taken commit is held in the generator state word until the
        page swap that sends the NDF, and a walk that reads the word before that swap reads the
-       age without the NDF (specification, section Generator and commit).
+       age of 3 that the slot had (specification, section Generator and commit).
      - ``make bench-frame-cut``, in ``make check`` and an extra bench of both sign-off
        configurations: all ten cases pass, ``write_again`` and ``running_again`` with a second
        move of the NDF slot four frames later. ``make bench-frame-cut-bad`` (the interpreter walk

@@ -150,7 +150,7 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - egress slot ``s``
      - [19:18] NDF age, [20] age held for a page swap, [21] swap parity after that swap,
-       [23:22] NDF age without that NDF, other bits zero
+       other bits zero
 
 Writes use byte enables only, so the sky130 wrapper maps each 64x64 RAM onto two
 sky130_sram_1kbyte_1rw1r_32x256_8 macros and each 256x32 RAM onto one. The IHP read data appear
@@ -263,9 +263,10 @@ H2 carried after a move are given in the interface note, section Commit. The wal
   otherwise one more, up to 3).
 
 The NDF is sent only after the page swap, so an age of 0 written for a taken commit is held: the
-word also keeps the age without that NDF and the parity of the page swap count that the swap will
-give. A walk that reads a held word before that swap reads the age without the NDF. Every writing
-pass that runs to its end writes all 144 words, so no held word waits across a later swap.
+word also keeps the parity of the page swap count that the swap will give. A walk that reads a
+held word before that swap reads an age of 3, which the slot had when the commit moved it. Every
+writing pass that runs to its end writes all 144 words, so no held word waits across a later
+swap.
 
 The generator walks twice in a frame: a deciding pass, which samples the commit request when it
 starts, and a writing pass. Both end near ingress group 330. An egress slot is eligible only when

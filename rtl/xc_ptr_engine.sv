@@ -124,7 +124,8 @@ module xc_ptr_engine (
   logic [11:0][7:0] cap_q;
   logic [15:0][7:0] cap_lanes;
   logic [30:0]      istate_q;
-  logic [5:0]       gstate_q;
+  logic [1:0]       ndf_age_q;
+  logic [1:0]       ndf_hold_q;
   logic [1:0]       ndf_age_read;              // the NDF age as a walk reads it
   logic [11:0][7:0] ins_q_byte;
   logic [11:0]      ins_q_en;
@@ -478,7 +479,7 @@ module xc_ptr_engine (
   logic       insert_ndf;
   logic       write_back;
   logic [7:0] next_code;
-  logic [1:0] aged_ndf_age;
+  logic [1:0] next_ndf_age;
 
   xc_ptr_gen u_gen (
     .commit_taken  (pass_write & taken),
@@ -499,7 +500,7 @@ module xc_ptr_engine (
     .insert_ndf    (insert_ndf),
     .write_back    (write_back),
     .next_code     (next_code),
-    .aged_ndf_age  (aged_ndf_age)
+    .next_ndf_age  (next_ndf_age)
   );
 
   logic        decide;
@@ -508,7 +509,7 @@ module xc_ptr_engine (
   logic [7:0]  gd_slot;
   logic        gd_ndf;
   logic [9:0]  gd_pointer;
-  logic [1:0]  gd_aged_age;
+  logic [1:0]  gd_ndf_age;
   logic [4:0]  enable_acc;                     // enables of the RAM's lanes 0 to 4
   logic        lane_ram;
   logic [2:0]  lane_byte;
@@ -521,23 +522,23 @@ module xc_ptr_engine (
 
   always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gd_valid    <= 1'b0;
-      gd_lane     <= '0;
-      gd_slot     <= '0;
-      gd_ndf      <= 1'b0;
-      gd_pointer  <= '0;
-      gd_aged_age <= '0;
-      enable_acc  <= '0;
+      gd_valid   <= 1'b0;
+      gd_lane    <= '0;
+      gd_slot    <= '0;
+      gd_ndf     <= 1'b0;
+      gd_pointer <= '0;
+      gd_ndf_age <= '0;
+      enable_acc <= '0;
     end else begin
       if (step != GEN_SLOTS) begin
         gd_valid <= 1'b0;
       end else if (advance) begin
-        gd_valid    <= g1_valid;
-        gd_lane     <= g1_lane;
-        gd_slot     <= g1_slot;
-        gd_ndf      <= insert_ndf;
-        gd_pointer  <= new_pointer;
-        gd_aged_age <= aged_ndf_age;
+        gd_valid   <= g1_valid;
+        gd_lane    <= g1_lane;
+        gd_slot    <= g1_slot;
+        gd_ndf     <= insert_ndf;
+        gd_pointer <= new_pointer;
+        gd_ndf_age <= next_ndf_age;
       end
       if (advance && gd_valid && gd_lane != 4'd5 && gd_lane != 4'd11) begin
         enable_acc[lane_byte] <= gd_ndf;
@@ -811,12 +812,12 @@ module xc_ptr_engine (
   // Every read is used within a clock of its output register loading, so nothing depends on the
   // RAM holding its read data. Reads and writes take alternate clocks of a beat.
   //
-  // A generator state word holds the NDF age in [19:18], a held flag in [20], the swap parity
-  // after its commit in [21] and the age without the NDF in [23:22]. The NDF is sent only after
-  // the page swap, so an age of 0 that a taken commit writes is read as the age without the NDF
-  // until that swap is made. A walk after a cut that stopped the commit, or a second walk before
-  // the same boundary, then decides as if no NDF had been prepared. Every writing pass that runs
-  // to its end writes all 144 words, so no held word waits across a later swap.
+  // A generator state word holds the NDF age in [19:18], a hold flag in [20] and in [21] the swap
+  // parity after its commit. The NDF is sent only after the page swap, so an age of 0 that a
+  // taken commit writes is held, and read as 3 until that swap is made: a slot that takes an NDF
+  // was eligible, with an age of 3. A walk after a cut that stopped the commit, or a second walk
+  // before the same boundary, then decides as if no NDF had been prepared. Every writing pass
+  // that runs to its end writes all 144 words, so no held word waits across a later swap.
   always_comb begin
     istate_enable     = 1'b0;
     istate_write      = 1'b0;
@@ -868,8 +869,7 @@ module xc_ptr_engine (
       gstate_enable     = pass_write & gd_valid;
       gstate_write      = 1'b1;
       gstate_address    = gd_slot;
-      gstate_write_data = {8'd0, gd_aged_age, ~swap_parity, gd_ndf, gd_ndf ? 2'd0 : gd_aged_age,
-                           18'd0};
+      gstate_write_data = {10'd0, ~swap_parity, gd_ndf, gd_ndf_age, 18'd0};
     end
   end
 
@@ -893,7 +893,7 @@ module xc_ptr_engine (
     .read_data   (gstate_read_data)
   );
 
-  assign ndf_age_read = (gstate_q[2] && gstate_q[3] != swap_parity) ? gstate_q[5:4] : gstate_q[1:0];
+  assign ndf_age_read = (ndf_hold_q[0] && ndf_hold_q[1] != swap_parity) ? 2'd3 : ndf_age_q;
 
   // RAM OUTPUT REGISTERS
   // Loaded straight from the pins, and valid in the clock after a read. A RAM's outputs change
@@ -910,12 +910,14 @@ module xc_ptr_engine (
       capture_access <= 1'b0;
       istate_access  <= 1'b0;
       insert_access  <= '0;
-      gstate_q       <= '0;
+      ndf_age_q      <= '0;
+      ndf_hold_q     <= '0;
     end else begin
       capture_access <= cap_enable;
       istate_access  <= istate_enable;
       insert_access  <= ins_enable;
-      gstate_q       <= gstate_read_data[23:18];
+      ndf_age_q      <= gstate_read_data[19:18];
+      ndf_hold_q     <= gstate_read_data[21:20];
     end
   end
 

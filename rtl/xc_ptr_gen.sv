@@ -18,7 +18,7 @@ module xc_ptr_gen (
   output logic       insert_ndf,
   output logic       write_back,
   output logic [7:0] next_code,
-  output logic [1:0] aged_ndf_age              // one more, up to 3: the age when no NDF is sent
+  output logic [1:0] next_ndf_age
 );
 
   localparam logic [1:0] NORM = 2'd0;
@@ -49,7 +49,7 @@ module xc_ptr_gen (
 
     same_pointer = old_valid & (old_state == NORM) & (old_pointer == new_pointer);
     insert_ndf   = move & new_valid & (new_state == NORM) & ~same_pointer;
-    aged_ndf_age = (ndf_age == 2'd3) ? 2'd3 : ndf_age + 2'd1;
+    next_ndf_age = insert_ndf ? 2'd0 : (ndf_age == 2'd3) ? 2'd3 : ndf_age + 2'd1;
   end
 
 endmodule
