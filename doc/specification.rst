@@ -713,7 +713,7 @@ stand in fixed clusters of three types:
    * - grid
      - a hexagonal grid of 300 um over the core, every other row shifted by half a step, where at
        least 200 cells lie in the step around the point; then one more for the cell farthest from
-       any ``clk`` grid or control cluster, until none is farther than 195 um, and one with a
+       any ``clk`` grid or control cluster, until none is farther than 180 um, and one with a
        ``pclk`` flop for each ``pclk`` flop farther than that from a ``pclk`` spare flop
      - scan flop, 2 NAND2, NAND3, NAND4, 2 NOR2, NOR3, NOR4, A21O, A22OI, MUX2, 2 INV, 2 BUF,
        antenna diode

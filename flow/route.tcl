@@ -23,9 +23,12 @@ record_setting 7_route setup_before_repair_ns [format %.3f $routed_setup]
 
 # REPAIR ON GLOBAL ROUTES
 # Hold follows in sessions of one corner each (flow/hold.tcl), as after the clock tree.
+# In the compact layout the crossbar's select nets lost 0.6 to 1.0 ns from global to detailed
+# routing (runs 034 and 035), against some 0.1 ns in release 1.3's layout, so its repair here
+# keeps 0.6 ns in hand.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [expr {$layout_name eq "xc_compact" ? 0.6 : 0.0}]
 
 # AREA AND POWER RECOVERY
 # Paths that meet the clock by more than 0.3 ns give their spare slack back as smaller cells and

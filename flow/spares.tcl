@@ -6,8 +6,13 @@
 # a tie cell for each eight pins, every gate output is left open, and each cluster's antenna
 # diode is left unconnected for a metal-only repair.
 
+# Clusters are placed until every cell lies within 180 um of a cluster's centre. The spare check
+# holds each cell to 200 um from every kind's own cell, which can stand 16 um from its cluster's
+# centre, and placement moves cells a few um after this stage (203.3 um to a NOR2 with 195 here,
+# run 035). The compact layout keeps 195 um: in its full array the six more clusters of 180 um
+# took the crossbar's select paths to -0.364 ns, and the check holds its reach after layout.
 set spare_pitch 300.0
-set spare_reach 195.0
+set spare_reach [expr {$layout_name eq "xc_compact" ? 195.0 : 180.0}]
 set spare_row_width 30.0
 set spare_search 160.0
 set spare_halo 2.0
