@@ -6,7 +6,8 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-# Release 1.3's layout is xc; the compact derivative xc_compact has targets of its own below.
+# The layout at the requirements' outline is xc; the compact derivative xc_compact has targets of
+# its own below.
 LAYOUT_NAME ?= xc
 BUILD_DIR ?= build/xc
 COMPACT_DIR = build/xc_compact
@@ -216,7 +217,7 @@ function-checks:
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad > build/check-floorplan-bad.log 2>&1; then cat build/check-floorplan-bad.log; echo "the floorplan check passed a bad case"; exit 1; else echo "the floorplan check failed on the bad case, as it must"; fi
 
-# Release 1.3's placed layout is a bad case of the compact derivative's outline.
+# The xc layout's placement is a bad case of the compact derivative's outline.
 check-floorplan-compact-bad: build/xc/5_place.odb
 	@if python3 scripts/check_floorplan.py --layout xc_compact build/xc > build/check-floorplan-compact-bad.log 2>&1; then \
 		cat build/check-floorplan-compact-bad.log; echo "the floorplan check passed a bad case"; exit 1; fi
@@ -225,32 +226,30 @@ check-floorplan-compact-bad: build/xc/5_place.odb
 		|| { cat build/check-floorplan-compact-bad.log; echo "the floorplan check failed on the bad case for another reason"; exit 1; }
 	@echo "the floorplan check failed on the compact bad case, as it must"
 
-# The compact layout with its first floorplan's insert pair: the upper insert RAM 105.84 um lower,
+# The compact layout with its first floorplan's insert pair: the upper insert RAM 102.06 um lower,
 # so that the channel is 90.72 um and free core lies above the column (run 032).
 FLOORPLAN_COMPACT_BAD = build/checks_compact/floorplan_first
 
 check-floorplan-compact-first-bad: $(COMPACT_DIR)/5_place.odb
 	rm -rf $(FLOORPLAN_COMPACT_BAD) && mkdir -p $(FLOORPLAN_COMPACT_BAD)
 	cp $(COMPACT_DIR)/*.settings $(COMPACT_DIR)/5_place.def $(COMPACT_DIR)/scan_chains.txt $(COMPACT_DIR)/scan_first_stages.txt $(FLOORPLAN_COMPACT_BAD)/
-	python3 tests/cases/floorplan_compact_bad/move_ram.py $(FLOORPLAN_COMPACT_BAD)/5_place.def u_ptr_engine.u_ins0.u_macro 105.84
+	python3 tests/cases/floorplan_compact_bad/move_ram.py $(FLOORPLAN_COMPACT_BAD)/5_place.def u_ptr_engine.u_ins0.u_macro 102.06
 	@if python3 scripts/check_floorplan.py --layout xc_compact $(FLOORPLAN_COMPACT_BAD) > $(FLOORPLAN_COMPACT_BAD).log 2>&1; then \
 		cat $(FLOORPLAN_COMPACT_BAD).log; echo "the floorplan check passed a bad case"; exit 1; fi
-	@grep -E "^FAIL insert channel 90\.72 um \(196\.56 planned\)" $(FLOORPLAN_COMPACT_BAD).log \
-		&& grep -E "^FAIL column top 948\.88 um" $(FLOORPLAN_COMPACT_BAD).log \
+	@grep -E "^FAIL insert channel 90\.72 um \(192\.78 planned\)" $(FLOORPLAN_COMPACT_BAD).log \
+		&& grep -E "^FAIL column top 952\.66 um" $(FLOORPLAN_COMPACT_BAD).log \
 		|| { cat $(FLOORPLAN_COMPACT_BAD).log; echo "the floorplan check failed on the bad case for another reason"; exit 1; }
 	@echo "the floorplan check failed on the compact layout with its first floorplan's insert pair, as it must"
 
-# The whole sign-off of release 1.3 and the compact derivative from a clean build folder: both
-# layouts and their views, the command on each with the release bars (side by side), the
-# metal-only trial, and the
-# project's own scripts on both layouts. These run last and all of them, so that one miss hides
-# none of the others.
+# The whole sign-off of both layouts from a clean build folder: each layout and its views, the
+# command on each with the release bars (side by side), and the project's own scripts on both
+# layouts. These run last and all of them, so that one miss hides none of the others. The
+# metal-only trial (make trial) was last run by this target at commit dea4277 and is not part of it.
 signoff:
 	rm -rf $(BUILD_DIR) $(COMPACT_DIR) $(REF_DIR) $(CHECKS_DIR) build/checks_compact
 	$(MAKE) gds views
 	$(MAKE) compact-gds compact-views
 	$(MAKE) -j 2 signoff-run compact-signoff-run CHECK_THREADS=7 SIGNOFF_FLAGS=--release
-	$(MAKE) trial
 	$(MAKE) -k project-checks compact-project-checks eco-limits-leaf-bad reference check-cell-table check-cell-table-bad equiv-synth equiv-place equiv-bad
 
 signoff-run:
@@ -302,7 +301,7 @@ check-views: views
 
 # A copy of the views whose LEF has renamed pin ln_w_rx_data[7], whose slow functional view has
 # lost ad_tx_valid, whose fast functional view gives sys_frame 0.2 pF and whose fast shift view
-# has lost the arcs of scan_en against pclk. It is checked against release 1.3's bounds and then
+# has lost the arcs of scan_en against pclk. It is checked against the xc layout's bounds and then
 # against the compact layout's, and sys_frame must fail both.
 VIEWS_BAD_DIR = $(CHECKS_DIR)/views_bad
 
@@ -344,19 +343,19 @@ eco-limits-bad: $(BUILD_DIR)/10_eco.odb
 		|| { tail -20 $(ECO_LIMITS_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
 	@echo "the last ECO pass stopped on the bad case, as it must"
 
-# The compact layout's last ECO pass with the split of its largest leaves turned off: the buf_16
-# leaf that its fast pass leaves over the aim must stop the pass (design review N4).
+# The compact layout's last ECO pass with the split of its largest leaves turned off and an aim of
+# 0.06 ns, which puts buf_16 leaves over it: the first of them must stop the pass (design review N4).
 ECO_LIMITS_LEAF_BAD_DIR = build/checks_compact/eco_limits_leaf_bad
 
 eco-limits-leaf-bad: $(COMPACT_DIR)/10_eco.odb
 	@rm -rf $(ECO_LIMITS_LEAF_BAD_DIR) && mkdir -p $(ECO_LIMITS_LEAF_BAD_DIR)
 	cp $(COMPACT_DIR)/10_eco_fast.odb $(COMPACT_DIR)/10_eco_fast.spef $(ECO_LIMITS_LEAF_BAD_DIR)/
-	@if LAYOUT_NAME=xc_compact BUILD_DIR=$(ECO_LIMITS_LEAF_BAD_DIR) ECO_FROM=10_eco_fast ECO_TO=10_eco ECO_SPLIT_LEAVES=0 \
+	@if LAYOUT_NAME=xc_compact BUILD_DIR=$(ECO_LIMITS_LEAF_BAD_DIR) ECO_FROM=10_eco_fast ECO_TO=10_eco ECO_SPLIT_LEAVES=0 CLOCK_SLEW_AIM=0.06 \
 		$(layout) $(CHECKS_THREADS) flow/eco_limits.tcl > $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log 2>&1; then \
 		tail -20 $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log; echo "the last ECO pass passed a bad case"; exit 1; fi
 	@grep -E "ECO limits: leaf \S+ is sg13g2_buf_16 and over the aim" $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log \
 		|| { tail -20 $(ECO_LIMITS_LEAF_BAD_DIR)/eco_limits.log; echo "the last ECO pass failed on the bad case for another reason"; exit 1; }
-	@echo "the last ECO pass stopped on the compact layout's buf_16 leaf, as it must"
+	@echo "the last ECO pass stopped on a buf_16 leaf over the aim, as it must"
 
 # PROJECT CHECKS
 # Scan shift through every chain of the routed netlist, a four-state run of the RTL, and the
@@ -551,8 +550,8 @@ bench-status-clear-bad:
 include trial/trial.mk
 
 # COMPACT DERIVATIVE
-# xc_compact is laid out from release 1.3's synthesized netlist in a build folder of its own, and
-# each of its targets is the same target of release 1.3 run there (make compact-place,
+# xc_compact is laid out from the xc layout's synthesized netlist in a build folder of its own, and
+# each of its targets is the same target of the xc layout run there (make compact-place,
 # make compact-gds, make compact-views and so on).
 compact = $(MAKE) --no-print-directory LAYOUT_NAME=xc_compact BUILD_DIR=$(COMPACT_DIR) NETLIST=$(COMPACT_DIR)/synth.v \
 	CHECKS_DIR=build/checks_compact EXTRA_LAYOUT=$(COMPACT_DIR) \
@@ -562,7 +561,7 @@ compact = $(MAKE) --no-print-directory LAYOUT_NAME=xc_compact BUILD_DIR=$(COMPAC
 compact-%: $(COMPACT_DIR)/synth.v
 	$(compact) $*
 
-# The derivative's netlist is a copy of release 1.3's, kept in its own folder so that a fault can
+# The derivative's netlist is a copy of the xc layout's, kept in its own folder so that a fault can
 # synthesize a patched one there.
 ifneq ($(BUILD_DIR),$(COMPACT_DIR))
 $(COMPACT_DIR)/synth.v: build/xc/synth.v

@@ -524,10 +524,11 @@ the compact layout's clock tree.
      - A leaf already at ``sg13g2_buf_16`` stays over the slow aim (0.163 ns) in release 1.3, since
        the last ECO pass has no larger buffer to give it.
      - The compact layout's tree is built to its own aim of 0.135 ns (the tree builder's slew
-       bound), and in that layout the last pass stops on a leaf that is the largest buffer and
-       still over the aim.
-     - ``make compact-gds``: the last pass upsized 28 to 50 smaller leaves and met no
-       ``sg13g2_buf_16`` leaf over the aim (run 034). No bad case forces such a leaf.
+       bound). The last pass splits a leaf that is the largest buffer and still over the aim,
+       and in the compact layout stops on one that it cannot split.
+     - Run 035: with the first form of the N5 mend the compact layout's fast pass left two such
+       leaves, and the split cleared them; the signed-off layouts had none. ``make
+       eco-limits-leaf-bad`` (split off, aim 0.06 ns) stops on the first such leaf
 
 Compact derivative
 ------------------
@@ -642,9 +643,10 @@ the derivative's closure.
      - moderate
      - The last pass stops on a ``sg13g2_buf_16`` leaf over 0.135 ns, and no earlier step prevents
        one; release 1.3's layout has 379 clock pins over 0.135 ns (run 033).
-     - The tree is built to the 0.135 ns aim. Splitting such a leaf at the tree stage was not
-       added, and the stop stays as the check.
-     - ``make compact-gds`` (no such leaf, run 034). No bad case forces one.
+     - The tree is built to the 0.135 ns aim. The last pass splits such a leaf at the widest gap
+       between its sinks, and the stop stays for a leaf that cannot be split.
+     - ``make compact-gds`` (two such leaves split with the first form of the N5 mend, none in
+       the signed-off layout, run 035); ``make eco-limits-leaf-bad``
    * - D8
      - moderate
      - The plan named no hand-off for the derivative and did not require ``SIGNOFF PASS``.

@@ -719,11 +719,12 @@ stand in fixed clusters of three types:
        antenna diode
 
 The gates are of the smallest drive and the buffers of drive 2. The plan is in
-``flow/spare_plan.csv``, which the flow and the spare check both read. On release 1.3's layout
-this gives 5 control, 16 session and 36 grid clusters (two of them on ``pclk``), 1,268 cells and
-13,383 um2, or 1.74% of the block's 770,053 um2 of standard cells, inside the 1 to 2% that we
-allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um (193 um
-at worst), and every ``pclk`` flop a ``pclk`` spare flop (178 um at worst). Closer reach is given
+``flow/spare_plan.csv``, which the flow and the spare check both read. On the xc layout of run
+035 this gives 5 control, 16 session and 43 grid clusters (one of them on ``pclk``), 1,429 cells
+and 15,148 um2, or 1.97% of the block's 770,489 um2 of standard cells, inside the 1 to 2% that we
+allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um
+(196.6 um at worst), and every ``pclk`` flop a ``pclk`` spare flop (197.4 um at worst). Release
+1.3's layout placed clusters to 195 um and had 57 of them, 1,268 cells and 1.74%. Closer reach is given
 where changes are likeliest: the register block holds two control clusters among its cells, and
 each session a cluster at its count flops. The sessions' count flops all lie in one area beside
 the register block, so their 16 clusters stand together there.
@@ -857,15 +858,16 @@ The six 64x64 RAMs measure 784.48 by 64.36 um and the two 256x32 RAMs 416.64 by 
 - The two 256x32 state RAMs stand side by side in a row at the foot of the core, flush with its
   east edge, both MX (pins up), the interpreter's RAM west of the generator's, with a 10 um
   keep-out between them. Their pin edges lie on a row boundary.
-- A channel of 56.70 um runs over both state RAMs. It is sized by release 1.3's rule (run 010):
+- A channel of 60.48 um runs over both state RAMs. It is sized by release 1.3's rule (run 010):
   the larger of the cells that it holds at half density (a register for each RAM net, two delay
   cells for each input pin) and the tracks that the RAMs' nets need at its mouth, with half as
-  many again for nets between channels.
+  many again for nets between channels. With release 1.3's RTL it was 56.70 um; the mend of
+  review row N5 uses two more data pins of the generator's state RAM each way.
 - The insert, map and capture pairs stand on that channel in release 1.3's order, each an R0 RAM
   above an MX one, flush with the core's east edge. The map and capture channels keep release
   1.3's sizes (128.52 and 113.40 um).
 - The column reaches the top of the core. The rows that remain above the three pairs
-  (105.84 um) go to the insert channel, which is then 196.56 um. Core above the column can be
+  (102.06 um) go to the insert channel, which is then 192.78 um. Core above the column can be
   left only westward, and at 60% it took more logic than its tracks could carry (run 034,
   floorplan 2). The floorplan check holds each channel to its planned width and the column's
   top to the core's top row.
@@ -921,7 +923,8 @@ Spares
 Release 1.3's spare plan and rules hold (section "Release 1.3: spare cells and a
 metal-programmable version"): 1 to 2% of the cell area, and every standard cell within about
 200 um of each gate kind and of a spare flop. The clusters are placed again for
-this outline by release 1.3's procedure, each at the nearest free place to its aim. The channels'
+this outline by release 1.3's procedure, to 195 um from every cell as in release 1.3, each at the
+nearest free place to its aim. The channels'
 soft blockages do not keep clusters out. The spare check runs on the derivative with its bad case.
 
 Clock, scan and grid
@@ -930,11 +933,16 @@ Clock, scan and grid
 - The clock trees are built as in release 1.3 (fanout 8, buffers every 600 um, buffers only), to
   a slow-corner aim of 0.135 ns at the register clock pins instead of 0.15 ns, so that the
   denser layout keeps 10% of sign-off's 150 ps in hand (review finding N2, run 033). The last ECO
-  pass holds the pins to the same aim, times hold at both corners after any change, and fails on
-  a leaf that is already the largest buffer and over the aim (review findings N3 and N4).
-- The ECO stages legalize with no cell locked, since in the dense rows a resized cell with locked
-  neighbours could land hundreds of microns away, and they stop when legalization moves a cell
-  more than 50 um.
+  pass holds the pins to the same aim and times hold at both corners after any change. A leaf
+  that is already the largest buffer and over the aim is split in two at the widest gap between
+  its sinks, and the pass fails on one that cannot be split (review findings N3 and N4).
+- The ECO stages legalize with the cells within 40 to 80 um of each edit free and the rest
+  locked, since in the dense rows a resized cell with all its neighbours locked could land
+  hundreds of microns away, and with none locked a neighbour was pushed 140 um. They stop when
+  legalization moves a cell more than 50 um, except that the last pass first gives back the
+  upsizing of the leaves near such a cell.
+- The repair on global routes keeps 0.6 ns of setup in hand, since the crossbar's select paths
+  lose 0.6 to 1.0 ns from global to detailed routing in the dense array (run 035).
 - Scan: release 1.3's chains by clock leaf, 11 chains in ``clk`` and one in ``pclk``; the spare
   flops that the derivative's clusters add join them.
 - Grid: Metal1 rails, Metal5 and TopMetal1 straps, and Metal5 straps over each RAM, at release

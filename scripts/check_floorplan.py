@@ -35,7 +35,7 @@ LAYOUTS = {
         "utilization": 0.60, "utilization_tolerance": 0.01, "aspect_tolerance": 0.005 * ASPECT_RATIO,
         "core": (1570.56, 1047.06), "die": (1620.72, 1069.74), "die_area_um2": 1750000,
         "column": COLUMN[:3], "state_row": ("u_istate", "u_gstate"), "soft_channels": 4,
-        "channels": {"insert": 196.56, "map": 128.52, "capture": 113.40}, "column_at_top": True,
+        "channels": {"insert": 192.78, "map": 128.52, "capture": 113.40}, "column_at_top": True,
     },
 }
 PORT_REGISTER_REACH = 150.0
