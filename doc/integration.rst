@@ -4,9 +4,10 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
-of release 1.3, from its recorded sign-off run (run 031), unless a line says otherwise. Release 1.3
-is a new layout with release 1.2's function, at release 1.1's outline and pins, with spare cells
-for later changes in metal only (section Spare cells and metal-only changes).
+of release 1.5's ``xc`` layout, from its recorded sign-off run (run 035), unless a line says
+otherwise. Release 1.5 is a new layout of release 1.3's function with the mend of review row N5,
+at release 1.1's outline and pins, with spare cells for later changes in metal only (section
+Spare cells and metal-only changes).
 
 Outline and placement
 ---------------------
@@ -39,11 +40,11 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 26.0 mW at the typical corner (clock network 5.0 mW, RAMs 4.5 mW).
+- Power at the workload run is 26.4 mW at the typical corner (clock network 5.2 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 1.28 mV
-  (0.11%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 1.18 mV
+  (0.10%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
 Clocks and budgets
@@ -58,18 +59,18 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.671 ns
-     - 0.716 ns
+     - 1.894 ns
+     - 0.764 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.621 ns
-     - 0.266 ns
+     - 0.451 ns
+     - 0.190 ns
 
-- The arrival is the mean insertion delay from the clock pin to the block's registers. The clock
-  skew over all registers of ``clk`` is 0.326 ns without derate (the router's timer on the views'
-  netlist and parasitics), and the port registers lie within 0.084 ns of the mean. Release 1.2's
-  arrivals were 1.794 and 0.735 ns, and run 029's layout of release 1.3 had 1.748 and 0.717 ns, so
-  a chip that balanced to earlier views must balance again to these.
+- The arrival is the mean insertion delay from the clock pin to the block's registers. Sign-off
+  gives the clock skew over all registers of ``clk`` as 0.339 ns, and the port registers lie
+  within 0.094 ns of the mean. Release 1.3's arrivals were 1.671 and 0.716 ns for ``clk`` and
+  0.621 and 0.266 ns for ``pclk``, so a chip that balanced to earlier views must balance again to
+  these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
   outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
   APB 8 ns of ``pclk``. The chip balances its registers at these ports to the block's mean
@@ -94,20 +95,20 @@ Resets, modes and test
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 3, 5, 7, 9
-     - ``clk``
-     - 514
-   * - 2, 4, 6, 8, 10
+   * - 0, 2, 4, 6, 8
      - ``clk``
      - 515
+   * - 1, 3, 5, 7, 9, 10
+     - ``clk``
+     - 516
    * - 11
      - ``pclk``
-     - 72
+     - 70
 
 Views
 -----
 
-``make views`` writes release 1.3's hand-off views from the final layout into
+``make views`` writes the ``xc`` layout's hand-off views from the final layout into
 ``build/xc/views/``, and ``make check-views`` holds them to each other and to the sign-off run of
 the same layout. The LEF has release 1.1's outline and pins. Liberty views now come for the shift
 mode too.
@@ -172,12 +173,14 @@ load, so it takes the chip driver's delay into the wire as longer than it is, an
 comes out optimistic. On release 1.3's first layout ``scan_en`` carried 0.26 pF of such wire, and
 its hold arcs were 0.12 ns optimistic (run 031). It now drives one buffer at its pin (0.010 pF).
 
-Every other input pin that is read also drives exactly one cell, its port buffer or the root of
-its clock tree, but the placer kept some of these far from their pins. The pins over 0.015 pF are
-listed below. The figures are the same in both modes, and every other input pin has at most
-0.0148 pF at the slow corner and 0.0129 pF at the fast one. ``signoff/xc_pin_capacitance.csv`` holds the
-figures of all 163 input pins, and the views check holds each pin of release 1.3 to its figure
-there plus 0.0005 pF, so a rebuild whose port wire grows fails it.
+Every other input pin that is read drives exactly one cell, its port buffer or the root of its
+clock tree, except ``pclk``, whose tree starts with three buffers at the pin's net. The placer
+kept some of these cells far from their pins. In the xc layout 46 input pins carry more than
+0.015 pF, and the pins over 0.030 pF are listed below, with ``pclk`` at 0.1143 pF at the slow
+corner and 0.1074 pF at the fast one. The figures are the same in both modes.
+``signoff/xc_pin_capacitance.csv`` holds the figures of all 163 input pins, and the views check
+holds each pin of the xc layout to its figure there plus 0.0005 pF, so a rebuild whose port wire
+grows fails it.
 
 For each pin in the table the chip must time its own driver into the block's port wire, not into
 the lumped load of the view. The port nets are in ``xc_slow.spef`` and ``xc_fast.spef``, so a flat
@@ -195,215 +198,70 @@ chip's.
      - First cell
      - Distance from the pin (um)
    * - ``sys_frame``
-     - 0.1708
-     - 0.1355
+     - 0.1577
+     - 0.1252
      - ``sg13g2_buf_4``
-     - 1074
-   * - ``scan_in[11]``
-     - 0.0755
-     - 0.0602
+     - 976
+   * - ``scan_in[9]``
+     - 0.0531
+     - 0.0426
      - ``sg13g2_buf_2``
-     - 631
+     - 332
    * - ``clk``
-     - 0.0690
-     - 0.0601
-     - ``sg13g2_buf_16``
-     - 481
-   * - ``pclk``
-     - 0.0609
-     - 0.0537
-     - ``sg13g2_buf_16``
-     - 433
+     - 0.0514
+     - 0.0417
+     - ``sg13g2_buf_4``
+     - 405
+   * - ``scan_in[11]``
+     - 0.0453
+     - 0.0365
+     - ``sg13g2_buf_2``
+     - 447
+   * - ``apb_write``
+     - 0.0425
+     - 0.0347
+     - ``sg13g2_buf_4``
+     - 233
    * - ``scan_in[10]``
-     - 0.0593
-     - 0.0475
+     - 0.0420
+     - 0.0339
      - ``sg13g2_buf_2``
      - 442
-   * - ``apb_wdata[0]``
-     - 0.0398
-     - 0.0326
-     - ``sg13g2_buf_4``
-     - 254
-   * - ``scan_in[9]``
-     - 0.0383
-     - 0.0310
+   * - ``scan_in[5]``
+     - 0.0395
+     - 0.0320
      - ``sg13g2_buf_2``
-     - 367
-   * - ``scan_in[6]``
-     - 0.0378
-     - 0.0306
-     - ``sg13g2_buf_2``
-     - 349
-   * - ``apb_wdata[6]``
-     - 0.0371
-     - 0.0304
-     - ``sg13g2_buf_4``
-     - 255
-   * - ``apb_addr[7]``
-     - 0.0361
-     - 0.0297
-     - ``sg13g2_buf_4``
-     - 261
-   * - ``apb_write``
-     - 0.0357
-     - 0.0293
-     - ``sg13g2_buf_4``
-     - 224
-   * - ``apb_addr[6]``
-     - 0.0357
-     - 0.0293
-     - ``sg13g2_buf_4``
-     - 208
-   * - ``apb_addr[11]``
-     - 0.0352
-     - 0.0289
-     - ``sg13g2_buf_4``
-     - 219
-   * - ``scan_in[4]``
-     - 0.0350
-     - 0.0284
-     - ``sg13g2_buf_2``
-     - 331
-   * - ``apb_addr[2]``
-     - 0.0349
-     - 0.0287
-     - ``sg13g2_buf_4``
-     - 195
-   * - ``apb_wdata[1]``
-     - 0.0348
-     - 0.0286
-     - ``sg13g2_buf_4``
-     - 272
-   * - ``apb_wdata[8]``
-     - 0.0345
-     - 0.0284
-     - ``sg13g2_buf_4``
-     - 256
-   * - ``apb_wdata[5]``
-     - 0.0344
-     - 0.0283
-     - ``sg13g2_buf_4``
-     - 257
+     - 380
    * - ``scan_in[7]``
-     - 0.0340
-     - 0.0276
+     - 0.0379
+     - 0.0307
      - ``sg13g2_buf_2``
-     - 276
-   * - ``apb_addr[3]``
-     - 0.0334
-     - 0.0275
+     - 285
+   * - ``apb_wdata[4]``
+     - 0.0337
+     - 0.0277
      - ``sg13g2_buf_4``
-     - 218
-   * - ``apb_addr[4]``
-     - 0.0323
-     - 0.0267
+     - 228
+   * - ``apb_wdata[8]``
+     - 0.0327
+     - 0.0270
      - ``sg13g2_buf_4``
-     - 211
-   * - ``apb_wdata[2]``
-     - 0.0308
-     - 0.0255
-     - ``sg13g2_buf_4``
-     - 257
+     - 232
    * - ``scan_in[8]``
-     - 0.0306
-     - 0.0249
+     - 0.0311
+     - 0.0253
      - ``sg13g2_buf_2``
-     - 305
-   * - ``apb_wdata[7]``
-     - 0.0302
+     - 316
+   * - ``scan_in[6]``
+     - 0.0309
+     - 0.0252
+     - ``sg13g2_buf_2``
+     - 261
+   * - ``apb_addr[9]``
+     - 0.0303
      - 0.0250
      - ``sg13g2_buf_4``
-     - 204
-   * - ``apb_addr[0]``
-     - 0.0299
-     - 0.0247
-     - ``sg13g2_buf_4``
-     - 245
-   * - ``scan_in[2]``
-     - 0.0282
-     - 0.0231
-     - ``sg13g2_buf_2``
-     - 263
-   * - ``apb_addr[5]``
-     - 0.0268
-     - 0.0223
-     - ``sg13g2_buf_4``
-     - 217
-   * - ``apb_wdata[4]``
-     - 0.0252
-     - 0.0211
-     - ``sg13g2_buf_4``
-     - 183
-   * - ``apb_addr[9]``
-     - 0.0249
-     - 0.0209
-     - ``sg13g2_buf_4``
-     - 185
-   * - ``apb_wdata[3]``
-     - 0.0240
-     - 0.0201
-     - ``sg13g2_buf_4``
-     - 192
-   * - ``apb_addr[1]``
-     - 0.0224
-     - 0.0189
-     - ``sg13g2_buf_4``
-     - 166
-   * - ``apb_addr[10]``
-     - 0.0200
-     - 0.0170
-     - ``sg13g2_buf_4``
-     - 166
-   * - ``ln_w_rx_data[0]``
-     - 0.0197
-     - 0.0167
-     - ``sg13g2_buf_4``
-     - 62
-   * - ``ln_w_rx_data[24]``
-     - 0.0180
-     - 0.0154
-     - ``sg13g2_buf_4``
-     - 71
-   * - ``ln_w_rx_data[26]``
-     - 0.0179
-     - 0.0153
-     - ``sg13g2_buf_4``
-     - 82
-   * - ``scan_in[3]``
-     - 0.0179
-     - 0.0149
-     - ``sg13g2_buf_2``
-     - 168
-   * - ``ln_w_rx_data[2]``
-     - 0.0168
-     - 0.0144
-     - ``sg13g2_buf_4``
-     - 81
-   * - ``apb_addr[8]``
-     - 0.0163
-     - 0.0141
-     - ``sg13g2_buf_4``
-     - 119
-   * - ``ln_w_rx_data[3]``
-     - 0.0162
-     - 0.0140
-     - ``sg13g2_buf_4``
-     - 69
-   * - ``ln_w_rx_data[21]``
-     - 0.0158
-     - 0.0137
-     - ``sg13g2_buf_4``
-     - 83
-   * - ``ln_w_rx_data[16]``
-     - 0.0153
-     - 0.0133
-     - ``sg13g2_buf_4``
-     - 59
-   * - ``ln_w_rx_data[9]``
-     - 0.0152
-     - 0.0132
-     - ``sg13g2_buf_4``
-     - 76
+     - 197
 
 The compact derivative (``xc_compact``) places the one cell of every input pin at the pin. Its
 views are held to 0.015 pF at every input pin and 0.030 pF at the clock pins, which allows the
@@ -413,9 +271,9 @@ cell (``sg13g2_buf_4``, 0.004 pF at fast, or ``sg13g2_buf_16`` at a clock pin, 0
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.3 carries 1,268 spare cells (13,383 um2, 1.74% of the standard-cell area) in 57 fixed
-clusters, so that a later change can be made in metal and vias only. Every spare cell is named
-``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
+Release 1.5's ``xc`` layout carries 1,429 spare cells (15,148 um2, 1.97% of the standard-cell
+area) in 64 fixed clusters, so that a later change can be made in metal and vias only. Every
+spare cell is named ``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
 ``tielo`` cells, eight pins at most to a tie, and each cluster has a ``tiehi`` and an antenna
 diode with open pins. Gate outputs are open. Spare flops are scan flops on the free clock tree
 of their domain, with the register block's reset (the APB slave's for ``pclk``), in the scan
@@ -431,9 +289,10 @@ A metal-only change synthesizes the new RTL, derives the netlist change against 
 netlist, maps each new gate onto the nearest free spare of its function and each new flop onto a
 spare flop of its clock, cuts the used pins from their ties, and routes only the nets that gain
 or lose a pin. The trial of release 1.2's change on a base of release 1.1's function is in run
-030, and its rebuild on the flow of release 1.3's layout in run 031.
+030, and its rebuild on the flow of release 1.3's layout in run 031. It was not run with release
+1.5's flow.
 
-The clusters of release 1.3's layout, as its spare stage wrote them (generated by
+The clusters of the ``xc`` layout, as its spare stage wrote them (generated by
 ``scripts/spare_table.py`` from ``build/xc/spares.txt``):
 
 .. list-table::
@@ -447,107 +306,107 @@ The clusters of release 1.3's layout, as its spare stage wrote them (generated b
    * - ``regs0``
      - control
      - register block
-     - 678, 482
+     - 645, 497
      - ``clk``
    * - ``regs1``
      - control
      - register block
-     - 904, 486
+     - 831, 467
      - ``clk``
    * - ``map``
      - control
      - map control
-     - 1347, 739
+     - 1352, 728
      - ``clk``
    * - ``timing``
      - control
      - timing
-     - 930, 448
+     - 1001, 463
      - ``clk``
    * - ``apb``
      - control
      - apb
-     - 452, 569
+     - 269, 561
      - ``pclk``
    * - ``session00``
      - session
      - sessions
-     - 881, 374
+     - 706, 363
      - none
    * - ``session01``
      - session
      - sessions
-     - 889, 389
+     - 702, 348
      - none
    * - ``session02``
      - session
      - sessions
-     - 820, 370
+     - 664, 359
      - none
    * - ``session03``
      - session
      - sessions
-     - 794, 378
+     - 639, 389
      - none
    * - ``session04``
      - session
      - sessions
-     - 742, 393
+     - 741, 344
      - none
    * - ``session05``
      - session
      - sessions
-     - 751, 374
+     - 764, 352
      - none
    * - ``session06``
      - session
      - sessions
-     - 780, 370
+     - 757, 370
      - none
    * - ``session07``
      - session
      - sessions
-     - 722, 386
+     - 859, 378
      - none
    * - ``session08``
      - session
      - sessions
-     - 820, 386
+     - 841, 367
      - none
    * - ``session09``
      - session
      - sessions
-     - 868, 397
+     - 784, 363
      - none
    * - ``session10``
      - session
      - sessions
-     - 915, 404
+     - 727, 370
      - none
    * - ``session11``
      - session
      - sessions
-     - 870, 412
+     - 892, 393
      - none
    * - ``session12``
      - session
      - sessions
-     - 780, 389
+     - 830, 382
      - none
    * - ``session13``
      - session
      - sessions
-     - 846, 378
+     - 706, 382
      - none
    * - ``session14``
      - session
      - sessions
-     - 684, 427
+     - 915, 386
      - none
    * - ``session15``
      - session
      - sessions
-     - 704, 416
+     - 623, 408
      - none
    * - ``grid00``
      - grid
@@ -642,27 +501,27 @@ The clusters of release 1.3's layout, as its spare stage wrote them (generated b
    * - ``grid18``
      - grid
      - ram column
-     - 1208, 1094
+     - 1208, 1098
      - ``clk``
    * - ``grid19``
      - grid
      - ram column
-     - 1508, 1094
+     - 1508, 1098
      - ``clk``
    * - ``grid20``
      - grid
-     - array
-     - 25, 425
+     - ram column
+     - 1788, 1015
      - ``clk``
    * - ``grid21``
      - grid
-     - ram column
-     - 1788, 1011
+     - array
+     - 25, 508
      - ``clk``
    * - ``grid22``
      - grid
      - array
-     - 104, 1200
+     - 105, 1204
      - ``clk``
    * - ``grid23``
      - grid
@@ -671,64 +530,103 @@ The clusters of release 1.3's layout, as its spare stage wrote them (generated b
      - ``clk``
    * - ``grid24``
      - grid
-     - array
-     - 507, 365
+     - ram column
+     - 1362, 943
      - ``clk``
    * - ``grid25``
      - grid
-     - ram column
-     - 1355, 947
+     - array
+     - 912, 17
      - ``clk``
    * - ``grid26``
      - grid
      - array
-     - 304, 21
+     - 490, 361
      - ``clk``
    * - ``grid27``
      - grid
      - array
-     - 759, 1193
+     - 769, 1204
      - ``clk``
    * - ``grid28``
      - grid
      - array
-     - 28, 626
+     - 477, 1204
      - ``clk``
    * - ``grid29``
      - grid
      - array
-     - 443, 1204
+     - 625, 17
      - ``clk``
    * - ``grid30``
      - grid
      - array
-     - 918, 21
+     - 315, 28
      - ``clk``
    * - ``grid31``
      - grid
-     - array
-     - 624, 17
+     - ram column
+     - 1043, 1200
      - ``clk``
    * - ``grid32``
      - grid
      - array
-     - 477, 554
+     - 910, 289
      - ``clk``
    * - ``grid33``
      - grid
      - ram column
-     - 1038, 1204
+     - 1073, 954
      - ``clk``
    * - ``grid34``
      - grid
      - array
-     - 807, 565
-     - ``pclk``
+     - 25, 274
+     - ``clk``
    * - ``grid35``
      - grid
      - array
-     - 208, 561
-     - ``pclk``
+     - 902, 641
+     - ``clk``
+   * - ``grid36``
+     - grid
+     - array
+     - 468, 576
+     - ``clk``
+   * - ``grid37``
+     - grid
+     - array
+     - 312, 875
+     - ``clk``
+   * - ``grid38``
+     - grid
+     - array
+     - 612, 875
+     - ``clk``
+   * - ``grid39``
+     - grid
+     - ram column
+     - 1605, 943
+     - ``clk``
+   * - ``grid40``
+     - grid
+     - ram column
+     - 1207, 274
+     - ``clk``
+   * - ``grid41``
+     - grid
+     - array
+     - 908, 871
+     - ``clk``
+   * - ``grid42``
+     - grid
+     - array
+     - 312, 278
+     - ``clk``
+
+- grid: 1 flop, 2 nand2, 1 nand3, 1 nand4, 2 nor2, 1 nor3, 1 nor4, 1 a21o, 1 a22oi, 1 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
+- control: 2 flop, 3 nand2, 2 nand3, 4 nand4, 3 nor2, 1 nor3, 1 nor4, 2 a21o, 4 a22oi, 2 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
+- session: 2 nand2, 2 nand3, 1 nand4, 1 nor2, 1 a21o, 1 a22oi, 1 inv, 1 antenna, with their tie cells
 
 - grid: 1 flop, 2 nand2, 1 nand3, 1 nand4, 2 nor2, 1 nor3, 1 nor4, 1 a21o, 1 a22oi, 1 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells
 - control: 2 flop, 3 nand2, 2 nand3, 4 nand4, 3 nor2, 1 nor3, 1 nor4, 2 a21o, 4 a22oi, 2 mux2, 2 inv, 2 buf, 1 antenna, with their tie cells

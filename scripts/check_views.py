@@ -57,8 +57,8 @@ ARRIVAL_MARGIN = 0.005
 # A Liberty pin carries a capacitance alone, so the chip's timer drives the block's port wire as a
 # lumped load and gets its driver's delay wrong: on scan_en's 0.26 pF the shift views' hold arcs
 # came out 0.12 ns optimistic (run 031). Every input pin is held to a bound of its layout.
-# Release 1.3 keeps its layout, so each pin is held to its own figure in the views of run 031, at
-# each corner. The same layout gives the same figures, and the tolerance of 0.0005 pF only covers
+# The xc layout's pins are each held to their own figure in the views of run 035, at each
+# corner. The same layout gives the same figures, and the tolerance of 0.0005 pF only covers
 # the four digits to which a view may print them. It is less than 5 um of wire on any layer.
 LAYOUTS = ("xc", "xc_compact")
 RECORDED_CAPACITANCE = "signoff/xc_pin_capacitance.csv"
@@ -808,7 +808,7 @@ def check_liberty(result, mode, corner, liberty, design, design_bits, clocks, un
 
 
 def read_recorded_capacitance(path):
-    """{pin: {corner: pF}} from the table of release 1.3's figures."""
+    """{pin: {corner: pF}} from the table of the xc layout's figures."""
     found = {}
     for line in read_text(path).splitlines():
         if not line or line.startswith("#") or line == "pin,slow_pf,fast_pf":
