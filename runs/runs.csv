@@ -82,3 +82,15 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,2026-12-22,final,0.171,0.000,0.028,0,0,,xc_compact floorplan 3 closed in the flow at 1733749 um2 of die: core reset tree; clock pins and input cells at the pins; ECO legalization unlocked
 034,2026-12-22,correlation,0.171,0.000,0.028,,,,xc_compact final DEF against sign-off: clock pins +0.7 to +3.7% at each corner (bound 5%); setup -95 ps at slow; hold at fast equal; hold at slow +83 ps optimistic
 034,2026-12-22,signoff,0.266,0.000,0.029,0,0,762701,xc_compact recorded run SIGNOFF PASS; clean-clone make signoff at dea4277: SIGNOFF PASS with --release for xc and xc_compact and for xc-trial; all project checks on both layouts
+035,2026-12-23,bench,,,,,,,frame cut bench on release 1.3's RTL: 3 of 7 cases fail (write write_timeout running); with the N5 mend 10 of 10 pass
+035,2026-12-23,signoff,0.444,0.000,0.080,0,0,784250,xc with the first form of the mend: goals fail (cell area over 775000) and spare reach 205.8 um; global placement stalled and ended with 7% more wire; tree 1354 buffers
+035,2026-12-23,final,0.141,0.000,0.059,0,0,,xc_compact first form: two buf_16 leaves over the aim split; one neighbour pushed 140.6 um until legalization kept near the edits
+035,2026-12-23,droute,-0.285,-2.040,0.057,0,0,,xc_compact first form with the tree 10 ps under the aim: slow ECO pass diverged to 31606 routing markers; dropped
+035,2026-12-23,final,0.615,0.000,0.068,0,0,,xc with the second form and spares to 195 um: spare reach 203.3 um to a NOR2 and 200.5 um to a pclk spare flop
+035,2026-12-23,final,0.469,0.000,0.063,0,0,,xc with spares to 180 um: 64 clusters 1.97%; every cell within 200 um of each kind
+035,2026-12-23,eco,-0.364,-1.123,0.208,0,0,,xc_compact with spares to 180 um: crossbar select paths
+035,2026-12-23,eco,-0.338,-6.451,0.186,0,0,,xc_compact with spares to 195 um: global route +0.459 and detailed route -0.499 ns on the crossbar select paths
+035,2026-12-23,final,0.144,0.000,0.044,0,0,,xc_compact with 0.6 ns kept at the repair on global routes: global route +0.591 detailed route -0.355 slow ECO pass +0.130
+035,2026-12-23,signoff,0.519,0.000,0.067,0,0,770489,xc recorded run SIGNOFF PASS: 26.36 mW
+035,2026-12-23,signoff,-0.266,-2.521,0.055,0,0,773680,xc_compact sign-off of a build folder written by two flow runs at once: setup fails on the crossbar select paths; rebuilt from global routing
+035,2026-12-23,signoff,0.209,0.000,0.052,0,0,761166,xc_compact recorded run SIGNOFF PASS: 25.06 mW; final DEF 943f41af

@@ -10,46 +10,47 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** The design at this commit is not signed off, and no release is named on it. Its RTL
-mends review row N5 (an early `sys_frame` could hold a commit back three frames), and all ten
-cases of the frame cut bench pass, but neither layout has been signed off with this RTL.
+**Status.** Release 1.5, at commit `@RELEASE@`, mends review row N5 in the RTL: an early `sys_frame`
+in the generator's writing pass, or in the clock after t = 0 of group 272, could hold a commit
+back three frames, and with `COMMIT_TIMEOUT` at 0 leave a changed slot behind. The generator now
+holds the NDF age that a taken commit writes until the page swap that sends the NDF
+(specification, sections Pointer interpreter and Generator and commit). The frame cut bench runs
+its ten cases in `make check` and in both sign-off configurations, and all pass. Both layouts are
+new, laid out from the mended RTL with the flow of release 1.4 and three changes: spare clusters
+to 180 um of every cell in `xc`, 0.6 ns of setup kept in hand at the compact layout's repair on
+global routes, and a last ECO pass that splits a `sg13g2_buf_16` leaf over the clock-slew aim and
+legalizes near its edits (run 035). Each layout's whole sign-off run with `--record` gave
+`SIGNOFF PASS` (run 035). @MAKESIGNOFF@ Nothing is listed in `signoff/pending`.
 
-Release 1.4, at commit `dea4277`, holds two layouts of release 1.3's RTL and
-netlist. `xc` is release 1.3's layout at the requirements' outline, rebuilt unchanged from this
-commit (final DEF SHA-256 `b9bbec393ff2af70...`). `xc_compact` is a derivative for a smaller chip
+`xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
 starting utilization) in a die of 1620.72 x 1069.74 um = 1,733,749 um2, with the two state RAMs
 in a row at the foot of the core, the three other pairs in a column on it up to the core's top,
 soft blockages over the RAM channels with the RAMs' pin cells moved in, a core reset tree, and a
-cell at every input pin (specification, section Derivative: compact outline; runs 032 and 034).
-Its whole sign-off run with `--record` gave `SIGNOFF PASS` with the die-area goal, release 1.1's
-power goal (at most 38.0 mW) and the cell-area goal of at most 775,000 um2 (run 034).
-`make signoff` from a clean clone with an empty home at commit `dea4277` rebuilt both layouts
-(final DEFs SHA-256 `b9bbec393ff2af70...` for `xc`, the same as release 1.3's, and
-`2af169eb4319a6c1...` for `xc_compact`, the same as the recorded run's), gave `SIGNOFF PASS` with
-`--release` for `xc` and `xc_compact` (31 checks each, the record included) and `SIGNOFF PASS` for
-the metal-only trial, and passed every project check with its bad case on both layouts, the
-sky130 reference, the cell table and the proofs (89 minutes, exit 0, run 034). The commits after
-it change only documents. Nothing is listed in `signoff/pending`.
+cell at every input pin (specification, section Derivative: compact outline; runs 032, 034 and
+035).
 
-Release 1.3 (commit `9bed427`) is a new base: release 1.2's function (the session-ready status
+Release 1.3 (commit `9bed427`) was a new base: release 1.2's function (the session-ready status
 bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout at release 1.1's
-outline and pins, with 1,268 spare cells in 57 fixed clusters (13,383 um2, 1.74% of the cell
-area) and an `ID` version field (0x0103) that comes from one kept cell a bit, so that later
-changes can go in metal and vias only (specification, section Release 1.3). Both layouts of
-release 1.4 read the same `ID`.
+outline and pins, with spare cells in fixed clusters and an `ID` version field (0x0103) that comes
+from one kept cell a bit, so that later changes can go in metal and vias only (specification,
+section Release 1.3). Release 1.4 (commit `dea4277`) added the compact derivative and kept release
+1.3's layout. Release 1.5 changes no register, and its `ID` still reads 0x5843_0103.
 
 | Layout | Die area (um2) | Utilization, start / routed | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|---|
-| `xc` | 2,255,418 | 46.2% / 54.4% | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
-| `xc_compact` | 1,733,749 | 60.6% / 70.8% | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
+| `xc` | 2,255,418 | 46.2% / 54.4% | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
+| `xc_compact` | 1,733,749 | 60.6% / 70.7% | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
 
-A trial shows that the spare plan carries a real change: release 1.2's change was made again, in
-metal only, on a base of release 1.1's function with the same spare plan, flow and outline (`make
-trial`, runs 030 and 031). Its whole sign-off run gave `SIGNOFF PASS` with `base_layers`, placement
-and the clock tree kept in the `[frozen]` table: 71 spare cells rewired and two version bits moved
-to their spare ties, no cell added, removed, resized or moved, 193 nets routed by the stage and
-230 counted by sign-off, setup +0.224 ns and hold +0.106 ns (run 031).
+A trial showed that release 1.3's spare plan carries a real change: release 1.2's change was made
+again, in metal only, on a base of release 1.1's function with the same spare plan, flow and
+outline (`make trial`, runs 030 and 031). Its whole sign-off run gave `SIGNOFF PASS` with
+`base_layers`, placement and the clock tree kept in the `[frozen]` table: 71 spare cells rewired
+and two version bits moved to their spare ties, no cell added, removed, resized or moved, 193 nets
+routed by the stage and 230 counted by sign-off, setup +0.224 ns and hold +0.106 ns (run 031).
+Release 1.5's layouts are new, so they need no metal-only change. The trial's scripts and patches
+stay in `trial/`, outside `make signoff` and CI; `make signoff` last ran them at commit `dea4277`,
+and they were not run with this release's flow.
 
 | Release | Commit | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|
@@ -58,6 +59,8 @@ to their spare ties, no cell added, removed, resized or moved, 193 nets routed b
 | 1.2 | `2cf8620` | 25.8 | 757,015 | none | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
 | 1.3 | `9bed427` | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
 | 1.4 `xc_compact` | `dea4277` | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
+| 1.5 `xc` | `@RELEASE@` | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
+| 1.5 `xc_compact` | `@RELEASE@` | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
 
 Release 1.4's `xc` row is release 1.3's layout, rebuilt with the same DEF. Each earlier release is
 rebuilt and signed off from its own commit, from a clean clone:
@@ -68,8 +71,9 @@ rebuilt and signed off from its own commit, from a clean clone:
   checks its final DEF against release 1.1's, and applies the all-layer ECO (run 028).
 - Release 1.3: `git checkout 9bed427`, then `make signoff`; release 1.4's `make signoff` rebuilds
   the same layout.
+- Release 1.4: `git checkout dea4277`, then `make signoff`, which also runs the metal-only trial.
 
-![Release 1.3's spare cells, outlined in red](doc/layout_spares.png)
+![The xc layout's spare cells, outlined in red](doc/layout_spares.png)
 
 A later change is made in metal only as the trial was: synthesize the new RTL, derive the netlist
 change against the routed netlist, map each new gate onto the nearest free spare of its function
@@ -87,7 +91,8 @@ spans balanced with the kit's wire resistance. Hold is repaired one corner at a 
 scan chains are ordered by clock leaf after the tree.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
-through the 144:1 selectors (runs 026, 029 and 031); hold by `sys_valid`'s port budget at the fast corner. The
+through the 144:1 selectors (runs 026, 029, 031 and 035); hold, in release 1.5's `xc` layout, by
+the add/drop inputs' port budget at the fast corner (`ad_rx_data[27]`, +0.067 ns). The
 block is one flat level, so no flat timing across levels applies.
 
 The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
@@ -103,56 +108,58 @@ Release 1.2 changed the RTL after the freeze once more, for the session-ready st
 software asked for so that it need not poll the 16 `SESSION[n]` registers, as a patch on release
 1.1's frozen RTL applied by its ECO flow (commit `83a8333`). From release 1.3 on that function is
 the RTL itself, with the version field behind `rtl/xc_revision_bit.sv`; the RTL of release 1.3
-is that of its commit.
+is that of its commit. Release 1.5 changed the pointer engine for review row N5 (commits
+`5205653` and `1406181`).
 
 ## Targets and results
 
-Figures are release 1.3's and come from its recorded sign-off run (`runs/signoff.csv`, run 031),
-and, where sign-off does not measure them, from `make project-checks`, `make reference`,
-`make check-cell-table` and the proofs on the same layout, run by `make signoff` (run 031).
-Release 1.2's figures are in run 028 and release 1.1's in run 026.
+Figures are those of release 1.5's `xc` layout and come from its recorded sign-off run
+(`runs/signoff.csv`, run 035), and, where sign-off does not measure them, from `make
+project-checks`, `make reference`, `make check-cell-table` and the proofs on the same layout, run
+by `make signoff` (run 035). Release 1.3's figures are in run 031, release 1.2's in run 028 and
+release 1.1's in run 026.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.440 ns (func), +3.316 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.082 ns (fast), +0.251 ns (slow) | sign-off `slack` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.519 ns (func), +3.161 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.067 ns (fast), +0.208 ns (slow) | sign-off `slack` |
 | APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
-| Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (514 or 515 flops in `clk`, 72 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
-| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.084 ns of it | sign-off `sdc`, `clocks` |
+| Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (515 or 516 flops in `clk`, 70 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
+| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.094 ns of it | sign-off `sdc`, `clocks` |
 | Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
 | Starting utilization | 46% | 46.2% at the floorplan; 54.4% placed and routed | `make check-targets`, sign-off `placement` |
 | Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.11% (1.28 mV) at 26.0 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
-| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.0 mW at the typical corner (26.03; release 1.2: 25.84) | sign-off `power`, `goals` |
-| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 770,053 um2, 13,383 of it spare cells (release 1.2: 757,015) | sign-off `placement`, `goals` |
-| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.74%; 193 um at worst to a `clk` spare flop and to each kind, 178 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
+| Static IR drop per rail | 3% | 0.10% (1.18 mV) at 26.4 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.4 mW at the typical corner (26.36; release 1.3: 26.03) | sign-off `power`, `goals` |
+| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 770,489 um2, 15,148 of it spare cells (release 1.3: 770,053) | sign-off `placement`, `goals` |
+| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.97% in 64 clusters; 196.6 um at worst to a `clk` spare flop and to each kind, 197.4 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
-| Full scan, clock gating | every flop | 5,731 of 5,731 flops in 12 chains (46 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
+| Full scan, clock gating | every flop | 5,741 of 5,741 flops in 12 chains (53 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
 | DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck 0 markers on release 1.3's GDS and on the trial's (run 031) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
 | sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of the 1.3 RTL, `ready_status` with the cases of findings M2 to M4 included (runs 029 and 031) | `make reference` |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
-| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,819 logic cells, 38,721 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (one, a session copy's `normal` stuck at 1, is caught only by the session-state bench; run 031); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,645 logic cells, 38,542 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (run 035); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
 | Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
 | Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
 
 The compact derivative's figures where they differ, from its recorded sign-off run and the
-project checks on its layout (run 034):
+project checks on its layout (run 035):
 
 | Target | Limit | Measured `xc_compact` | Source |
 |---|---|---|---|
-| Setup and hold, both modes | slack >= 0 | setup +0.266 ns (func, slow), +3.277 ns (shift); hold +0.029 ns (fast), +0.166 ns (slow) | sign-off `slack` |
+| Setup and hold, both modes | slack >= 0 | setup +0.209 ns (func, slow), +3.535 ns (shift); hold +0.052 ns (fast), +0.180 ns (slow) | sign-off `slack` |
 | Outline (locked die-area goal) | core 1.5:1 within 0.5%; at most 1,750,000 um2 | die 1620.72 x 1069.74 um = 1,733,749 um2, core 1570.56 x 1047.06 um (1.49997:1), frozen | sign-off `goals`, `make compact-check-targets compact-check-floorplan` |
-| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.8% placed and routed | `make compact-check-targets`, sign-off `placement` |
-| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.2 mW; 762,701 um2, 11,870 of it spare cells | sign-off `power`, `goals` |
-| Static IR drop per rail | 3% | 0.10% (1.16 mV) | sign-off `ir` |
-| Spare cells | as release 1.3 | 1.56% in 51 clusters; every cell within 200 um of each kind and of a `clk` spare flop | `make compact-check-spares` |
-| Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0129 pF (`apb_addr[7]`) | `make compact-check-views` |
-| Scan | every flop | 5,725 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
+| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.7% placed and routed | `make compact-check-targets`, sign-off `placement` |
+| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.1 mW; 761,166 um2, 11,870 of it spare cells | sign-off `power`, `goals` |
+| Static IR drop per rail | 3% | 0.11% (1.28 mV) | sign-off `ir` |
+| Spare cells | as release 1.3 | 1.56% in 51 clusters to 195 um; every cell within 200 um of each kind (194.8 um at worst) and of a `clk` spare flop | `make compact-check-spares` |
+| Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0123 pF (`apb_enable`) | `make compact-check-views` |
+| Scan | every flop | 5,736 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
 | DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the kit's extra rules and the stricter antenna deck 0 markers | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
@@ -170,7 +177,8 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, the testbench with mutants and coverage, the flow through global placement with the spare stage, equivalence of the placed netlist and its bad case, the early sign-off run, the floorplan check and the cell-table check with their bad cases |
+| `make check` | the test command: model tests, the testbench with mutants and coverage, the frame cut bench and its two bad cases, the flow through global placement with the spare stage, equivalence of the placed netlist and its bad case, the early sign-off run, the floorplan check and the cell-table check with their bad cases |
+| `make bench-frame-cut bench-frame-cut-bad bench-frame-cut-again-bad` | the bench of early `sys_frame` cuts with a commit pending (ten cases), and its two bad cases |
 | `make synth floorplan scan grid pins place` | synthesis and layout through global placement with the spare cells, one database a stage |
 | `make cts route droute fill eco gds` | clock tree, global and detailed routing, fill, the ECO stage and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners for the functional and the shift mode, netlist, SPEF, the chip's SDC for each mode and the cell table |
@@ -178,10 +186,11 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 | `make reference` | sky130 reference synthesis, the cell-table check and the testbench on its netlist |
 | `make project-checks` | scan shift simulation, four-state runs of the RTL and the routed netlist, every bench run on the RTL from four random start states, target check, views check and spare check, each with its bad case |
 | `make check-spares` | the spare cells of the final layout against the plan in `flow/spare_plan.csv` |
-| `make signoff` | the whole sign-off of both layouts from a clean build folder: release 1.3's layout and the compact derivative's with their views, the release runs of `signoff/xc.toml` and `signoff/xc_compact.toml`, `make trial`, the project's own scripts on both layouts, the sky130 reference and the proofs |
-| `make compact-TARGET` | any layout or check target above for the compact derivative, in `build/xc_compact` from release 1.3's netlist (`make compact-gds compact-views`, `make compact-project-checks`, `make compact-signoff-run`) |
-| `make trial` | the metal-only trial from clean folders: base of release 1.1's function on the spare plan, target synthesis and its proof, the patch on spares with its bad case, the metal stage and its timing with their bad cases, GDS, sign-off run of `signoff/xc-trial.toml`, proof of the routed netlist and the scan shift |
+| `make signoff` | the whole sign-off of both layouts from a clean build folder: the `xc` layout and the compact derivative's with their views, the release runs of `signoff/xc.toml` and `signoff/xc_compact.toml`, the project's own scripts on both layouts, the sky130 reference and the proofs |
+| `make compact-TARGET` | any layout or check target above for the compact derivative, in `build/xc_compact` from the `xc` layout's synthesized netlist (`make compact-gds compact-views`, `make compact-project-checks`, `make compact-signoff-run`) |
+| `make trial` | the metal-only trial from clean folders, last run at commit `dea4277` and not part of `make signoff`: base of release 1.1's function on the spare plan, target synthesis and its proof, the patch on spares with its bad case, the metal stage and its timing with their bad cases, GDS, sign-off run of `signoff/xc-trial.toml`, proof of the routed netlist and the scan shift |
 | `make extra-drc strict-antenna EXTRA_LAYOUT=build/NAME` | the kit's extra DRC rules through the sign-off command, and the stricter copy of the kit's antenna deck, on a layout folder |
+| `make eco-limits-leaf-bad` | the compact layout's last ECO pass with the split of a `sg13g2_buf_16` leaf turned off, which must stop |
 | `make picture-routed picture-spares` | the pictures of the routed layout and of its spare clusters |
 | `python3 scripts/cell_classes.py build/xc/final.def` | a layout's hold cells by path class, data buffers by the nets they serve, and the clock tree's cells and leaves |
 | `python3 scripts/power_groups.py build/signoff/xc/power/instances.tsv` | sign-off power by group of cells (flops by unit, clock tree, gates, RAMs, buffers, hold cells) |
@@ -201,27 +210,35 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- The compact layout's array, outside the RAM channels, is 94% filled with cells (run 034). It
-  routed with no violation, but the plan's review (row D2) asked for a density bound with a check,
-  and none was added. No bad case forces a `sg13g2_buf_16` leaf over the aim (row D7), and no
-  equivalence proof of the compact layout's placed netlist runs in CI (row D4); sign-off proves
-  its final netlist.
-- A clock leaf that is already a `sg13g2_buf_16` stays over the last ECO pass's 0.15 ns aim on
-  release 1.3's layout (0.163 ns), and sign-off reads it at 125 ps at typical. The
-  trial base's clock pin that the flow read at 0.107 ns and sign-off at 150.8 ps could not be read
-  again, since that base was rebuilt; on release 1.3's final DEF the two agree within 2.5% (run 033).
-- On release 1.3's layout, input pins other than `scan_en` keep their port buffers where the placer
-  put them, so some pins carry a long wire: `sys_frame` 0.171 pF and the scan inputs up to
-  0.076 pF in the views. The views check holds each to its figure, and the integration notes list
-  them for the chip (run 031). The compact layout has a cell at every input pin.
+- Release 1.5 changes the pointer engine but not the register set, so its `ID` reads 0x5843_0103
+  as releases 1.3 and 1.4 do, and software cannot tell from it whether the N5 mend is present.
+- The compact layout's array, outside the RAM channels, is about 94% filled with cells (run 034).
+  It routed with no violation, but the plan's review (row D2) asked for a density bound with a
+  check, and none was added. No equivalence proof of the compact layout's placed netlist runs in
+  CI (row D4); sign-off proves its final netlist. The compact layout's cell area is 761,166 um2
+  against the goal of 775,000.
+- The last ECO pass splits a `sg13g2_buf_16` leaf over the clock-slew aim, but neither signed-off
+  layout had one; the split ran only on a layout of the first form of the N5 mend, and `make
+  eco-limits-leaf-bad` tries its stop with the split turned off (run 035). The pass upsizes other
+  leaves by one size only, and in the compact layout two leaves in the full port-register strip
+  keep their size (0.138 and 0.137 ns at slow in the flow).
+- The layout outcome moves a long way with small netlist changes: the first form of the N5 mend
+  gave the xc layout 784,250 um2 of cells and a tree of 1,354 buffers, the second 770,489 um2 and
+  1,330 (run 035). Each release's layout is judged by its own sign-off run.
+- On the xc layout, input pins other than `scan_en` keep their port buffers where the placer put
+  them, so some pins carry a long wire: `sys_frame` 0.158 pF, `pclk` 0.114 pF and the scan inputs
+  up to 0.053 pF in the views. The views check holds each to its figure, and the integration notes
+  list them for the chip (run 035). The compact layout has a cell at every input pin.
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
-  that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2 or AND2
-  (built from other kinds), and its reach of 200 um is met with 7 um to spare at worst.
-- The trial's patch is derived from its own base; a later change to release 1.3 needs its own
-  patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's form of
-  the ready events missed setup on the trial's base, so the trial takes another form, which the
-  proofs cover (runs 030 and 031).
+  that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2
+  or AND2 (built from other kinds). Its reach of 200 um is met with 3.4 um to spare at worst on
+  the xc layout (clusters to 180 um) and 5.2 um on the compact layout (clusters to 195 um).
+- The metal-only trial (`make trial`) was not run with release 1.5's flow; `make signoff` last ran
+  it at commit `dea4277`. Its patch is derived from its own base, so a change to release 1.5 needs
+  its own patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's
+  form of the ready events missed setup on the trial's base, so the trial takes another form,
+  which the proofs cover (runs 030 and 031).
 - The trial's base may hand detailed routing up to 10 gcell edges with more wires than tracks
   after hold repair, where release 1.3's layout allows none; one build of it left 2, which
   detailed routing cleared (run 030). The build of run 031 left none.
