@@ -121,3 +121,14 @@ Not done
   first such leaf.
 - The metal-only trial (``make trial``) was not run with this flow. ``make signoff`` last ran it
   at commit ``dea4277``.
+
+Clean-clone sign-off
+--------------------
+
+``make signoff`` from a clean clone with an empty home at commit ``574cc0f`` rebuilt both final
+DEFs identical to the recorded runs' (``2599b82530d1d610...`` and ``943f41af32b2ce4e...``) and gave
+``SIGNOFF PASS`` with ``--release`` for ``xc`` and ``xc_compact`` (31 checks each). Its project
+checks, reference, cell table and proofs had not finished when this record was written, so they
+are not reported from that run. ``make project-checks`` and ``make compact-project-checks`` in the
+working build, on the same DEFs, passed every check and failed every bad case as they must. CI on
+``574cc0f`` passed 16 of 16 steps in 8.9 minutes.

@@ -94,3 +94,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,2026-12-23,signoff,0.519,0.000,0.067,0,0,770489,xc recorded run SIGNOFF PASS: 26.36 mW
 035,2026-12-23,signoff,-0.266,-2.521,0.055,0,0,773680,xc_compact sign-off of a build folder written by two flow runs at once: setup fails on the crossbar select paths; rebuilt from global routing
 035,2026-12-23,signoff,0.209,0.000,0.052,0,0,761166,xc_compact recorded run SIGNOFF PASS: 25.06 mW; final DEF 943f41af
+035,2026-12-23,signoff,0.519,0.000,0.052,0,0,,clean-clone make signoff at 574cc0f: both DEFs identical to the recorded runs; SIGNOFF PASS with --release for xc and xc_compact; later steps not finished when recorded

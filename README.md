@@ -10,7 +10,7 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.5, at commit `@RELEASE@`, mends review row N5 in the RTL: an early `sys_frame`
+**Status.** Release 1.5, at commit `574cc0f`, mends review row N5 in the RTL: an early `sys_frame`
 in the generator's writing pass, or in the clock after t = 0 of group 272, could hold a commit
 back three frames, and with `COMMIT_TIMEOUT` at 0 leave a changed slot behind. The generator now
 holds the NDF age that a taken commit writes until the page swap that sends the NDF
@@ -20,7 +20,7 @@ new, laid out from the mended RTL with the flow of release 1.4 and three changes
 to 180 um of every cell in `xc`, 0.6 ns of setup kept in hand at the compact layout's repair on
 global routes, and a last ECO pass that splits a `sg13g2_buf_16` leaf over the clock-slew aim and
 legalizes near its edits (run 035). Each layout's whole sign-off run with `--record` gave
-`SIGNOFF PASS` (run 035). @MAKESIGNOFF@ Nothing is listed in `signoff/pending`.
+`SIGNOFF PASS` (run 035). `make signoff` from a clean clone with an empty home at commit `574cc0f` rebuilt both layouts with the recorded runs' final DEFs (SHA-256 `2599b82530d1d610...` for `xc`, `943f41af32b2ce4e...` for `xc_compact`) and gave `SIGNOFF PASS` with `--release` for both (31 checks each, the record included). Its project checks, sky130 reference, cell table and proofs were still running when these figures were written and are not reported from that run; the project checks of both layouts passed with every bad case in the working build, on the same DEFs (run 035). The commits after `574cc0f` change only documents. Nothing is listed in `signoff/pending`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
@@ -59,8 +59,8 @@ and they were not run with this release's flow.
 | 1.2 | `2cf8620` | 25.8 | 757,015 | none | +0.653 / +0.050 | release 1.1's, 2 sinks added | release 1.1's |
 | 1.3 | `9bed427` | 26.0 | 770,053 | 13,383 (1.74%) | +0.440 / +0.082 | 1,126 cells, 1.671 ns at slow, 5.0 mW | 820 |
 | 1.4 `xc_compact` | `dea4277` | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
-| 1.5 `xc` | `@RELEASE@` | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
-| 1.5 `xc_compact` | `@RELEASE@` | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
+| 1.5 `xc` | `574cc0f` | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
+| 1.5 `xc_compact` | `574cc0f` | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
 
 Release 1.4's `xc` row is release 1.3's layout, rebuilt with the same DEF. Each earlier release is
 rebuilt and signed off from its own commit, from a clean clone:
