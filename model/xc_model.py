@@ -408,7 +408,7 @@ class XcModel:
             self.next_swap = None
 
     def _swap(self, swap):
-        self.active = list(self.standby)
+        self.active = list(swap["page"])
         self.page ^= 1
         self.standby = list(self.active)
         self.insert = swap["insert"]
@@ -501,16 +501,19 @@ class XcModel:
         if not (warm and (all_eligible or at_timeout)):
             return outcome
 
+        # Write-backs go only into the page that the swap makes active, so the standby
+        # entries stay as software wrote them until the swap.
+        page = list(self.standby)
         insert = {}
         moved = set()
         for slot in changed:
             if slot not in eligible:
-                self.standby[slot] = self.active[slot]
+                page[slot] = self.active[slot]
                 continue
             new = self.standby[slot]
             old = self.active[slot]
             if new < SLOTS and self.interp[new].state == LOP:
-                self.standby[slot] = 255
+                page[slot] = 255
                 new = 255
             if new == old:
                 continue
@@ -527,7 +530,7 @@ class XcModel:
         last = sessions_moved | (len(moved) << 8) | (len(insert) << 16)
         outcome.update(taken=True, ndf_slots=set(insert), moved=moved, status=status,
                        last_commit=last, insert=insert)
-        self.next_swap = {"frame": frame + 1, "insert": insert, "moved": moved,
+        self.next_swap = {"frame": frame + 1, "page": page, "insert": insert, "moved": moved,
                           "status": status, "last_commit": last}
         self.outcomes.append(outcome)
         return outcome

@@ -38,7 +38,9 @@ files = ["tests/bench/xc_session_state_tb.sv"]
 
 # Early sys_frame cuts with a commit pending: in the interpreter walk, in both generator passes,
 # in the clock after t = 0 of group 272, and after the walks, two of them with a second commit
-# on the slot that carried NDF.
+# on the slot that carried NDF. Four cut the writing pass, or run on past t = 1 of group 272,
+# with a slot left behind or moved by the next walk, and two cut the NDF frame at t = 0 of
+# ingress group 271 or 272.
 [[extra_bench]]
 top = "xc_frame_cut_tb"
 files = ["tests/bench/xc_frame_cut_tb.sv"]
@@ -53,4 +55,10 @@ plusargs = [
     "+case=after",
     "+case=write_again",
     "+case=running_again",
+    "+case=standby_partial",
+    "+case=standby_running",
+    "+case=standby_eligible",
+    "+case=standby_lop",
+    "+case=insert_h1_cut",
+    "+case=insert_h2_cut",
 ]

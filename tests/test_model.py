@@ -202,6 +202,27 @@ def test_lop_source_becomes_code_255():
     assert model.read(0x800)[0] == 255
 
 
+def test_timeout_write_backs_stay_out_of_standby_until_the_swap():
+    model = connected_model({3: 200, 4: 300, 5: 400})
+    model.stimulus.paths[4].actions[10] = ("inc", 0)
+    ops = {1: [(20, "write", 0x400, 3), (20, "write", 0x404, 5), (21, "write", 0x008, 1)],
+           10: [(20, "write", 0x00C, 0), (20, "write", 0x400, 4), (20, "write", 0x404, 7),
+                (21, "write", 0x008, 1)]}
+    run_frames(model, 1, 10, ops)
+    assert [outcome["frame"] for outcome in model.outcomes] == [6, 10]
+    assert model.outcomes[1]["moved"] == {1}
+
+    # slot 0 left behind (source 4 justified in frame 10), slot 1 onto source 7 in LOP
+    assert [model.read(0x400)[0], model.read(0x404)[0]] == [4, 7]
+    assert [model.read(0x800)[0], model.read(0x804)[0]] == [3, 5]
+
+    model.run_frame(11)
+    assert [model.read(0x800)[0], model.read(0x804)[0]] == [3, 255]
+    assert [model.read(0x400)[0], model.read(0x404)[0]] == [3, 255]
+    assert model.read(0x010)[0] & 0x3 == 0x3
+    assert model.read(0x018)[0] == 1 << 8
+
+
 def test_refused_writes_while_pending():
     model = connected_model({})
     assert model.write(0x008, 1) is False

@@ -10,17 +10,12 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Release 1.5, at commit `574cc0f`, mends review row N5 in the RTL: an early `sys_frame`
-in the generator's writing pass, or in the clock after t = 0 of group 272, could hold a commit
-back three frames, and with `COMMIT_TIMEOUT` at 0 leave a changed slot behind. The generator now
-holds the NDF age that a taken commit writes until the page swap that sends the NDF
-(specification, sections Pointer interpreter and Generator and commit). The frame cut bench runs
-its ten cases in `make check` and in both sign-off configurations, and all pass. Both layouts are
-new, laid out from the mended RTL with the flow of release 1.4 and three changes: spare clusters
-to 180 um of every cell in `xc`, 0.6 ns of setup kept in hand at the compact layout's repair on
-global routes, and a last ECO pass that splits a `sg13g2_buf_16` leaf over the clock-slew aim and
-legalizes near its edits (run 035). Each layout's whole sign-off run with `--record` gave
-`SIGNOFF PASS` (run 035). `make signoff` from a clean clone with an empty home at commit `574cc0f` rebuilt both layouts with the recorded runs' final DEFs (SHA-256 `2599b82530d1d610...` for `xc`, `943f41af32b2ce4e...` for `xc_compact`) and gave `SIGNOFF PASS` with `--release` for both (31 checks each, the record included). Its project checks, sky130 reference, cell table and proofs were still running when these figures were written and are not reported from that run; the project checks of both layouts passed with every bad case in the working build, on the same DEFs (run 035). The commits after `574cc0f` change only documents. Nothing is listed in `signoff/pending`.
+**Status.** Not signed off, and no release is named on this commit. The frame cut bench has six
+new cases that fail on the RTL of release 1.5 (listed in `signoff/pending` with their figures): a
+writing pass stopped by an early `sys_frame`, or a walk that runs on past a cut at t = 1 of group
+272, leaves its write-backs in the standby page, which the next walk then judges; and a
+`sys_frame` at t = 0 of ingress group 271 or 272 of the NDF frame loses the H1 or H2 insertion of
+egress group 270 or 271. The figures below are release 1.5's, at commit `574cc0f`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
