@@ -349,8 +349,9 @@ Release 1.3 makes release 1.2's function the sources and adds spare cells and a
 metal-programmable version. Its findings come from two readings: one of release 1.2 as released
 (M1 to M8), and one of the spare plan by a reviewer with no part in it, from the requirements and
 the plan alone (S1 to S6). Rows N1 to N3, N5 and N6 come from a later reading of release 1.3
-as released. N5 and N6 each have a bench of their own outside the main testbench, and N4 concerns
-the compact layout's clock tree.
+as released, and N7 from a reading of release 1.5. N5 and N7 share the frame cut bench and N6 has
+a bench of its own, both outside the main testbench, and N4 concerns the compact layout's clock
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +478,24 @@ the compact layout's clock tree.
        move of the NDF slot four frames later. ``make bench-frame-cut-bad`` (the interpreter walk
        not stopped, seen by ``POINTER``), ``make bench-frame-cut-again-bad`` (a sent NDF not
        counted)
+   * - N7
+     - moderate
+     - In release 1.5, the writing pass made a taken commit's write-backs into the standby page
+       word by word. A cut in that pass, or a walk that ran on past a cut at t = 1 of group 272,
+       left them there, so the next walk judged a slot unchanged or changed to code 255: with
+       ``COMMIT_TIMEOUT`` at 0, ``STATUS[1]`` stayed clear for a slot left behind, a slot that
+       had become eligible kept its source, and one whose LOP source had turned NORM with an
+       event went to path AIS. Separately, the insert RAMs were read by the ingress group count,
+       so a ``sys_frame`` at t = 0 of ingress group 271 or 272 of the NDF frame lost the H1 or H2
+       insertion of egress group 270 or 271.
+     - The standby entries that software writes sit in words of their own, which no walk
+       writes, and a taken writing pass writes each decided word whole into the page that the
+       swap makes active. A writing pass drops any commit taken earlier for the same boundary.
+       The insertion follows the egress group in X, taken at slot 11 of each ingress group
+       (specification, sections Pointer interpreter and Generator and commit).
+     - ``make bench-frame-cut``: cases ``standby_partial``, ``standby_running``,
+       ``standby_eligible``, ``standby_lop``, ``insert_h1_cut`` and ``insert_h2_cut`` failed on
+       release 1.5 and pass after the mend, with the ten earlier cases
    * - N6
      - minor
      - M3 stated, but did not run, clears of ``STATUS[0]`` and ``STATUS[1]`` one clock after

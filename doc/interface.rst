@@ -315,7 +315,7 @@ wait states, and transfers complete in the order they were issued.
 Accesses to ``MAP_STANDBY``, ``MAP_ACTIVE`` and ``SESSION`` writes need the map RAMs, which the
 crossbar reads in every valid cycle. They use an idle cycle (one in which ``sys_valid`` was low at
 the input register). If no idle cycle comes within 1024 clocks of the core taking the request, the access completes
-with ``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks, up to about 1,200 clocks.
+with ``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks, up to about 1,250 clocks.
 
 Map accesses also wait while the map sweep runs and while the standby page is being copied
 after a commit. Neither takes more than 200 clocks with the regular cadence.
@@ -346,11 +346,19 @@ frame boundary:
   slot, that session is ready.
 
 When the commit is taken at the timeout, every changed slot that is not eligible keeps its
-current source: the block writes the active entry back into the standby page before the page
-swap. A changed slot whose new source is in LOP gets code 255, so it carries path AIS. The page
+current source: the page that the swap makes active holds its active entry. A changed slot whose
+new source is in LOP gets code 255, so it carries path AIS. The standby page itself holds the
+entries as software wrote them until the swap, and ``MAP_STANDBY`` reads return them. The page
 swap takes effect at egress slot 0 of egress group 0 of the next frame, for all lanes in that one
 valid cycle. The standby page is then loaded with a copy of the new active page, so software
 writes only the changes for the next commit. All sessions are disarmed.
+
+A walk that is stopped by an early ``sys_frame`` (specification, section Pointer interpreter)
+takes no commit and changes nothing that a later walk judges. When a walk runs on into the new
+frame and takes the commit, the new frame's own walk decides again for the same boundary, and its
+decision replaces the earlier one. If that walk is stopped in its writing pass, no commit is
+carried out at that boundary and the request stays pending for the next walk. If it is stopped
+earlier, the earlier decision stands.
 
 The page swap is made at the ``clk`` edge after the one that samples ingress slot 11 of group 0.
 ``COMMIT[1]`` and ``MAP_ACTIVE`` show the new page from that edge, ``COMMIT[0]`` and
@@ -376,7 +384,9 @@ H1 and H2 of a moved egress slot, in the first egress frame after the swap:
    * - code 144 to 255
      - path AIS
 
-In every other frame H1 and H2 pass through unchanged. Where the new source makes a pointer
+The insertion follows egress groups 270 and 271 of that frame as they leave, so a ``sys_frame``
+at t = 0 of ingress group 271 or 272 does not remove it. In every other frame H1 and H2 pass
+through unchanged. Where the new source makes a pointer
 justification in the NDF frame itself, the egress carries the NDF with the pointer prepared a frame
 earlier, so the downstream interpreter is one byte off for that frame. From the next frame the
 source's own H1 and H2 pass through, and the downstream accepts the justified pointer after three

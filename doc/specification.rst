@@ -131,7 +131,7 @@ Memories
      - Word layout
    * - ``u_map0``, ``u_map1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - ``16*page + t``, t = 0 to 11
+     - ``16*page + t`` for the two pages, ``32 + t`` for the standby entries, t = 0 to 11
      - byte ``i`` (bits ``8i+7:8i``) holds the inverted entry of lane ``6r + i`` for RAM ``r``
    * - ``u_cap0``, ``u_cap1``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -161,11 +161,12 @@ The map RAMs are read in every valid cycle for the crossbar, one slot ahead: whi
 ``t``, the RAM reads the selects of egress slot ``t + 1`` (slot 0 of the next egress group when
 ``t`` is 11), and the select register at the RAM pins loads in the next valid cycle. The select
 register holds through idle cycles. All other map accesses use the idle cycles, in this order of
-priority: the reset sweep, the copy after a page swap, the generator's reads and write-backs, and
+priority: the reset sweep, the copy after a page swap, the generator's reads and word writes, and
 register accesses. With the regular cadence the generator takes at most one idle cycle in three,
 so register accesses are never held long. The RAM contents are not reset. After every core reset
-a sweep writes code 255 into both pages of both map RAMs, clears all insert enables and writes the
-reset state into both state RAMs. Until the sweep ends the select registers, whose reset value is
+a sweep writes code 255 into the first active page and the standby entries of both map RAMs,
+clears all insert enables and writes the reset state into both state RAMs. The other page is
+written whole by the first taken commit before it is swapped in. Until the sweep ends the select registers, whose reset value is
 255, send path AIS.
 
 Map entries are stored inverted, so code 255 is the all-zero word. The kit has no flop with a
@@ -227,7 +228,9 @@ pointer 0 and age 0.
 The walk starts at ingress group 272 and takes two clocks a slot, about 14 groups. A
 ``sys_frame`` that comes early, while a walk runs, stops the walks of that frame, and no commit is
 taken in it. A stopped walk has interpreted the slots that it passed, about one every two clocks
-from its start, and leaves the others as they were. The walk starts in the second clock after
+from its start, and leaves the others as they were. A stopped writing pass has written the
+generator state of the words that it passed (egress slots t, t + 12, and so on, from t = 0) and
+leaves the others as they were. The walk starts in the second clock after
 slot 0 of group 272 is sampled, and a ``sys_frame`` sampled in the clock between does not stop
 it. That can happen only when slot 1 comes in the clock right after slot 0. The interpreter and generator walks then run to their end
 in the new frame, on the H1 and H2 of the frame that was cut short.
@@ -237,14 +240,23 @@ watches, as the walk passes them.
 
 A commit is taken by the first walk after the request that runs to its end, whether the walks
 before it were stopped in the interpreter walk, in the deciding pass or in the writing pass. A
-writing pass that is stopped may already have written NDF ages for its commit, and a walk that
-runs on into the new frame writes them before a boundary that the new frame's own walk decides for
-again. Such ages count only from the page swap (section Generator and commit), so the next walk
-reads each slot's NDF age as the walk that took the commit did. The frame cut bench
-(``make bench-frame-cut``) runs cuts at groups 280, 286, 298, 322 and 400 and at t = 1 of group
-272, each with a commit pending. It also reads ``POINTER`` of a slot that a stopped interpreter
-walk passed and of one that it had not reached, and after the cuts in the writing pass and at
-t = 1 it moves the slot that carried NDF again, which must wait until its NDF age is 3.
+writing pass that is stopped may already have written NDF ages and page words for its commit, and
+a walk that runs on into the new frame writes them before a boundary that the new frame's own
+walk decides for again. The NDF ages count only from the page swap, and the page words go only
+into the page that the swap makes active, never into the standby entries (section Generator and
+commit). The next walk therefore reads each slot's NDF age as the walk that took the commit did,
+and judges the standby entries as software wrote them.
+
+The frame cut bench (``make bench-frame-cut``) runs cuts at groups 280, 286, 298, 322 and 400 and
+at t = 1 of group 272, each with a commit pending. It also reads ``POINTER`` of a slot that a
+stopped interpreter walk passed and of one that it had not reached, and after the cuts in the
+writing pass and at t = 1 it moves the slot that carried NDF again, which must wait until its NDF
+age is 3. Four cases cut the writing pass of a commit at ``COMMIT_TIMEOUT`` 0, or run on past
+t = 1 of group 272, with a slot left behind, a slot whose new source becomes eligible in the next
+walk, or a slot whose source in LOP becomes NORM with an event in the next walk. Each checks
+``STATUS[1]``, the page after the swap, the egress, and ``MAP_STANDBY`` of the changed slots after
+the cut, before the swap and after it. Two cases cut the NDF frame at t = 0 of ingress group 271
+or 272 and check the H1 and H2 inserted in egress groups 270 and 271.
 
 Generator and commit
 --------------------
@@ -257,8 +269,8 @@ survives from an earlier walk. The commit rules, the eligibility of a changed sl
 H2 carried after a move are given in the interface note, section Commit. The walk decides:
 
 - whether the commit is taken at the next frame boundary;
-- for each changed slot that will not move, the write-back of its active entry into the standby
-  page, and for each move onto a source in LOP, the write of code 255;
+- the page that the swap makes active: the new entry of each slot that moves, the active entry of
+  each changed slot that will not move, and code 255 for each move onto a source in LOP;
 - the insert words and enables, and the new generator state (NDF age 0 where an NDF is inserted,
   otherwise one more, up to 3).
 
@@ -268,8 +280,17 @@ held word before that swap reads an age of 3, which the slot had when the commit
 writing pass that runs to its end writes all 144 words, so no held word waits across a later
 swap.
 
+The map holds three pages of 12 words: the active page, the page that the next swap makes
+active, and the standby entries as software wrote them, which the deciding pass reads and no
+walk writes. The writing pass of a taken commit writes each decided word whole into the page to be
+swapped in (12 writes), so a stopped pass leaves nothing that a later walk reads. A writing pass
+drops any commit that an earlier walk took for the same boundary when it starts, because it
+overwrites that commit's page words, insert words and counts, and sets the commit again only if
+it runs to its end and takes it.
+
 The generator walks twice in a frame: a deciding pass, which samples the commit request when it
-starts, and a writing pass. Both end near ingress group 330. An egress slot is eligible only when
+starts, and a writing pass. The deciding pass ends near ingress group 310, the writing pass near
+group 335. An egress slot is eligible only when
 its NDF age, as read before the walk, is 3, so an NDF in frame ``f`` allows the next one in frame
 ``f + 4`` at the earliest. The commit timeout counts deciding passes from the first one that saw
 the request, and a commit that reaches the timeout before the interpreter is warm waits until it
@@ -280,8 +301,12 @@ sweep every egress slot's NDF age is 3.
 Insertion is enabled for the next frame only if the commit is taken. The page bit in the map read
 address changes for egress slot 0 of egress group 0 of that frame, which is read while I1 holds
 slot 11 of ingress group 0, so every lane's selects and the H-byte insertion switch in one valid
-cycle. After the swap the standby page is loaded with a copy of the active page in idle cycles
-(12 reads and 12 writes on each map RAM, both RAMs together) and the sessions are disarmed.
+cycle. The insert RAMs are read for the egress group in X, which is the last whole ingress group.
+Its number and frame parity are taken when I1 holds slot 11 of each group, so the H1 and H2 of
+egress groups 270 and 271 are inserted as they leave even when a ``sys_frame`` at t = 0 of
+ingress group 271 or 272 restarts the count. After the swap the standby entries are loaded with a
+copy of the active page in idle cycles (12 reads and 12 writes on each map RAM, both RAMs
+together) and the sessions are disarmed.
 
 The insert words are prepared one frame ahead, so a justification by the new source in the NDF
 frame itself cannot be foreseen. The egress then carries the NDF with the prepared pointer, and
@@ -395,8 +420,8 @@ of the RAM enable.
      - active page read done
      - same clock, from the map controller's done register
    * - standby entry (1)
-     - ``entry_standby``, ``wb_mask`` (108)
-     - standby page read done, a generator decision, write-back done
+     - ``entry_standby`` (96)
+     - standby page read done, a generator decision
      - same clock
    * - interpreter walk (1)
      - interpreter pipeline with its H1 byte and the walk broadcast (150)

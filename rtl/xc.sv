@@ -199,8 +199,7 @@ module xc #(
   logic             gen_write;
   logic             gen_active;
   logic [3:0]       gen_t;
-  logic [3:0]       gen_lane;
-  logic [7:0]       gen_wdata;
+  logic [11:0][7:0] gen_wdata;
   logic             gen_done;
   logic [11:0][7:0] gen_rdata;
   logic             acc_req;
@@ -231,7 +230,6 @@ module xc #(
     .gen_write      (gen_write),
     .gen_active     (gen_active),
     .gen_t          (gen_t),
-    .gen_lane       (gen_lane),
     .gen_wdata      (gen_wdata),
     .gen_done       (gen_done),
     .gen_rdata      (gen_rdata),
@@ -295,7 +293,6 @@ module xc #(
     .gen_write           (gen_write),
     .gen_active          (gen_active),
     .gen_t               (gen_t),
-    .gen_lane            (gen_lane),
     .gen_wdata           (gen_wdata),
     .gen_done            (gen_done),
     .gen_rdata           (gen_rdata),

@@ -23,8 +23,7 @@ module xc_ptr_engine (
   output logic             gen_write,
   output logic             gen_active,
   output logic [3:0]       gen_t,
-  output logic [3:0]       gen_lane,
-  output logic [7:0]       gen_wdata,
+  output logic [11:0][7:0] gen_wdata,
   input  logic             gen_done,
   input  logic [11:0][7:0] gen_rdata,
 
@@ -63,8 +62,6 @@ module xc_ptr_engine (
   localparam logic [9:0]  H1_GROUP         = 10'd270;
   localparam logic [9:0]  H2_GROUP         = 10'd271;
   localparam logic [9:0]  WALK_GROUP       = 10'd272;
-  localparam logic [9:0]  X_H1_GROUP       = 10'd271;   // ingress group behind egress H1 in X
-  localparam logic [9:0]  X_H2_GROUP       = 10'd272;
   localparam logic [7:0]  INTERP_LAST_BEAT = 8'd146;   // 144 slots and two stages to drain
   localparam logic [7:0]  GEN_LAST_BEAT    = 8'd13;    // 12 lanes and two stages to drain
   localparam logic [31:0] ISTATE_RESET     = 32'h0000_0002;   // LOP, pointer 0, age 0
@@ -78,7 +75,7 @@ module xc_ptr_engine (
     READ_ACTIVE,
     READ_STANDBY,
     GEN_SLOTS,
-    WRITE_BACK
+    WRITE_WORD
   } step_t;
 
   step_t            step;
@@ -103,10 +100,9 @@ module xc_ptr_engine (
   logic             word_done;
   logic             decide_end;
   logic             write_end;
-  logic [3:0]       wb_lane;
-  logic [11:0]      wb_remaining;
+  logic             write_start;
+  logic             write_word;
 
-  logic [11:0]      wb_mask;
   logic [11:0][7:0] entry_active;
   logic [11:0][7:0] entry_standby;
   logic [15:0][7:0] active_lanes;            // entries padded to 16 so that no lane index leaves the array
@@ -161,22 +157,13 @@ module xc_ptr_engine (
     interp_issue = (step == INTERP) & (beat < 8'd144);
     gen_issue    = (step == GEN_SLOTS) & (beat < 8'd12);
     ptr_issue    = (step == IDLE) & ~walk_start & ptr_req & ~ptr_read & ~ptr_done;
-    request_step = (step == READ_ACTIVE) | (step == READ_STANDBY) | (step == WRITE_BACK);
+    request_step = (step == READ_ACTIVE) | (step == READ_STANDBY) | (step == WRITE_WORD);
     slots_done   = advance & (step == GEN_SLOTS) & (beat == GEN_LAST_BEAT);
-    word_done    = (slots_done & ~(pass_write & (wb_mask != '0))) |
-                   ((step == WRITE_BACK) & gen_done & (wb_remaining == '0));
+    write_word   = pass_write & taken;
+    word_done    = (slots_done & ~write_word) | ((step == WRITE_WORD) & gen_done);
     decide_end   = word_done & pass_end & ~pass_write & ~abort;
     write_end    = word_done & pass_end & pass_write & ~abort;
-  end
-
-  always_comb begin
-    wb_lane = 4'd0;
-    for (int l = 11; l >= 0; l--) begin
-      if (wb_mask[l]) begin
-        wb_lane = 4'(l);
-      end
-    end
-    wb_remaining = wb_mask & ~(12'd1 << gen_lane);
+    write_start  = (step == GEN_START) & ~copy_busy & pass_write & ~abort;
   end
 
   assign pass_end = issue_t == 4'd11;
@@ -264,8 +251,8 @@ module xc_ptr_engine (
             issue_lane <= issue_lane + 4'd1;
             issue_slot <= issue_slot + 8'd12;
           end
-          if (slots_done && pass_write && wb_mask != '0) begin
-            step <= WRITE_BACK;
+          if (slots_done && write_word) begin
+            step <= WRITE_WORD;
           end
         end
 
@@ -297,26 +284,25 @@ module xc_ptr_engine (
   assign cap_lanes     = {32'd0, cap_q};
 
   // MAP PORT
-  // A request stays up until its done pulse, and the next one follows a clock later.
+  // A request stays up until its done pulse, and the next one follows a clock later. A taken
+  // writing pass writes each decided word whole into the page that the swap will make active.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_req    <= 1'b0;
       gen_write  <= 1'b0;
       gen_active <= 1'b0;
       gen_t      <= '0;
-      gen_lane   <= '0;
-      gen_wdata  <= '0;
     end else if (gen_done) begin
       gen_req <= 1'b0;
     end else if (request_step && !gen_req && !abort) begin
       gen_req    <= 1'b1;
-      gen_write  <= step == WRITE_BACK;
+      gen_write  <= step == WRITE_WORD;
       gen_active <= step == READ_ACTIVE;
       gen_t      <= issue_t;
-      gen_lane   <= wb_lane;
-      gen_wdata  <= standby_lanes[wb_lane];
     end
   end
+
+  assign gen_wdata = entry_standby;
 
   // WALK TAILS AND RESET RELEASE
   // Each walk gate stays open for one clock after its step, because that clock still clears the
@@ -546,9 +532,9 @@ module xc_ptr_engine (
     end
   end
 
-  // ENTRY BUFFER AND WRITE-BACKS
-  // A slot that stays behind gets its active entry, and a move onto a LOP source gets code 255,
-  // both written into the standby entry after the 12 lanes of the word are decided.
+  // ENTRY BUFFER
+  // In a taken writing pass a slot that stays behind gets its active entry, and a move onto a LOP
+  // source gets code 255. The standby page itself keeps the entries that software wrote.
   logic active_clk;
   logic standby_clk;
 
@@ -569,8 +555,7 @@ module xc_ptr_engine (
 
   xc_clock_gate u_standby_gate (
     .clk         (clk),
-    .enable      (((step == READ_STANDBY) & gen_done) | decide | ((step == WRITE_BACK) & gen_done) |
-                  ~released),
+    .enable      (((step == READ_STANDBY) & gen_done) | decide | ~released),
     .test_enable (scan_en),
     .gated_clk   (standby_clk)
   );
@@ -578,26 +563,20 @@ module xc_ptr_engine (
   always_ff @(posedge standby_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_standby <= '0;
-      wb_mask       <= '0;
     end else begin
       if (step == READ_STANDBY && gen_done) begin
         entry_standby <= gen_rdata;
       end
-      if (decide) begin
-        wb_mask[g1_lane] <= write_back;
-        if (write_back) begin
-          entry_standby[g1_lane] <= next_code;
-        end
-      end
-      if (step == WRITE_BACK && gen_done) begin
-        wb_mask <= wb_remaining;
+      if (decide && write_back) begin
+        entry_standby[g1_lane] <= next_code;
       end
     end
   end
 
   // COMMIT DECISION
   // The request is sampled when the deciding pass starts. The writing pass repeats the same reads
-  // and acts on the decision.
+  // and acts on the decision. A writing pass overwrites the page, insert words and counts of any
+  // commit taken earlier for the same boundary, so that commit is dropped when the pass starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending       <= 1'b0;
@@ -631,6 +610,10 @@ module xc_ptr_engine (
       if (decide_end) begin
         taken   <= seen & warm & (all_ok | timeout);
         partial <= ~all_ok;
+      end
+
+      if (write_start) begin
+        commit_take <= 1'b0;
       end
 
       if (write_end) begin
@@ -669,7 +652,7 @@ module xc_ptr_engine (
       commit_done         <= 1'b0;
       commit_partial      <= 1'b0;
     end else begin
-      if (step == GEN_START) begin
+      if (step == GEN_START && pass_write) begin
         count_sessions <= '0;
         count_slots    <= '0;
         count_ndf      <= '0;
@@ -752,11 +735,32 @@ module xc_ptr_engine (
     .read_data   (cap_read_data[1])
   );
 
+  // EGRESS H GROUPS
+  // The egress group in X is the last whole ingress group, which the hold bank holds. Its number
+  // and frame are taken when I1 holds slot 11 of a group, so a sys_frame at t = 0 of the next
+  // group does not move them.
+  logic egress_h1;
+  logic egress_h2;
+  logic egress_parity;
+  logic insert_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_h1     <= 1'b0;
+      egress_h2     <= 1'b0;
+      egress_parity <= 1'b0;
+    end else if (i1_valid && i1_t == 4'd11) begin
+      egress_h1     <= insert_frame & (i1_group == H1_GROUP);
+      egress_h2     <= insert_frame & (i1_group == H2_GROUP);
+      egress_parity <= i1_parity;
+    end
+  end
+
   // INSERT RAMS
-  // Read one clock ahead of the X register in egress groups 270 and 271, which I1 sees as ingress
-  // groups 271 and 272. The generator writes the half of the next frame's parity.
+  // Read one clock ahead of the X register in egress groups 270 and 271 of the frame after a
+  // taken commit. The generator writes the half of the next frame's parity.
   always_comb begin
-    insert_read  = i1_valid & ((i1_group == X_H1_GROUP) | (i1_group == X_H2_GROUP));
+    insert_read  = i1_valid & (egress_h1 | egress_h2);
     insert_write = (step == GEN_SLOTS) & pass_write & gd_valid;
     h_byte       = phase ? gd_pointer[7:0] : {4'b1001, 2'b00, gd_pointer[9:8]};
     lane_ram     = gd_lane >= 4'd6;
@@ -778,7 +782,7 @@ module xc_ptr_engine (
       ins_byte_enable = {8'hFF, 8'hFF};
     end else if (insert_read) begin
       ins_enable  = 2'b11;
-      ins_address = {i1_parity, ~i1_group[0], i1_t};
+      ins_address = {egress_parity, egress_h2, i1_t};
     end else if (insert_write) begin
       ins_enable[lane_ram] = 1'b1;
       ins_write            = 1'b1;
@@ -980,13 +984,15 @@ module xc_ptr_engine (
 
   // INSERTION
   // Enabled for the egress frame that follows a taken commit. The flag for the byte in X is loaded
-  // with X, and the insert register keeps the word that was read for it.
-  logic insert_frame;
+  // with X from the read of the clock before, and the insert register keeps the word that was read
+  // for it.
+  logic insert_issued;
   logic insert_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_frame  <= 1'b0;
+      insert_issued <= 1'b0;
       insert_active <= 1'b0;
     end else begin
       if (page_swapped) begin
@@ -994,8 +1000,9 @@ module xc_ptr_engine (
       end else if (i1_frame) begin
         insert_frame <= 1'b0;
       end
+      insert_issued <= insert_read;
       if (i2_valid) begin
-        insert_active <= insert_frame & ((i2_group == X_H1_GROUP) | (i2_group == X_H2_GROUP));
+        insert_active <= insert_issued;
       end
     end
   end

@@ -10,12 +10,10 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Not signed off, and no release is named on this commit. The frame cut bench has six
-new cases that fail on the RTL of release 1.5 (listed in `signoff/pending` with their figures): a
-writing pass stopped by an early `sys_frame`, or a walk that runs on past a cut at t = 1 of group
-272, leaves its write-backs in the standby page, which the next walk then judges; and a
-`sys_frame` at t = 0 of ingress group 271 or 272 of the NDF frame loses the H1 or H2 insertion of
-egress group 270 or 271. The figures below are release 1.5's, at commit `574cc0f`.
+**Status.** Not signed off, and no release is named on this commit. The RTL mends review row N7
+(specification, sections Pointer interpreter and Generator and commit), and all 16 cases of the
+frame cut bench pass, but neither layout has been signed off from it yet. The figures below are
+release 1.5's, at commit `574cc0f`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
