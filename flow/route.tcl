@@ -33,8 +33,10 @@ repair_timing -setup -setup_margin [expr {$layout_name eq "xc_compact" ? 0.6 : 0
 # AREA AND POWER RECOVERY
 # Paths that meet the clock by more than 0.3 ns give their spare slack back as smaller cells and
 # fewer buffers. On release 1.1's first layout this took 12,800 um2 out at global route, and the
-# 0.3 ns covers what detailed routing may still take (run 026).
-repair_timing -recover_power 100 -setup_margin 0.3
+# 0.3 ns covers what detailed routing may still take (run 026). The pass adds no buffers: where
+# the worst path stood at 0.334 ns, within the margin and the repair's allowance for wires, it
+# inserted 901 of them and sized 667 cells up, some 10,000 um2 (run 036).
+repair_timing -recover_power 100 -setup_margin 0.3 -skip_buffering
 detailed_placement
 global_route -end_incremental
 

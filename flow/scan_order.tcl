@@ -12,11 +12,13 @@ proc scan_load {net} {
 }
 
 # The next flop of a chain from a net: on the net itself, or behind buffers and inverter pairs that
-# repair put on it. The cells passed are added to the list named by passed.
+# repair put on it, up to 12 deep. Where a chain taps a flop's functional output, repair can put
+# six or more cells on the way (walk_slot[6] of the pointer engine, run 036). The cells passed
+# are added to the list named by passed.
 proc next_flop {net passed_name {depth 0} {inverted 0}} {
     upvar $passed_name passed
     set flop [expr {$inverted ? "" : [scan_load $net]}]
-    if {$flop ne "" || $depth > 5} { return $flop }
+    if {$flop ne "" || $depth > 12} { return $flop }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
@@ -60,7 +62,7 @@ proc reaches {net target {depth 0}} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$inst eq $target} { return 1 }
-        if {$depth > 5 || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+        if {$depth > 12 || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} continue
         set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]

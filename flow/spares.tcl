@@ -9,10 +9,10 @@
 # Clusters are placed until every cell lies within 180 um of a cluster's centre. The spare check
 # holds each cell to 200 um from every kind's own cell, which can stand 16 um from its cluster's
 # centre, and placement moves cells a few um after this stage (203.3 um to a NOR2 with 195 here,
-# run 035). The compact layout keeps 195 um: in its full array the six more clusters of 180 um
-# took the crossbar's select paths to -0.364 ns, and the check holds its reach after layout.
+# run 035). The compact layout took 195 um until its hold cells at a capture RAM's pins stood
+# 201 to 204 um from a spare (run 036); at 180 um it has 53 clusters and met setup.
 set spare_pitch 300.0
-set spare_reach [expr {$layout_name eq "xc_compact" ? 195.0 : 180.0}]
+set spare_reach 180.0
 set spare_row_width 30.0
 set spare_search 160.0
 set spare_halo 2.0
@@ -335,6 +335,7 @@ proc full_clusters {{clock clk}} {
 proc farthest_cell {cells cell_points points} {
     set worst 0.0
     set worst_inst ""
+    set worst_point {}
     foreach inst $cells cell_point $cell_points {
         lassign $cell_point x y
         set nearest 1e9
@@ -345,12 +346,26 @@ proc farthest_cell {cells cell_points points} {
         if {$nearest > $worst} {
             set worst $nearest
             set worst_inst $inst
+            set worst_point $cell_point
         }
     }
-    list $worst $worst_inst
+    list $worst $worst_inst $worst_point
 }
 
 set cell_points [lmap inst $logic_cells {centroid [list $inst]}]
+
+# Hold repair later puts cells at the RAMs' input pins, which the spare check also holds to the
+# reach (the compact layout's at 201 to 204 um of a spare, run 036), so these pins count as cells.
+set cover_cells $logic_cells
+set cover_points $cell_points
+foreach ram [ram_instances] {
+    foreach iterm [$ram getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        lappend cover_cells $ram
+        lappend cover_points [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+}
 set column_left 1e9
 foreach inst [ram_instances] {
     set column_left [expr {min($column_left, [microns [[$inst getBBox] xMin]])}]
@@ -384,10 +399,53 @@ for {set row 0} {$row < $grid_rows} {incr row} {
         incr grid_count
     }
 }
+# A cluster for a cell beyond the reach goes to the point, at the cell or half the reach from it,
+# that covers the most cells still beyond the reach. At the cell itself it covered mostly the
+# core's edge, and the xc layout needed three such clusters more than before (run 036).
+proc best_point {x y cells cell_points points} {
+    global spare_reach
+    set open {}
+    foreach cell_point $cell_points {
+        lassign $cell_point cx cy
+        set nearest 1e9
+        foreach point $points {
+            set nearest [expr {min($nearest, hypot($cx - [lindex $point 0], $cy - [lindex $point 1]))}]
+        }
+        if {$nearest > $spare_reach} { lappend open $cell_point }
+    }
+    set best [list $x $y]
+    set best_count -1
+    set step [expr {$spare_reach / 2.0}]
+    foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 0.7071 0.7071 -0.7071 0.7071 0.7071 -0.7071 -0.7071 -0.7071} {
+        set px [expr {$x + $dx * $step}]
+        set py [expr {$y + $dy * $step}]
+        if {![inside_core $px $py]} continue
+        set count 0
+        foreach cell_point $open {
+            if {hypot([lindex $cell_point 0] - $px, [lindex $cell_point 1] - $py) <= $spare_reach} { incr count }
+        }
+        if {$count > $best_count} {
+            set best [list $px $py]
+            set best_count $count
+        }
+    }
+    return $best
+}
+proc inside_core {x y} {
+    global core
+    expr {$x > [microns [$core xMin]] && $x < [microns [$core xMax]] && $y > [microns [$core yMin]] && $y < [microns [$core yMax]]}
+}
+
+set last_worst ""
 while 1 {
-    lassign [farthest_cell $logic_cells $cell_points [full_clusters]] worst inst
+    lassign [farthest_cell $cover_cells $cover_points [full_clusters]] worst inst point
     if {$worst <= $spare_reach} break
-    lassign [centroid [list $inst]] x y
+    lassign $point x y
+    # A point that the last cluster failed to cover gets its cluster at its own place.
+    if {$point ne $last_worst} {
+        lassign [best_point $x $y $cover_cells $cover_points [full_clusters]] x y
+    }
+    set last_worst $point
     place_cluster [format grid%02d $grid_count] grid [grid_region $x] $x $y clk
     incr grid_count
 }
