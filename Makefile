@@ -493,8 +493,9 @@ check-spares-bad:
 
 # BENCHES OF THEIR OWN
 # Early sys_frame cuts later in the interpreter walk, in both generator passes, in the clock after
-# t = 0 of group 272, and after the walks, each with a commit pending. Both sign-off
-# configurations also run these cases as an extra bench.
+# t = 0 of group 272, and after the walks, each with a commit pending, and cuts at t = 0 of
+# ingress group 271 or 272 of the NDF frame. Both sign-off configurations also run these cases as
+# an extra bench.
 FRAME_CUT_CASES = interpreter interpreter_stop interpreter_end decide write write_timeout running after write_again running_again \
 	standby_partial standby_running standby_eligible standby_lop insert_h1_cut insert_h2_cut
 run_bench = python3 scripts/run_bench.py --simulator "$(BENCH_SIMULATOR)" --design $(DESIGN) --bench $(1) --top $(2) \

@@ -737,18 +737,21 @@ stand in fixed clusters of three types:
      - 2 NAND2, 2 NAND3, NAND4, NOR2, A21O, A22OI, INV, antenna diode
    * - grid
      - a hexagonal grid of 300 um over the core, every other row shifted by half a step, where at
-       least 200 cells lie in the step around the point; then one more for the cell farthest from
-       any ``clk`` grid or control cluster, until none is farther than 180 um, and one with a
-       ``pclk`` flop for each ``pclk`` flop farther than that from a ``pclk`` spare flop
+       least 200 cells lie in the step around the point; then, while a cell or a RAM input pin
+       lies farther than 180 um from every ``clk`` grid or control cluster, one more for the
+       farthest, at the point within half that reach of it that covers the most such cells; and
+       one with a ``pclk`` flop for each ``pclk`` flop farther than that from a ``pclk`` spare flop
      - scan flop, 2 NAND2, NAND3, NAND4, 2 NOR2, NOR3, NOR4, A21O, A22OI, MUX2, 2 INV, 2 BUF,
        antenna diode
 
 The gates are of the smallest drive and the buffers of drive 2. The plan is in
 ``flow/spare_plan.csv``, which the flow and the spare check both read. On the xc layout of run
-035 this gives 5 control, 16 session and 43 grid clusters (one of them on ``pclk``), 1,429 cells
-and 15,148 um2, or 1.97% of the block's 770,489 um2 of standard cells, inside the 1 to 2% that we
-allow. Every standard cell then has a ``clk`` spare flop and every gate kind within 200 um
-(196.6 um at worst), and every ``pclk`` flop a ``pclk`` spare flop (197.4 um at worst). Release
+036 this gives 5 control, 16 session and 43 grid clusters (three of them on ``pclk``), 1,429
+cells and 15,148 um2, or 1.94% of the block's 779,109 um2 of standard cells, inside the 1 to 2%
+that we allow. Every standard cell then has a ``clk`` spare flop and every gate kind within
+200 um (187.4 um at worst), and every ``pclk`` flop a ``pclk`` spare flop (183.5 um at worst).
+Hold repair puts cells at the RAMs' input pins after the spares are placed, so these pins count
+as cells when the clusters are placed. Release
 1.3's layout placed clusters to 195 um and had 57 of them, 1,268 cells and 1.74%. Closer reach is given
 where changes are likeliest: the register block holds two control clusters among its cells, and
 each session a cluster at its count flops. The sessions' count flops all lie in one area beside
@@ -948,8 +951,8 @@ Spares
 Release 1.3's spare plan and rules hold (section "Release 1.3: spare cells and a
 metal-programmable version"): 1 to 2% of the cell area, and every standard cell within about
 200 um of each gate kind and of a spare flop. The clusters are placed again for
-this outline by release 1.3's procedure, to 195 um from every cell as in release 1.3, each at the
-nearest free place to its aim. The channels'
+this outline by the xc layout's procedure, to 180 um from every cell and RAM input pin, each at
+the nearest free place to its aim (53 clusters, 1.62% of the cell area, run 036). The channels'
 soft blockages do not keep clusters out. The spare check runs on the derivative with its bad case.
 
 Clock, scan and grid

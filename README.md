@@ -171,7 +171,7 @@ simulation and equivalence tools that `tools/README.rst` lists with their versio
 | Command | What it does |
 |---|---|
 | `make check` | the test command: model tests, the testbench with mutants and coverage, the frame cut bench and its two bad cases, the flow through global placement with the spare stage, equivalence of the placed netlist and its bad case, the early sign-off run, the floorplan check and the cell-table check with their bad cases |
-| `make bench-frame-cut bench-frame-cut-bad bench-frame-cut-again-bad` | the bench of early `sys_frame` cuts with a commit pending (ten cases), and its two bad cases |
+| `make bench-frame-cut bench-frame-cut-bad bench-frame-cut-again-bad` | the bench of early `sys_frame` cuts with a commit pending (16 cases), and its two bad cases |
 | `make synth floorplan scan grid pins place` | synthesis and layout through global placement with the spare cells, one database a stage |
 | `make cts route droute fill eco gds` | clock tree, global and detailed routing, fill, the ECO stage and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners for the functional and the shift mode, netlist, SPEF, the chip's SDC for each mode and the cell table |
