@@ -4,9 +4,9 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
-of release 1.5's ``xc`` layout, from its recorded sign-off run (run 035), unless a line says
-otherwise. Release 1.5 is a new layout of release 1.3's function with the mend of review row N5,
-at release 1.1's outline and pins, with spare cells for later changes in metal only (section
+of the ``xc`` layout of commit ``8d76928``, from its recorded sign-off run (run 036), unless a
+line says otherwise. It is a new layout of release 1.3's function with the mends of review rows
+N5 and N7, at release 1.1's outline and pins, with spare cells for later changes in metal only (section
 Spare cells and metal-only changes).
 
 Outline and placement
@@ -40,11 +40,11 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 26.4 mW at the typical corner (clock network 5.2 mW, RAMs 4.5 mW).
+- Power at the workload run is 26.9 mW at the typical corner (clock network 5.6 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 1.18 mV
-  (0.10%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.73 mV
+  (0.06%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
 Clocks and budgets
@@ -59,17 +59,17 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.894 ns
-     - 0.764 ns
+     - 1.769 ns
+     - 0.732 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.451 ns
-     - 0.190 ns
+     - 0.658 ns
+     - 0.283 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. Sign-off
-  gives the clock skew over all registers of ``clk`` as 0.339 ns, and the port registers lie
-  within 0.094 ns of the mean. Release 1.3's arrivals were 1.671 and 0.716 ns for ``clk`` and
-  0.621 and 0.266 ns for ``pclk``, so a chip that balanced to earlier views must balance again to
+  gives the clock skew over all registers of ``clk`` as 0.367 ns, and the port registers lie
+  within 0.121 ns of the mean. Release 1.5's arrivals were 1.894 and 0.764 ns for ``clk`` and
+  0.451 and 0.190 ns for ``pclk``, so a chip that balanced to earlier views must balance again to
   these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
   outside the block, the add/drop ports 4.8 ns, ``sys_frame`` and ``sys_valid`` 3.7 ns, and the
@@ -141,9 +141,10 @@ mode too.
        and hold against ``clk`` and ``pclk`` for the change between shift and capture.
        ``scan_en`` drives one buffer at its pin, the root of the scan-enable tree, so its pin
        capacitance is that buffer's input and a short wire (0.010 pF in the views). With no
-       input delay at the pin, the views give ``scan_en`` a hold slack of -0.029 ns (slow) and
-       -0.112 ns (fast) against ``clk``: it must reach the pin at least 0.112 ns after ``clk``
-       reaches its own.
+       input delay at the pin, the views give ``scan_en`` a negative hold slack against ``clk``,
+       so it must reach the pin after ``clk`` reaches its own by the margin that the fast shift
+       view states (0.112 ns on release 1.5's layout; this layout's figure was not read into
+       these notes).
    * - netlist
      - ``xc.v``
      - the final netlist with the kit's cells, the RAMs, scan and clock trees, without fill
@@ -174,10 +175,10 @@ comes out optimistic. On release 1.3's first layout ``scan_en`` carried 0.26 pF 
 its hold arcs were 0.12 ns optimistic (run 031). It now drives one buffer at its pin (0.010 pF).
 
 Every other input pin that is read drives exactly one cell, its port buffer or the root of its
-clock tree, except ``pclk``, whose tree starts with three buffers at the pin's net. The placer
-kept some of these cells far from their pins. In the xc layout 46 input pins carry more than
-0.015 pF, and the pins over 0.030 pF are listed below, with ``pclk`` at 0.1143 pF at the slow
-corner and 0.1074 pF at the fast one. The figures are the same in both modes.
+clock tree. The placer kept some of these cells far from their pins. In the xc layout 50 input
+pins carry more than 0.015 pF, and the pins over 0.030 pF are listed below, with their first
+cell's distance from the pin (x plus y, to the cell's centre). The figures are the same in both
+modes.
 ``signoff/xc_pin_capacitance.csv`` holds the figures of all 163 input pins, and the views check
 holds each pin of the xc layout to its figure there plus 0.0005 pF, so a rebuild whose port wire
 grows fails it.
@@ -198,70 +199,70 @@ chip's.
      - First cell
      - Distance from the pin (um)
    * - ``sys_frame``
-     - 0.1577
-     - 0.1252
+     - 0.1246
+     - 0.0992
      - ``sg13g2_buf_4``
-     - 976
-   * - ``scan_in[9]``
-     - 0.0531
-     - 0.0426
+     - 785
+   * - ``scan_in[8]``
+     - 0.0599
+     - 0.0480
      - ``sg13g2_buf_2``
-     - 332
-   * - ``clk``
-     - 0.0514
-     - 0.0417
-     - ``sg13g2_buf_4``
-     - 405
+     - 370
    * - ``scan_in[11]``
-     - 0.0453
-     - 0.0365
+     - 0.0586
+     - 0.0470
      - ``sg13g2_buf_2``
-     - 447
-   * - ``apb_write``
-     - 0.0425
-     - 0.0347
-     - ``sg13g2_buf_4``
-     - 233
+     - 573
+   * - ``pclk``
+     - 0.0578
+     - 0.0513
+     - ``sg13g2_buf_16``
+     - 415
+   * - ``clk``
+     - 0.0502
+     - 0.0424
+     - ``sg13g2_buf_8``
+     - 414
    * - ``scan_in[10]``
-     - 0.0420
-     - 0.0339
+     - 0.0474
+     - 0.0382
      - ``sg13g2_buf_2``
-     - 442
-   * - ``scan_in[5]``
-     - 0.0395
-     - 0.0320
+     - 431
+   * - ``scan_in[9]``
+     - 0.0462
+     - 0.0372
      - ``sg13g2_buf_2``
-     - 380
+     - 387
+   * - ``apb_wdata[8]``
+     - 0.0353
+     - 0.0290
+     - ``sg13g2_buf_4``
+     - 274
+   * - ``scan_in[6]``
+     - 0.0346
+     - 0.0281
+     - ``sg13g2_buf_2``
+     - 330
+   * - ``scan_in[3]``
+     - 0.0336
+     - 0.0273
+     - ``sg13g2_buf_2``
+     - 267
+   * - ``apb_wdata[0]``
+     - 0.0322
+     - 0.0266
+     - ``sg13g2_buf_4``
+     - 195
    * - ``scan_in[7]``
-     - 0.0379
-     - 0.0307
+     - 0.0317
+     - 0.0258
      - ``sg13g2_buf_2``
-     - 285
-   * - ``apb_wdata[4]``
-     - 0.0337
-     - 0.0277
+     - 289
+   * - ``apb_wdata[6]``
+     - 0.0313
+     - 0.0259
      - ``sg13g2_buf_4``
      - 228
-   * - ``apb_wdata[8]``
-     - 0.0327
-     - 0.0270
-     - ``sg13g2_buf_4``
-     - 232
-   * - ``scan_in[8]``
-     - 0.0311
-     - 0.0253
-     - ``sg13g2_buf_2``
-     - 316
-   * - ``scan_in[6]``
-     - 0.0309
-     - 0.0252
-     - ``sg13g2_buf_2``
-     - 261
-   * - ``apb_addr[9]``
-     - 0.0303
-     - 0.0250
-     - ``sg13g2_buf_4``
-     - 197
 
 The compact derivative (``xc_compact``) places the one cell of every input pin at the pin. Its
 views are held to 0.015 pF at every input pin and 0.030 pF at the clock pins, which allows the
@@ -271,7 +272,7 @@ cell (``sg13g2_buf_4``, 0.004 pF at fast, or ``sg13g2_buf_16`` at a clock pin, 0
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.6's ``xc`` layout carries 1,429 spare cells (15,148 um2, 1.94% of the standard-cell
+The ``xc`` layout carries 1,429 spare cells (15,148 um2, 1.94% of the standard-cell
 area) in 64 fixed clusters, so that a later change can be made in metal and vias only. Every
 spare cell is named ``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
 ``tielo`` cells, eight pins at most to a tie, and each cluster has a ``tiehi`` and an antenna
@@ -289,8 +290,8 @@ A metal-only change synthesizes the new RTL, derives the netlist change against 
 netlist, maps each new gate onto the nearest free spare of its function and each new flop onto a
 spare flop of its clock, cuts the used pins from their ties, and routes only the nets that gain
 or lose a pin. The trial of release 1.2's change on a base of release 1.1's function is in run
-030, and its rebuild on the flow of release 1.3's layout in run 031. It was not run with release
-1.5's flow.
+030, and its rebuild on the flow of release 1.3's layout in run 031. It was not run with the flow
+of release 1.5 or of commit ``8d76928``.
 
 The clusters of the ``xc`` layout, as its spare stage wrote them (generated by
 ``scripts/spare_table.py`` from ``build/xc/spares.txt``):
@@ -635,7 +636,7 @@ Compact derivative
 gives the block at most 1,750,000 um2. Function, ``ID`` (0x0103), ports, clocks, modes, budgets
 and views are the ``xc`` layout's, so both layouts read the same ``ID`` and take the same
 software. Everything above holds for it except the figures in this section, which come from its
-recorded sign-off run and its views (run 035). ``make compact-views`` writes the same set of views into
+recorded sign-off run and its views (run 036). ``make compact-views`` writes the same set of views into
 ``build/xc_compact/views/``, and ``make compact-check-views`` holds them to its sign-off run.
 
 - Outline. The die is 1620.72 x 1069.74 um (1,733,749 um2), origin at the lower left corner. The
@@ -647,9 +648,9 @@ recorded sign-off run and its views (run 035). ``make compact-views`` writes the
 - Supply. 21 ``VDD`` and 21 ``VSS`` straps on TopMetal1, 2.2 um wide, from y = 11.12 um to
   y = 1058.62 um, ``VDD`` centred at x = 61.48 + 75.6 k um and ``VSS`` at x = 23.68 + 75.6 k um,
   for k = 0 to 20. The chip's TopMetal2 grid crosses and joins every strap.
-- Clock arrivals. The mean insertion from the clock pin to the registers is 1.571 ns (slow) and
-  0.649 ns (fast) for ``clk``, and 0.547 and 0.235 ns for ``pclk``. A chip balanced to the ``xc``
-  layout's arrivals (1.894 and 0.764 ns for ``clk``) must balance again to these. Port budgets
+- Clock arrivals. The mean insertion from the clock pin to the registers is 1.664 ns (slow) and
+  0.688 ns (fast) for ``clk``, and 0.583 and 0.247 ns for ``pclk``. A chip balanced to the ``xc``
+  layout's arrivals (1.769 and 0.732 ns for ``clk``) must balance again to these. Port budgets
   count from the mean arrival as for the ``xc`` layout.
 - Input pin loads. Every input that is read, the clocks included, drives one cell on a site at its
   pin: a port buffer, or a buf_8 root buffer at ``clk`` and ``pclk``. No input pin exceeds

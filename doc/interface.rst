@@ -354,7 +354,7 @@ valid cycle. The standby page is then loaded with a copy of the new active page,
 writes only the changes for the next commit. All sessions are disarmed.
 
 A walk that is stopped by an early ``sys_frame`` (specification, section Pointer interpreter)
-takes no commit and changes nothing that a later walk judges. When a walk runs on into the new
+takes no commit and leaves the standby page as software wrote it. When a walk runs on into the new
 frame and takes the commit, the new frame's own walk decides again for the same boundary, and its
 decision replaces the earlier one. If that walk is stopped in its writing pass, no commit is
 carried out at that boundary and the request stays pending for the next walk. If it is stopped

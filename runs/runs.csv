@@ -95,3 +95,13 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,2026-12-23,signoff,-0.266,-2.521,0.055,0,0,773680,xc_compact sign-off of a build folder written by two flow runs at once: setup fails on the crossbar select paths; rebuilt from global routing
 035,2026-12-23,signoff,0.209,0.000,0.052,0,0,761166,xc_compact recorded run SIGNOFF PASS: 25.06 mW; final DEF 943f41af
 035,2026-12-23,signoff,0.519,0.000,0.052,0,0,,clean-clone make signoff at 574cc0f: both DEFs identical to the recorded runs; SIGNOFF PASS with --release for xc and xc_compact; later steps not finished when recorded
+036,2026-12-23,signoff,0.571,0.000,0.056,0,0,779520,xc of the mended RTL with release 1.5's flow: goal cell_area_um2 fails; spare check share 2.04% (67 clusters) fails under faults
+036,2026-12-23,signoff,0.229,0.000,0.027,0,0,772490,xc_compact with release 1.5's flow: spare reach fails (hold cells at u_cap0 pins 200.5 to 208.5 um from a spare)
+036,2026-12-23,cts,,,,,,,xc with recovery without buffers and clusters for the most uncovered cells: scan order stops, chain 2 does not reach its output buffer (six buffers behind walk_slot[6])
+036,2026-12-23,final,0.658,0.000,0.004,0,0,777470,xc with the chain walk 12 deep: 64 clusters; 1203 hold cells at global route
+036,2026-12-23,final,0.633,0.000,0.020,0,0,777153,xc with hold margin 0.04 ns: dropped
+036,2026-12-23,final,0.151,0.000,0.038,0,0,761175,xc_compact clusters to 190 um: spare reach fails (hold cells at u_cap0 pins 201 to 204 um)
+036,2026-12-23,final,0.158,0.000,0.067,0,0,779109,xc with RAM input pins counted as cells: kept
+036,2026-12-23,final,0.238,0.000,0.075,0,0,764204,xc_compact clusters to 180 um: 53 clusters, spare check passes; kept
+036,2026-12-23,signoff,0.193,0.000,0.069,0,0,779109,xc recorded run SIGNOFF OPEN: goal cell_area_um2 listed in signoff/pending; 26.87 mW
+036,2026-12-23,signoff,0.308,0.000,0.070,0,0,764204,xc_compact recorded run SIGNOFF PASS: 25.13 mW

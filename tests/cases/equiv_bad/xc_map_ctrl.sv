@@ -18,8 +18,7 @@ module xc_map_ctrl (
   input  logic             gen_write,
   input  logic             gen_active,
   input  logic [3:0]       gen_t,
-  input  logic [3:0]       gen_lane,
-  input  logic [7:0]       gen_wdata,
+  input  logic [11:0][7:0] gen_wdata,
   output logic             gen_done,
   output logic [11:0][7:0] gen_rdata,
   input  logic             acc_req,
@@ -48,10 +47,9 @@ module xc_map_ctrl (
   logic             client_write;
   logic             client_active;
   logic [3:0]       client_t;
-  logic [3:0]       client_lane;
-  logic [7:0]       client_wdata;
-  logic             client_ram;
-  logic [7:0]       client_byte;
+  logic             acc_ram;
+  logic [7:0]       acc_byte;
+  logic [5:0]       client_address;
 
   logic [4:0]       sweep_word;              // page and slot
   logic [3:0]       copy_t;
@@ -68,6 +66,7 @@ module xc_map_ctrl (
   logic             sel_load;
   logic             sel_clk;
   logic             capture_clk;
+  logic             port_clk;
   logic             gen_issued;
   logic             acc_issued;
   logic [11:0][7:0] capture;
@@ -98,14 +97,21 @@ module xc_map_ctrl (
   end
 
   // GENERATOR OR REGISTER PORT
+  // The generator writes whole words into the page that the next swap makes active. Every other
+  // access to the standby page goes to the words that software writes, which no walk changes.
   always_comb begin
     client_write  = gen_go ? gen_write : acc_write_held;
     client_active = gen_go ? gen_active : acc_active_held;
     client_t      = gen_go ? gen_t : acc_t;
-    client_lane   = gen_go ? gen_lane : acc_lane;
-    client_wdata  = gen_go ? gen_wdata : acc_wdata_held;
-    client_ram    = client_lane >= 4'd6;
-    client_byte   = 8'(1 << (client_ram ? client_lane - 4'd6 : client_lane));
+    acc_ram       = acc_lane >= 4'd6;
+    acc_byte      = 8'(1 << (acc_ram ? acc_lane - 4'd6 : acc_lane));
+    if (gen_go && gen_write) begin
+      client_address = {1'b0, ~active_page, client_t};
+    end else if (client_active) begin
+      client_address = {1'b0, active_page, client_t};
+    end else begin
+      client_address = {2'b10, client_t};
+    end
   end
 
   // RAM PORTS
@@ -113,6 +119,9 @@ module xc_map_ctrl (
   // kit has no flop with a set, so a register that resets to code 255 would need an inverter
   // behind the RAM output. Stored inverted, code 255 is the all-zero word, and the select and
   // capture registers take the RAM outputs directly and reset to zero.
+  //
+  // Words 0 to 11 and 16 to 27 hold the two pages, and words 32 to 43 the standby entries as
+  // software wrote them.
   always_comb begin
     ram_enable      = '0;
     ram_write       = 1'b0;
@@ -125,24 +134,32 @@ module xc_map_ctrl (
     end else if (sweep_go) begin
       ram_enable      = 2'b11;
       ram_write       = 1'b1;
-      ram_address     = {1'b0, sweep_word};
+      ram_address     = {sweep_word[4], 1'b0, sweep_word[3:0]};
       ram_write_data  = '0;
       ram_byte_enable = '1;
     end else if (copy_go) begin
       ram_enable  = 2'b11;
       ram_write   = copy_write_phase;
-      ram_address = {1'b0, active_page ^ copy_write_phase, copy_t};
+      ram_address = copy_write_phase ? {2'b10, copy_t} : {1'b0, active_page, copy_t};
       for (int r = 0; r < 2; r++) begin
         ram_write_data[r]  = {16'd0, capture[6*r +: 6]};
         ram_byte_enable[r] = 8'h3F;
       end
-    end else if (gen_go | acc_go) begin
-      ram_write   = client_write;
-      ram_address = {1'b0, active_page ~^ client_active, client_t};
+    end else if (gen_go) begin
+      ram_enable  = 2'b11;
+      ram_write   = gen_write;
+      ram_address = client_address;
       for (int r = 0; r < 2; r++) begin
-        ram_enable[r]      = ~client_write | (client_ram == r[0]);
-        ram_write_data[r]  = {8{~client_wdata}};
-        ram_byte_enable[r] = (client_ram == r[0]) ? client_byte : 8'd0;
+        ram_write_data[r]  = {16'd0, ~gen_wdata[6*r +: 6]};
+        ram_byte_enable[r] = 8'h3F;
+      end
+    end else if (acc_go) begin
+      ram_write   = acc_write_held;
+      ram_address = client_address;
+      for (int r = 0; r < 2; r++) begin
+        ram_enable[r]      = ~acc_write_held | (acc_ram == r[0]);
+        ram_write_data[r]  = {8{~acc_wdata_held}};
+        ram_byte_enable[r] = (acc_ram == r[0]) ? acc_byte : 8'd0;
       end
     end
   end
@@ -251,7 +268,8 @@ module xc_map_ctrl (
   end
 
   // RESET SWEEP
-  // Writes code 255 (stored as zero) into words 0 to 11 and 16 to 27, both pages of both RAMs.
+  // Writes code 255 (stored as zero) into words 0 to 11 and 32 to 43 of both RAMs, the first
+  // active page and the standby entries. The other page is written whole before it is swapped in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_word     <= '0;
@@ -268,7 +286,7 @@ module xc_map_ctrl (
   end
 
   // STANDBY COPY
-  // Each word is read from the active page, then written to the standby page from the capture
+  // Each word is read from the active page, then written to the standby entries from the capture
   // register two clocks later at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,8 +316,26 @@ module xc_map_ctrl (
 
   // REGISTER PORT
   // The request is decoded into lane and slot when taken, and waits at most 1024 clocks for an
-  // idle cycle before it ends with an error.
+  // idle cycle before it ends with an error. The gate stays open until the clock after reset, as
+  // the select gate opens in reset, from a flop that keeps the reset tree off its enable.
+  logic released;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  xc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (acc_accept | acc_pending | ~released),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_pending     <= 1'b0;
       acc_wait        <= '0;

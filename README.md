@@ -10,30 +10,42 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Not signed off, and no release is named on this commit. The RTL mends review row N7
-(specification, sections Pointer interpreter and Generator and commit), and all 16 cases of the
-frame cut bench pass, but neither layout has been signed off from it yet. The figures below are
-release 1.5's, at commit `574cc0f`.
+**Status.** Not signed off as a whole, and no release is named on this commit. The RTL mends
+review row N7: a writing pass stopped by an early `sys_frame`, or a walk that ran on past a cut at
+t = 1 of group 272, left its write-backs in the standby page for the next walk to judge, and a
+`sys_frame` at t = 0 of ingress group 271 or 272 of the NDF frame lost the H1 or H2 insertion.
+The standby entries that software writes now sit in map words that no walk writes, a taken
+writing pass writes the page to be swapped in, and the insertion follows the egress group
+(specification, sections Pointer interpreter and Generator and commit). All 16 cases of the frame
+cut bench pass in `make check` and in both sign-off configurations. Both layouts are new, from
+the mended RTL and the flow of commit `7354c0c` (run 036), and their figures below come from
+their recorded sign-off runs at commit `8d76928`. `xc_compact` gave `SIGNOFF PASS`. `xc` gave
+`SIGNOFF OPEN`: every check passed except its cell-area goal, 779,109 um2 against 775,000, which
+`signoff/pending` lists (run 036). The project checks passed on both layouts with their bad
+cases, except one item of the compact layout's views check, also listed there. The metal-only trial in `trial/` stays outside `make signoff`
+and CI; `make signoff` last ran it at commit `dea4277`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
 starting utilization) in a die of 1620.72 x 1069.74 um = 1,733,749 um2, with the two state RAMs
 in a row at the foot of the core, the three other pairs in a column on it up to the core's top,
 soft blockages over the RAM channels with the RAMs' pin cells moved in, a core reset tree, and a
-cell at every input pin (specification, section Derivative: compact outline; runs 032, 034 and
-035).
+cell at every input pin (specification, section Derivative: compact outline; runs 032, 034, 035
+and 036).
 
 Release 1.3 (commit `9bed427`) was a new base: release 1.2's function (the session-ready status
 bits `STATUS[2]` and `STATUS[3]` and `IRQ_ENABLE[2]`) built as a fresh layout at release 1.1's
 outline and pins, with spare cells in fixed clusters and an `ID` version field (0x0103) that comes
 from one kept cell a bit, so that later changes can go in metal and vias only (specification,
 section Release 1.3). Release 1.4 (commit `dea4277`) added the compact derivative and kept release
-1.3's layout. Release 1.5 changes no register, and its `ID` still reads 0x5843_0103.
+1.3's layout. Release 1.5 (commit `574cc0f`) mended review row N5 with new layouts of both
+outlines. Neither release 1.5 nor this commit changes a register, and the `ID` still reads
+0x5843_0103, so software cannot tell these parts from release 1.3 by `ID`.
 
 | Layout | Die area (um2) | Utilization, start / routed | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|---|
-| `xc` | 2,255,418 | 46.2% / 54.4% | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
-| `xc_compact` | 1,733,749 | 60.6% / 70.7% | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
+| `xc` | 2,255,418 | 46.2% / 54.8% | 26.9 | 779,109 (goal 775,000, open) | 15,148 (1.94%) | +0.193 / +0.069 | 1,250 cells, 1.769 ns at slow, 5.6 mW | 1,223 |
+| `xc_compact` | 1,733,749 | 60.6% / 70.9% | 25.1 | 764,204 | 12,374 (1.62%) | +0.308 / +0.070 | 1,111 cells, 1.664 ns at slow, 4.7 mW | 1,115 |
 
 A trial showed that release 1.3's spare plan carries a real change: release 1.2's change was made
 again, in metal only, on a base of release 1.1's function with the same spare plan, flow and
@@ -41,9 +53,9 @@ outline (`make trial`, runs 030 and 031). Its whole sign-off run gave `SIGNOFF P
 `base_layers`, placement and the clock tree kept in the `[frozen]` table: 71 spare cells rewired
 and two version bits moved to their spare ties, no cell added, removed, resized or moved, 193 nets
 routed by the stage and 230 counted by sign-off, setup +0.224 ns and hold +0.106 ns (run 031).
-Release 1.5's layouts are new, so they need no metal-only change. The trial's scripts and patches
-stay in `trial/`, outside `make signoff` and CI; `make signoff` last ran them at commit `dea4277`,
-and they were not run with this release's flow.
+The layouts of release 1.5 and of this commit are new, so they need no metal-only change. The
+trial's scripts and patches stay in `trial/`, outside `make signoff` and CI; `make signoff` last
+ran them at commit `dea4277`, and they were not run with the flow of either.
 
 | Release | Commit | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|
@@ -54,6 +66,8 @@ and they were not run with this release's flow.
 | 1.4 `xc_compact` | `dea4277` | 25.2 | 762,701 | 11,870 (1.56%) | +0.266 / +0.029 | 1,177 cells, 1.548 ns at slow, 4.7 mW | 722 |
 | 1.5 `xc` | `574cc0f` | 26.4 | 770,489 | 15,148 (1.97%) | +0.519 / +0.067 | 1,330 cells, 1.894 ns at slow, 5.2 mW | 870 |
 | 1.5 `xc_compact` | `574cc0f` | 25.1 | 761,166 | 11,870 (1.56%) | +0.209 / +0.052 | 1,156 cells, 1.571 ns at slow, 4.7 mW | 721 |
+| no release, `xc` | `8d76928` | 26.9 | 779,109 | 15,148 (1.94%) | +0.193 / +0.069 | 1,250 cells, 1.769 ns at slow, 5.6 mW | 1,223 |
+| no release, `xc_compact` | `8d76928` | 25.1 | 764,204 | 12,374 (1.62%) | +0.308 / +0.070 | 1,111 cells, 1.664 ns at slow, 4.7 mW | 1,115 |
 
 Release 1.4's `xc` row is release 1.3's layout, rebuilt with the same DEF. Each earlier release is
 rebuilt and signed off from its own commit, from a clean clone:
@@ -65,6 +79,7 @@ rebuilt and signed off from its own commit, from a clean clone:
 - Release 1.3: `git checkout 9bed427`, then `make signoff`; release 1.4's `make signoff` rebuilds
   the same layout.
 - Release 1.4: `git checkout dea4277`, then `make signoff`, which also runs the metal-only trial.
+- Release 1.5: `git checkout 574cc0f`, then `make signoff` (both DEFs rebuilt identical, run 035).
 
 ![The xc layout's spare cells, outlined in red](doc/layout_spares.png)
 
@@ -84,8 +99,9 @@ spans balanced with the kit's wire resistance. Hold is repaired one corner at a 
 scan chains are ordered by clock leaf after the tree.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
-through the 144:1 selectors (runs 026, 029, 031 and 035); hold, in release 1.5's `xc` layout, by
-the add/drop inputs' port budget at the fast corner (`ad_rx_data[27]`, +0.067 ns). The
+through the 144:1 selectors (runs 026, 029, 031, 035 and 036); hold, in this commit's `xc`
+layout, by the input port budget of `sys_valid` into `u_timing.i1_valid` at the fast corner
+(+0.069 ns). The
 block is one flat level, so no flat timing across levels applies.
 
 The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
@@ -102,55 +118,56 @@ software asked for so that it need not poll the 16 `SESSION[n]` registers, as a 
 1.1's frozen RTL applied by its ECO flow (commit `83a8333`). From release 1.3 on that function is
 the RTL itself, with the version field behind `rtl/xc_revision_bit.sv`; the RTL of release 1.3
 is that of its commit. Release 1.5 changed the pointer engine for review row N5 (commits
-`5205653` and `1406181`).
+`5205653` and `1406181`), and commit `3e2202d` changed it and the map controller for review row
+N7.
 
 ## Targets and results
 
-Figures are those of release 1.5's `xc` layout and come from its recorded sign-off run
-(`runs/signoff.csv`, run 035), and, where sign-off does not measure them, from `make
-project-checks`, `make reference`, `make check-cell-table` and the proofs on the same layout, run
-by `make signoff` (run 035). Release 1.3's figures are in run 031, release 1.2's in run 028 and
+Figures are those of the `xc` layout of commit `8d76928` and come from its recorded sign-off run
+(`runs/signoff.csv`, run 036), and, where sign-off does not measure them, from `make
+project-checks` on the same layout in the working build (run 036). Rows that name an earlier run
+were not run again on this layout. Release 1.3's figures are in run 031, release 1.2's in run 028 and
 release 1.1's in run 026.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.519 ns (func), +3.161 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.067 ns (fast), +0.208 ns (slow) | sign-off `slack` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.193 ns (func), +3.366 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.069 ns (fast), +0.265 ns (slow) | sign-off `slack` |
 | APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
 | Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (515 or 516 flops in `clk`, 70 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
 | Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.094 ns of it | sign-off `sdc`, `clocks` |
 | Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
-| Starting utilization | 46% | 46.2% at the floorplan; 54.4% placed and routed | `make check-targets`, sign-off `placement` |
+| Starting utilization | 46% | 46.2% at the floorplan; 54.8% placed and routed | `make check-targets`, sign-off `placement` |
 | Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.10% (1.18 mV) at 26.4 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
-| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.4 mW at the typical corner (26.36; release 1.3: 26.03) | sign-off `power`, `goals` |
-| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 770,489 um2, 15,148 of it spare cells (release 1.3: 770,053) | sign-off `placement`, `goals` |
-| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.97% in 64 clusters; 196.6 um at worst to a `clk` spare flop and to each kind, 197.4 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
+| Static IR drop per rail | 3% | 0.06% (0.73 mV) at 26.9 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.9 mW at the typical corner (26.87; release 1.5: 26.36) | sign-off `power`, `goals` |
+| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 779,109 um2, 15,148 of it spare cells (release 1.5: 770,489): goal not met, listed in `signoff/pending` (run 036) | sign-off `placement`, `goals` |
+| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.94% in 64 clusters; 187.4 um at worst to a `clk` spare flop and to each kind, 183.5 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
-| Full scan, clock gating | every flop | 5,741 of 5,741 flops in 12 chains (53 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
+| Full scan, clock gating | every flop | 5,721 of 5,721 flops in 12 chains (53 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
 | DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck 0 markers on release 1.3's GDS and on the trial's (run 031) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
 | sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of the 1.3 RTL, `ready_status` with the cases of findings M2 to M4 included (runs 029 and 031) | `make reference` |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
-| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,645 logic cells, 38,542 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (run 035); 99.7% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,764 logic cells, 38,468 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (run 036); 99.8% lines, 98.8% branches | sign-off `mutants`, `coverage` |
 | Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
 | Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
 
 The compact derivative's figures where they differ, from its recorded sign-off run and the
-project checks on its layout (run 035):
+project checks on its layout (run 036):
 
 | Target | Limit | Measured `xc_compact` | Source |
 |---|---|---|---|
-| Setup and hold, both modes | slack >= 0 | setup +0.209 ns (func, slow), +3.535 ns (shift); hold +0.052 ns (fast), +0.180 ns (slow) | sign-off `slack` |
+| Setup and hold, both modes | slack >= 0 | setup +0.308 ns (func, slow), +3.732 ns (shift); hold +0.070 ns (fast), +0.256 ns (slow) | sign-off `slack` |
 | Outline (locked die-area goal) | core 1.5:1 within 0.5%; at most 1,750,000 um2 | die 1620.72 x 1069.74 um = 1,733,749 um2, core 1570.56 x 1047.06 um (1.49997:1), frozen | sign-off `goals`, `make compact-check-targets compact-check-floorplan` |
-| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.7% placed and routed | `make compact-check-targets`, sign-off `placement` |
-| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.1 mW; 761,166 um2, 11,870 of it spare cells | sign-off `power`, `goals` |
+| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.9% placed and routed | `make compact-check-targets`, sign-off `placement` |
+| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.1 mW; 764,204 um2, 12,374 of it spare cells | sign-off `power`, `goals` |
 | Static IR drop per rail | 3% | 0.11% (1.28 mV) | sign-off `ir` |
-| Spare cells | as release 1.3 | 1.56% in 51 clusters to 195 um; every cell within 200 um of each kind (194.8 um at worst) and of a `clk` spare flop | `make compact-check-spares` |
+| Spare cells | as release 1.3 | 1.62% in 53 clusters to 180 um; every cell within 200 um of each kind (187.4 um at worst) and of a `clk` spare flop | `make compact-check-spares` |
 | Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0123 pF (`apb_enable`) | `make compact-check-views` |
 | Scan | every flop | 5,736 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
 | DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the kit's extra rules and the stricter antenna deck 0 markers | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
@@ -203,21 +220,38 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- Release 1.5 changes the pointer engine but not the register set, so its `ID` reads 0x5843_0103
-  as releases 1.3 and 1.4 do, and software cannot tell from it whether the N5 mend is present.
+- The `xc` layout misses its cell-area goal: 779,109 um2 against 775,000 (release 1.5: 770,489).
+  The mended netlist is smaller than release 1.5's, but five layouts of it read 777,153 to
+  779,520 um2, with about 4,900 um2 more hold cells (the map RAMs' write data now come from 96
+  entry register bits) and 3,900 um2 more data buffers (run 036). `signoff/pending` lists it,
+  and the `xc` sign-off reads `SIGNOFF OPEN`.
+- The compact layout's views check fails one item: the flat run of its netlist with the views'
+  parasitics reads `u_session[6].u_unit.u_copy_b.j1[3]` 0.151 ns below sign-off's slack at the
+  slow corner, against the check's 0.147 ns, with its worst setup at +0.238 ns against sign-off's
+  +0.308 ns (run 036). `signoff/pending` lists it; every other item and every other project check
+  of both layouts passed with its bad cases.
+- A writing pass drops a commit that an earlier walk took for the same boundary, so a walk that
+  ran on past a cut at t = 1 of group 272 and a cut in the next frame's writing pass leave the
+  request pending (interface note, section Commit). No bench case makes these two cuts, so that
+  rule is stated but not run.
+- Releases 1.5 and this commit change the pointer engine but not the register set, so the `ID`
+  reads 0x5843_0103 as releases 1.3 and 1.4 do, and software cannot tell from it whether the N5
+  and N7 mends are present.
 - The compact layout's array, outside the RAM channels, is about 94% filled with cells (run 034).
   It routed with no violation, but the plan's review (row D2) asked for a density bound with a
   check, and none was added. No equivalence proof of the compact layout's placed netlist runs in
-  CI (row D4); sign-off proves its final netlist. The compact layout's cell area is 761,166 um2
+  CI (row D4); sign-off proves its final netlist. The compact layout's cell area is 764,204 um2
   against the goal of 775,000.
-- The last ECO pass splits a `sg13g2_buf_16` leaf over the clock-slew aim, but neither signed-off
-  layout had one; the split ran only on a layout of the first form of the N5 mend, and `make
-  eco-limits-leaf-bad` tries its stop with the split turned off (run 035). The pass upsizes other
+- The last ECO pass splits a `sg13g2_buf_16` leaf over the clock-slew aim. It ran on a layout of
+  the first form of the N5 mend (run 035) and on the first `xc` layout of the N7 mend, whose
+  two leaves it split (run 036); the layouts of this commit had no such leaf, and `make
+  eco-limits-leaf-bad` tries its stop with the split turned off. The pass upsizes other
   leaves by one size only, and in the compact layout two leaves in the full port-register strip
   keep their size (0.138 and 0.137 ns at slow in the flow).
 - The layout outcome moves a long way with small netlist changes: the first form of the N5 mend
   gave the xc layout 784,250 um2 of cells and a tree of 1,354 buffers, the second 770,489 um2 and
-  1,330 (run 035). Each release's layout is judged by its own sign-off run.
+  1,330 (run 035), and five layouts of the N7 mend's netlist, from small flow changes, read 777,153
+  to 779,520 um2 (run 036). Each layout is judged by its own sign-off run.
 - On the xc layout, input pins other than `scan_en` keep their port buffers where the placer put
   them, so some pins carry a long wire: `sys_frame` 0.158 pF, `pclk` 0.114 pF and the scan inputs
   up to 0.053 pF in the views. The views check holds each to its figure, and the integration notes
@@ -225,11 +259,11 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
   that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2
-  or AND2 (built from other kinds). Its reach of 200 um is met with 3.4 um to spare at worst on
-  the xc layout (clusters to 180 um) and 5.2 um on the compact layout (clusters to 195 um).
-- The metal-only trial (`make trial`) was not run with release 1.5's flow; `make signoff` last ran
-  it at commit `dea4277`. Its patch is derived from its own base, so a change to release 1.5 needs
-  its own patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's
+  or AND2 (built from other kinds). Its reach of 200 um is met with 12.6 um to spare at worst on
+  both layouts (clusters to 180 um).
+- The metal-only trial (`make trial`) was not run with the flow of release 1.5 or of this commit;
+  `make signoff` last ran it at commit `dea4277`. Its patch is derived from its own base, so a
+  change to a later layout needs its own patch, and `scripts/eco_spares.py` maps only the kinds that the plan holds. Run 028's
   form of the ready events missed setup on the trial's base, so the trial takes another form,
   which the proofs cover (runs 030 and 031).
 - The trial's base may hand detailed routing up to 10 gcell edges with more wires than tracks
