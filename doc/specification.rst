@@ -283,7 +283,7 @@ swap.
 The map holds three pages of 12 words: the active page, the page that the next swap makes
 active, and the standby entries as software wrote them, which the deciding pass reads and no
 walk writes. The writing pass of a taken commit writes each decided word whole into the page to be
-swapped in (12 writes), so a stopped pass leaves nothing that a later walk reads. A writing pass
+swapped in (12 writes), so a stopped pass leaves nothing in the map that a later walk reads. A writing pass
 drops any commit that an earlier walk took for the same boundary when it starts, because it
 overwrites that commit's page words, insert words and counts, and sets the commit again only if
 it runs to its end and takes it.
