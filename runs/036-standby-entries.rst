@@ -113,6 +113,15 @@ patch moved to the copy's new address. Before the flow changes, the first sign-o
 layouts of release 1.5's flow gave ``SIGNOFF FAIL`` on ``goals`` and ``faults`` (the spare check
 failed without a fault: share 2.04% on ``xc``, reach on ``xc_compact``) and on ``record``.
 
+Clean-clone sign-off
+--------------------
+
+``make signoff`` from a clean clone with an empty home at commit ``8d76928`` rebuilt both final
+DEFs identical to the recorded runs' (``745a9295f06b28a5...`` and ``c0225df801aca632...``). With
+``--release``, which allows no pending row, ``xc_compact`` gave ``SIGNOFF PASS`` (31 checks) and
+``xc`` gave ``SIGNOFF FAIL`` on ``goals`` alone (30 passed, ``record`` within its bounds), so the
+command stopped before its project checks.
+
 Project checks
 --------------
 

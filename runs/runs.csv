@@ -105,3 +105,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 036,2026-12-23,final,0.238,0.000,0.075,0,0,764204,xc_compact clusters to 180 um: 53 clusters, spare check passes; kept
 036,2026-12-23,signoff,0.193,0.000,0.069,0,0,779109,xc recorded run SIGNOFF OPEN: goal cell_area_um2 listed in signoff/pending; 26.87 mW
 036,2026-12-23,signoff,0.308,0.000,0.070,0,0,764204,xc_compact recorded run SIGNOFF PASS: 25.13 mW
+036,2026-12-23,signoff,0.193,0.000,0.069,0,0,779109,clean-clone make signoff at 8d76928: both DEFs identical to the recorded runs; --release: xc_compact SIGNOFF PASS, xc SIGNOFF FAIL on goals alone; project checks not reached

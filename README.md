@@ -22,7 +22,12 @@ the mended RTL and the flow of commit `7354c0c` (run 036), and their figures bel
 their recorded sign-off runs at commit `8d76928`. `xc_compact` gave `SIGNOFF PASS`. `xc` gave
 `SIGNOFF OPEN`: every check passed except its cell-area goal, 779,109 um2 against 775,000, which
 `signoff/pending` lists (run 036). The project checks passed on both layouts with their bad
-cases, except one item of the compact layout's views check, also listed there. The metal-only trial in `trial/` stays outside `make signoff`
+cases, except one item of the compact layout's views check, also listed there. `make signoff`
+from a clean clone with an empty home at commit `8d76928` rebuilt both final DEFs identical to
+the recorded runs' (SHA-256 `745a9295f06b28a5...` for `xc`, `c0225df801aca632...` for
+`xc_compact`); with `--release`, which allows no open row, `xc_compact` gave `SIGNOFF PASS` (31
+checks, the record included) and `xc` gave `SIGNOFF FAIL` on its goal alone (30 passed, the
+record included), so `make signoff` stopped before its project checks (run 036). The metal-only trial in `trial/` stays outside `make signoff`
 and CI; `make signoff` last ran it at commit `dea4277`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
