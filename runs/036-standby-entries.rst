@@ -120,7 +120,12 @@ Clean-clone sign-off
 DEFs identical to the recorded runs' (``745a9295f06b28a5...`` and ``c0225df801aca632...``). With
 ``--release``, which allows no pending row, ``xc_compact`` gave ``SIGNOFF PASS`` (31 checks) and
 ``xc`` gave ``SIGNOFF FAIL`` on ``goals`` alone (30 passed, ``record`` within its bounds), so the
-command stopped before its project checks.
+command stopped before its project checks. They were then run in the same clone with its build
+(``make -k project-checks compact-project-checks eco-limits-leaf-bad reference check-cell-table
+check-cell-table-bad equiv-synth equiv-place equiv-bad``): everything passed with its bad cases,
+the sky130 reference's six bench runs and both proofs included, except the compact views item
+below and ``equiv-bad``, whose bad-case file was mended after that commit (it passes at
+``1c44632``, in the working build and in CI).
 
 Project checks
 --------------
@@ -141,9 +146,7 @@ Not done
 --------
 
 - The xc cell-area goal is not met and stands in ``signoff/pending``.
-- The kit's extra DRC rules and the strict antenna deck were not run on these GDS files; the
-  reference, the cell-table check and the proofs (``equiv-synth``, ``equiv-place`` outside CI)
-  were not run on this netlist either, except where CI runs them.
+- The kit's extra DRC rules and the strict antenna deck were not run on these GDS files.
 - The metal-only trial was not run with this flow.
 - No bench case runs a cut at t = 1 of group 272 followed by a cut in the next frame's writing
   pass, so the rule that a writing pass drops the earlier commit for the same boundary is not run.
