@@ -146,7 +146,8 @@ Not done
 --------
 
 - The xc cell-area goal is not met and stands in ``signoff/pending``.
-- The kit's extra DRC rules and the strict antenna deck were not run on these GDS files.
+- The kit's extra DRC rules were not run on these GDS files. The strict antenna deck
+  (``make strict-antenna compact-strict-antenna``) gave 0 markers on both.
 - The metal-only trial was not run with this flow.
 - No bench case runs a cut at t = 1 of group 272 followed by a cut in the next frame's writing
   pass, so the rule that a writing pass drops the earlier commit for the same boundary is not run.

@@ -30,8 +30,8 @@ checks, the record included) and `xc` gave `SIGNOFF FAIL` on its goal alone (30 
 record included), so `make signoff` stopped before its project checks. Run in that clone
 afterwards, the project checks, the sky130 reference, the cell-table check and both proofs passed
 with their bad cases, except the compact views item and the equivalence bad case, whose file was
-mended at commit `1c44632` (run 036). The kit's extra DRC rules and the strict antenna deck were
-not run on these layouts. The metal-only trial in `trial/` stays outside `make signoff`
+mended at commit `1c44632` (run 036). The stricter antenna deck gave 0 markers on both GDS files in
+the working build; the kit's extra DRC rules were not run on these layouts. The metal-only trial in `trial/` stays outside `make signoff`
 and CI; `make signoff` last ran it at commit `dea4277`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
@@ -157,7 +157,7 @@ release 1.1's in run 026.
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,721 of 5,721 flops in 12 chains (53 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the kit's extra rules (862) and the stricter antenna deck not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the stricter antenna deck 0 markers (run 036); the kit's extra rules (862) not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
 | sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of this commit's RTL, in the clean clone of run 036 | `make reference` |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,764 logic cells, 38,468 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
@@ -179,7 +179,7 @@ project checks on its layout (run 036):
 | Spare cells | as release 1.3 | 1.62% in 53 clusters to 180 um; every cell within 200 um of each kind (187.4 um at worst) and of a `clk` spare flop | `make compact-check-spares` |
 | Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0123 pF (`apb_enable`) | `make compact-check-views` |
 | Scan | every flop | 5,736 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
-| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the kit's extra rules and the stricter antenna deck not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
+| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the stricter antenna deck 0 markers (run 036); the kit's extra rules not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
