@@ -157,7 +157,9 @@ keeps counting when a ``sys_frame`` is missing: the counters wrap after 9,720 va
 had come, and the egress frame pulse follows. A ``sys_frame`` at any other valid cycle restarts
 the count at row 0, column 0, t = 0. When it cuts a group short, each egress lane carries, in the
 12 egress valid cycles before the next egress frame pulse, bytes that its own slots select from
-the last whole ingress group, in an order that is not defined.
+the last whole ingress group, in an order that is not defined. When that group is egress group 270
+or 271 of the first egress frame after a swap, these bytes carry the H1 or H2 insertion of their
+slots (section Commit).
 
 Egress slot ``s = 12*l + t`` of egress group ``g`` carries the byte of ingress slot
 ``map[s]`` of ingress group ``g``, where ``map`` is the active connection page. Codes 144 to 255
@@ -312,8 +314,8 @@ return-to-zero request and acknowledge handshake, and ``apb_ready`` rises when t
 returns. A transfer takes about ten ``pclk`` cycles. Software sees ordinary APB3 transfers with
 wait states, and transfers complete in the order they were issued.
 
-Accesses to ``MAP_STANDBY``, ``MAP_ACTIVE`` and ``SESSION`` writes need the map RAMs, which the
-crossbar reads in every valid cycle. They use an idle cycle (one in which ``sys_valid`` was low at
+Accesses to ``MAP_STANDBY`` and ``MAP_ACTIVE``, and ``SESSION`` writes that arm a session, need the
+map RAMs, which the crossbar reads in every valid cycle. They use an idle cycle (one in which ``sys_valid`` was low at
 the input register). If no idle cycle comes within 1024 clocks of the core taking the request, the access completes
 with ``apb_slverr`` and no effect. ``POINTER`` reads wait for the interpreter and generator walks, up to about 1,250 clocks.
 
