@@ -43,6 +43,14 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+# RAM CLOCK TAPS
+# Each RAM takes its clock from a buffer of its own on an upper net of its branch, so that it is
+# clocked the lead (flow/settings.tcl) before the registers' mean at the fast corner. A leaf buffer
+# left without loads goes.
+foreach tap [tap_ram_clocks $ram_clock_lead] {
+    puts "RAM clock tap: $tap"
+}
+
 set ram_clock_pins [set_ram_hold_margin]
 
 # REPAIR AT BOTH CORNERS

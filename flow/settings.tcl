@@ -351,6 +351,111 @@ proc clear_ram_hold_margin {} {
     set_clock_uncertainty -hold 0.05 $pins
 }
 
+# RAM CLOCK LEAD
+# The RAMs' Liberty asks their inputs to hold 0.36 to 0.41 ns after the clock at the fast corner
+# with fast slews, and to be set up no time before it (negative setup), so every RAM input that a
+# register drives through little logic needed about 0.4 ns of hold cells: 402 cells and 5,902
+# um2 on 354 endpoints in run 036, whose map RAM inputs had 0.66 ns of setup slack with those
+# cells' 1.2 ns on them. Clocking the RAMs early by the lead takes that hold from the tree, and
+# gives the RAM read paths the same time.
+set ram_clock_lead 0.30
+
+proc clock_arrival_at {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clk arrival at [get_full_name $pin] at the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc clock_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Gives each RAM a clock buffer of its own at the driver of the net on its branch whose arrival at
+# the fast corner, with the buffer's delay, lies nearest the registers' mean less the lead. The
+# buffer drives the wire to the RAM, so the tapped net takes one input pin and no long wire. Nets
+# that already drive 8 sinks are passed over. Returns one line for each RAM.
+set ram_clock_buffer sg13g2_buf_4
+set ram_clock_buffer_delay 0.08
+proc tap_ram_clocks {lead} {
+    global ram_clock_buffer ram_clock_buffer_delay
+    set sinks [dict get [::clock_arrival::sinks clk] fast]
+    set target [expr {[::clock_arrival::mean $sinks] - $lead}]
+    set master [[ord::get_db] findMaster $ram_clock_buffer]
+    set found {}
+    set index 0
+    foreach inst [ram_instances] {
+        set iterm [$inst findITerm A_CLK]
+        set leaf [$iterm getNet]
+        set start [clock_arrival_at [get_pins [$inst getName]/A_CLK] fast]
+        set best ""
+        set best_at 0.0
+        set net $leaf
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq "" || [string match *dbBTerm* $driver]} break
+            set cell [$driver getInst]
+            if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+            set net [[$cell findITerm A] getNet]
+            set driver [driver_of $net]
+            if {$driver eq "" || [string match *dbBTerm* $driver]} break
+            set at [expr {[clock_arrival_at [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast] \
+                + $ram_clock_buffer_delay}]
+            if {[clock_loads $net] < 8 && ($best eq "" || abs($at - $target) < abs($best_at - $target))} {
+                set best $net
+                set best_at $at
+                set best_driver [$driver getInst]
+            }
+        }
+        if {$best eq "" || abs($best_at - $target) >= abs($start - $target)} {
+            dict set found [$inst getName] [list [$leaf getName] $start $start]
+            continue
+        }
+        set leaf_name [$leaf getName]
+        set name ram_clkbuf_$index
+        incr index
+        set buffer [odb::dbInst_create [block] $master $name]
+        set out [odb::dbNet_create [block] ${name}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        set box [$best_driver getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net $leaf
+        while {[clock_loads $net] == 0} {
+            set driver [driver_of $net]
+            if {$driver eq "" || [string match *dbBTerm* $driver]} break
+            set cell [$driver getInst]
+            set up [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            set net $up
+        }
+        dict set found [$inst getName] [list $leaf_name $start [$best getName] $name]
+    }
+    estimate_parasitics -placement
+    set lines {}
+    dict for {ram entry} $found {
+        set at [clock_arrival_at [get_pins $ram/A_CLK] fast]
+        lassign $entry leaf start tap buffer
+        if {$buffer eq ""} {
+            lappend lines [format "%s stays on %s at %.3f ns (target %.3f)" $ram $leaf $start $target]
+        } else {
+            lappend lines [format "%s from %s at %.3f ns to %s behind %s at %.3f ns (target %.3f)" \
+                $ram $leaf $start $buffer $tap $at $target]
+        }
+    }
+    return $lines
+}
+
 # The cells between a RAM input and its driver that are not in the dictionary before (the instance
 # names from before hold repair), each counted once.
 proc ram_hold_cells {before} {
