@@ -490,6 +490,15 @@ loads as follows.
   stages and its paths 25 to 30 cells.
 - Gated branches. A gate is one sink of the tree above it and the root of a subtree below it, built
   to the same fanout and slew bounds. The tree balances gated against free branches.
+- RAMs. The RAMs' Liberty asks each input to hold 0.36 to 0.41 ns after the clock at the fast
+  corner with fast slews, and to be set up no time before it. On register leaves, each RAM input
+  that a register drives through little logic needed about 0.4 ns of delay cells: 402 cells and
+  5,902 um2 on 354 endpoints in run 036's xc layout. So once the tree is built, each RAM takes its
+  clock from a buf_4 of its own, placed at the driver of the upper net of its branch whose
+  arrival, with the buffer's 0.08 ns, lies nearest 0.30 ns before the registers' mean at the fast
+  corner; a net that already drives 8 sinks is passed over, and a leaf buffer left without loads
+  is removed. The RAM read paths gain that time. The RAM inputs lose it at setup, where the map
+  RAMs' write data had 0.66 ns of slack with 1.2 ns of delay cells on them at the slow corner.
 - Cells. The tree is built of buffers only. The 833 inverters of release 1.0 served mostly as finer
   delay steps below the gates (665 of them) and as trunk repeaters (168). They are not needed:
   on the release 1.0 netlist a buffer tree with 600 um spans took 1,088 cells and 1.62 ns of
@@ -574,8 +583,8 @@ about 6.8 ns of logic and wire.
      - capture register within 50 um of the RAM pins
    * - RAM input hold
      - 1.0 ns at slow, 0.39 ns at fast
-     - delay cells on the inputs that need them (444 in run 025's flow trial), room for them in
-       the channels
+     - RAMs clocked 0.3 ns before the registers' mean at the fast corner (section Clock tree),
+       delay cells on the inputs that still need them, room for them in the channels
    * - Add/drop input or output
      - 7.35 - 4.8 - 0.22 = 2.33 ns
      - I1 and E2 of lanes 8 to 11 within 150 um of the south pins

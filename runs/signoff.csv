@@ -5,19 +5,19 @@ xc,bench_latency_extra_cycles,5
 xc,bench_sessions_per_commit,16
 xc,bench_workload_from_ns,891908
 xc,bench_workload_to_ns,1.07862e+06
-xc,cell_area_um2,779109
+xc,cell_area_um2,771989
 xc,core_area_um2,2.15342e+06
 xc,die_area_um2,2.25542e+06
 xc,excepted_endpoints,11700
 xc,exceptions,16
-xc,hold_slack_ns,0.068507
+xc,hold_slack_ns,0.022436
 xc,max_delays_ns,25
 xc,period_ns,7.3486
-xc,power_mw,26.8686
-xc,setup_slack_ns,0.19296
+xc,power_mw,26.9832
+xc,setup_slack_ns,0.487008
 xc,synth_cells,38468
 xc,timed_endpoints,36268
-xc,wire_length_um,4.03364e+06
+xc,wire_length_um,4.035e+06
 xc-trial,bench_bytes_per_valid_cycle,12
 xc-trial,bench_cycles,146790
 xc-trial,bench_latency_extra_cycles,5
@@ -43,16 +43,16 @@ xc_compact,bench_latency_extra_cycles,5
 xc_compact,bench_sessions_per_commit,16
 xc_compact,bench_workload_from_ns,891908
 xc_compact,bench_workload_to_ns,1.07862e+06
-xc_compact,cell_area_um2,764204
+xc_compact,cell_area_um2,762349
 xc_compact,core_area_um2,1.64447e+06
 xc_compact,die_area_um2,1.73375e+06
 xc_compact,excepted_endpoints,11678
 xc_compact,exceptions,16
-xc_compact,hold_slack_ns,0.070445
+xc_compact,hold_slack_ns,0.065004
 xc_compact,max_delays_ns,25
 xc_compact,period_ns,7.3486
-xc_compact,power_mw,25.1255
-xc_compact,setup_slack_ns,0.308474
+xc_compact,power_mw,25.5717
+xc_compact,setup_slack_ns,0.268238
 xc_compact,synth_cells,38468
 xc_compact,timed_endpoints,36224
-xc_compact,wire_length_um,3.33718e+06
+xc_compact,wire_length_um,3.49737e+06
