@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places the ``xc`` block. The block is one flat hard macro
 with its own power grid, clock trees and scan chains. Ports and registers are in the Hanau-XC
 interface note, and its function and budgets are in the Hanau-XC specification. Figures are those
-of the ``xc`` layout of commit ``8d76928``, from its recorded sign-off run (run 036), unless a
+of the ``xc`` layout of commit ``3305c8a``, from its recorded sign-off run (run 037), unless a
 line says otherwise. It is a new layout of release 1.3's function with the mends of review rows
 N5 and N7, at release 1.1's outline and pins, with spare cells for later changes in metal only (section
 Spare cells and metal-only changes).
@@ -40,11 +40,11 @@ Supply
   and ``VSS`` straps at x = 23.68 + 75.6 k um, for k = 0 to 23.
 - The chip's TopMetal2 grid must cross every strap and join it with vias along its length. The
   block's RAMs are fed through Metal5 straps of a macro grid under these straps.
-- Power at the workload run is 26.9 mW at the typical corner (clock network 5.6 mW, RAMs 4.5 mW).
+- Power at the workload run is 27.0 mW at the typical corner (clock network 5.8 mW, RAMs 4.5 mW).
   Release 1.0 took 44.0 mW. Most registers load only a few times a frame behind clock gates, so
   the power follows the traffic and a commit's walks more than release 1.0's did.
-- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 0.73 mV
-  (0.06%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
+- The requirements bound the static IR drop at 3% on each rail. The block's own drop is 1.22 mV
+  (0.10%) with every TopMetal1 strap held at the supply. The chip's drop down to the straps adds to
   it, so the chip keeps its own grid's share under the remaining 2.9%.
 
 Clocks and budgets
@@ -59,16 +59,17 @@ Clocks and budgets
      - Mean arrival, fast (1.32 V, -40 C)
    * - ``clk``
      - 136.08 MHz (7.3486 ns)
-     - 1.769 ns
-     - 0.732 ns
+     - 1.778 ns
+     - 0.735 ns
    * - ``pclk``
      - 50 MHz (20 ns)
-     - 0.658 ns
-     - 0.283 ns
+     - 0.661 ns
+     - 0.282 ns
 
 - The arrival is the mean insertion delay from the clock pin to the block's registers. Sign-off
-  gives the clock skew over all registers of ``clk`` as 0.367 ns, and the port registers lie
-  within 0.121 ns of the mean. Release 1.5's arrivals were 1.894 and 0.764 ns for ``clk`` and
+  gives the clock skew over all registers of ``clk`` as 0.345 ns, and the port registers lie
+  within 0.122 ns of the mean. The RAMs are clocked 0.17 to 0.29 ns before the mean at the fast
+  corner, as the flow's report after the tree gives it (specification, section Clock tree). Release 1.5's arrivals were 1.894 and 0.764 ns for ``clk`` and
   0.451 and 0.190 ns for ``pclk``, so a chip that balanced to earlier views must balance again to
   these.
 - Port budgets count from the mean arrival, not from the clock pin. The line ports have 3.3 ns
@@ -175,7 +176,7 @@ comes out optimistic. On release 1.3's first layout ``scan_en`` carried 0.26 pF 
 its hold arcs were 0.12 ns optimistic (run 031). It now drives one buffer at its pin (0.010 pF).
 
 Every other input pin that is read drives exactly one cell, its port buffer or the root of its
-clock tree. The placer kept some of these cells far from their pins. In the xc layout 50 input
+clock tree. The placer kept some of these cells far from their pins. In the xc layout 51 input
 pins carry more than 0.015 pF, and the pins over 0.030 pF are listed below, with their first
 cell's distance from the pin (x plus y, to the cell's centre). The figures are the same in both
 modes.
@@ -199,70 +200,65 @@ chip's.
      - First cell
      - Distance from the pin (um)
    * - ``sys_frame``
-     - 0.1246
-     - 0.0992
+     - 0.1219
+     - 0.0970
      - ``sg13g2_buf_4``
      - 785
    * - ``scan_in[8]``
-     - 0.0599
-     - 0.0480
+     - 0.0665
+     - 0.0531
      - ``sg13g2_buf_2``
      - 370
+   * - ``pclk``
+     - 0.0591
+     - 0.0523
+     - ``sg13g2_buf_16``
+     - 415
    * - ``scan_in[11]``
-     - 0.0586
+     - 0.0587
      - 0.0470
      - ``sg13g2_buf_2``
      - 573
-   * - ``pclk``
-     - 0.0578
-     - 0.0513
-     - ``sg13g2_buf_16``
-     - 415
    * - ``clk``
-     - 0.0502
-     - 0.0424
+     - 0.0510
+     - 0.0430
      - ``sg13g2_buf_8``
      - 414
-   * - ``scan_in[10]``
-     - 0.0474
-     - 0.0382
-     - ``sg13g2_buf_2``
-     - 431
    * - ``scan_in[9]``
      - 0.0462
      - 0.0372
      - ``sg13g2_buf_2``
      - 387
+   * - ``scan_in[10]``
+     - 0.0445
+     - 0.0359
+     - ``sg13g2_buf_2``
+     - 431
    * - ``apb_wdata[8]``
-     - 0.0353
-     - 0.0290
+     - 0.0372
+     - 0.0305
      - ``sg13g2_buf_4``
      - 274
-   * - ``scan_in[6]``
-     - 0.0346
-     - 0.0281
-     - ``sg13g2_buf_2``
-     - 330
-   * - ``scan_in[3]``
-     - 0.0336
-     - 0.0273
-     - ``sg13g2_buf_2``
-     - 267
    * - ``apb_wdata[0]``
-     - 0.0322
-     - 0.0266
+     - 0.0360
+     - 0.0295
      - ``sg13g2_buf_4``
      - 195
+   * - ``scan_in[6]``
+     - 0.0345
+     - 0.0280
+     - ``sg13g2_buf_2``
+     - 330
+   * - ``apb_wdata[2]``
+     - 0.0323
+     - 0.0266
+     - ``sg13g2_buf_4``
+     - 253
    * - ``scan_in[7]``
-     - 0.0317
-     - 0.0258
+     - 0.0315
+     - 0.0256
      - ``sg13g2_buf_2``
      - 289
-   * - ``apb_wdata[6]``
-     - 0.0313
-     - 0.0259
-     - ``sg13g2_buf_4``
-     - 228
 
 The compact derivative (``xc_compact``) places the one cell of every input pin at the pin. Its
 views are held to 0.015 pF at every input pin and 0.030 pF at the clock pins, which allows the
@@ -272,7 +268,7 @@ cell (``sg13g2_buf_4``, 0.004 pF at fast, or ``sg13g2_buf_16`` at a clock pin, 0
 Spare cells and metal-only changes
 ----------------------------------
 
-The ``xc`` layout carries 1,429 spare cells (15,148 um2, 1.94% of the standard-cell
+The ``xc`` layout carries 1,429 spare cells (15,148 um2, 1.96% of the standard-cell
 area) in 64 fixed clusters, so that a later change can be made in metal and vias only. Every
 spare cell is named ``spare_CLUSTER_KIND_N``. Gate inputs and flop data pins are tied low through the cluster's
 ``tielo`` cells, eight pins at most to a tie, and each cluster has a ``tiehi`` and an antenna
@@ -291,7 +287,7 @@ netlist, maps each new gate onto the nearest free spare of its function and each
 spare flop of its clock, cuts the used pins from their ties, and routes only the nets that gain
 or lose a pin. The trial of release 1.2's change on a base of release 1.1's function is in run
 030, and its rebuild on the flow of release 1.3's layout in run 031. It was not run with the flow
-of release 1.5 or of commit ``8d76928``.
+of release 1.5 or of the later layouts.
 
 The clusters of the ``xc`` layout, as its spare stage wrote them (generated by
 ``scripts/spare_table.py`` from ``build/xc/spares.txt``):
@@ -636,7 +632,7 @@ Compact derivative
 gives the block at most 1,750,000 um2. Function, ``ID`` (0x0103), ports, clocks, modes, budgets
 and views are the ``xc`` layout's, so both layouts read the same ``ID`` and take the same
 software. Everything above holds for it except the figures in this section, which come from its
-recorded sign-off run and its views (run 036). ``make compact-views`` writes the same set of views into
+recorded sign-off run and its views (run 037). ``make compact-views`` writes the same set of views into
 ``build/xc_compact/views/``, and ``make compact-check-views`` holds them to its sign-off run.
 
 - Outline. The die is 1620.72 x 1069.74 um (1,733,749 um2), origin at the lower left corner. The
@@ -648,12 +644,12 @@ recorded sign-off run and its views (run 036). ``make compact-views`` writes the
 - Supply. 21 ``VDD`` and 21 ``VSS`` straps on TopMetal1, 2.2 um wide, from y = 11.12 um to
   y = 1058.62 um, ``VDD`` centred at x = 61.48 + 75.6 k um and ``VSS`` at x = 23.68 + 75.6 k um,
   for k = 0 to 20. The chip's TopMetal2 grid crosses and joins every strap.
-- Clock arrivals. The mean insertion from the clock pin to the registers is 1.664 ns (slow) and
-  0.688 ns (fast) for ``clk``, and 0.583 and 0.247 ns for ``pclk``. A chip balanced to the ``xc``
-  layout's arrivals (1.769 and 0.732 ns for ``clk``) must balance again to these. Port budgets
+- Clock arrivals. The mean insertion from the clock pin to the registers is 1.692 ns (slow) and
+  0.706 ns (fast) for ``clk``, and 0.584 and 0.247 ns for ``pclk``. A chip balanced to the ``xc``
+  layout's arrivals (1.778 and 0.735 ns for ``clk``) must balance again to these. Port budgets
   count from the mean arrival as for the ``xc`` layout.
 - Input pin loads. Every input that is read, the clocks included, drives one cell on a site at its
   pin: a port buffer, or a buf_8 root buffer at ``clk`` and ``pclk``. No input pin exceeds
-  0.0123 pF in the views (``apb_enable``), and the views check holds each to 0.015 pF and the
+  0.0130 pF in the views (``apb_enable``), and the views check holds each to 0.015 pF and the
   clock pins to 0.030 pF, so the lumped load of a view stands for the chip's driver delay and no
   port wire needs the treatment of release 1.3's pins above.

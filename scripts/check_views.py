@@ -57,7 +57,7 @@ ARRIVAL_MARGIN = 0.005
 # A Liberty pin carries a capacitance alone, so the chip's timer drives the block's port wire as a
 # lumped load and gets its driver's delay wrong: on scan_en's 0.26 pF the shift views' hold arcs
 # came out 0.12 ns optimistic (run 031). Every input pin is held to a bound of its layout.
-# The xc layout's pins are each held to their own figure in the views of run 035, at each
+# The xc layout's pins are each held to their own figure in the views of run 037, at each
 # corner. The same layout gives the same figures, and the tolerance of 0.0005 pF only covers
 # the four digits to which a view may print them. It is less than 5 um of wire on any layer.
 LAYOUTS = ("xc", "xc_compact")
