@@ -66,7 +66,8 @@ First review
      - About 800 RAM inputs miss hold and need delay cells that nobody had counted.
      - Delay cells counted and room left in the channels.
      - routed hold at both corners (runs 014 and 015); the ECO stage counts hold cells on RAM
-       inputs (406 in the final layout)
+       inputs (39 in the final xc layout of run 037, whose RAMs are clocked ahead of the
+       registers: specification, section Clock tree)
    * - R9
      - moderate
      - The planned cell area could not hold the units.

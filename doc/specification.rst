@@ -755,8 +755,8 @@ stand in fixed clusters of three types:
 
 The gates are of the smallest drive and the buffers of drive 2. The plan is in
 ``flow/spare_plan.csv``, which the flow and the spare check both read. On the xc layout of run
-036 this gives 5 control, 16 session and 43 grid clusters (three of them on ``pclk``), 1,429
-cells and 15,148 um2, or 1.94% of the block's 779,109 um2 of standard cells, inside the 1 to 2%
+037 this gives 5 control, 16 session and 43 grid clusters (three of them on ``pclk``), 1,429
+cells and 15,148 um2, or 1.96% of the block's 771,989 um2 of standard cells, inside the 1 to 2%
 that we allow. Every standard cell then has a ``clk`` spare flop and every gate kind within
 200 um (187.4 um at worst), and every ``pclk`` flop a ``pclk`` spare flop (183.5 um at worst).
 Hold repair puts cells at the RAMs' input pins after the spares are placed, so these pins count
@@ -961,7 +961,7 @@ Release 1.3's spare plan and rules hold (section "Release 1.3: spare cells and a
 metal-programmable version"): 1 to 2% of the cell area, and every standard cell within about
 200 um of each gate kind and of a spare flop. The clusters are placed again for
 this outline by the xc layout's procedure, to 180 um from every cell and RAM input pin, each at
-the nearest free place to its aim (53 clusters, 1.62% of the cell area, run 036). The channels'
+the nearest free place to its aim (53 clusters, 1.62% of the cell area, run 037). The channels'
 soft blockages do not keep clusters out. The spare check runs on the derivative with its bad case.
 
 Clock, scan and grid

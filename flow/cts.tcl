@@ -22,7 +22,8 @@ estimate_parasitics -placement
 # a buf_8 far below the leaves' 150 ps; at 160 um the trunk alone took 11 stages across the die.
 # The tree is built of buffers only: inverters served mainly as finer delay steps behind the
 # gates, and a buffer tree of the same reach needs 40% fewer cells (the derivation is in the
-# specification, Clock tree). The RAMs' clock pins are sinks of the register tree like any flop.
+# specification, Clock tree). The RAMs' clock pins are sinks of the register tree while it is
+# built, and then take taps of their own (RAM CLOCK TAPS below).
 # Bounds on skew and slew, where the tree builder takes them, come from the tools' options.
 set tree_fanout 8
 set tree_distance 600

@@ -106,3 +106,8 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 036,2026-12-23,signoff,0.193,0.000,0.069,0,0,779109,xc recorded run SIGNOFF OPEN: goal cell_area_um2 listed in signoff/pending; 26.87 mW
 036,2026-12-23,signoff,0.308,0.000,0.070,0,0,764204,xc_compact recorded run SIGNOFF PASS: 25.13 mW
 036,2026-12-23,signoff,0.193,0.000,0.069,0,0,779109,clean-clone make signoff at 8d76928: both DEFs identical to the recorded runs; --release: xc_compact SIGNOFF PASS, xc SIGNOFF FAIL on goals alone; project checks not reached
+037,2026-12-24,cts,0.695,0.000,-0.170,,,,xc: RAM clock pins moved onto upper tree nets: port registers +0.168 ns from the mean at slow; dropped
+037,2026-12-24,cts,0.897,0.000,0.010,,,,xc: a buf_8 per RAM at the upper net's driver: port registers +0.128 ns at slow
+037,2026-12-24,cts,0.665,0.000,0.002,,,,xc: a buf_4 per RAM: port registers +0.086 ns; 118 hold cells at the tree stage (run 036: 353); kept
+037,2026-12-24,signoff,0.487,0.000,0.022,0,0,771989,xc recorded run from d04914c: every check passes but goals (the void pending row on cell area); 26.98 mW; row removed
+037,2026-12-24,signoff,0.268,0.000,0.065,0,0,762349,xc_compact recorded run from d04914c: SIGNOFF PASS; 25.57 mW; views check passes every item
