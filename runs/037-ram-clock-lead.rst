@@ -111,3 +111,21 @@ With the new figures every project check of the ``xc`` layout passed with its ba
 views' flat run reads setup +0.430 ns against sign-off's +0.487 ns and hold +0.022 ns against
 +0.022 ns, with the largest difference -0.085 ns at a register. The spare check reads 1.96% of the
 cell area and 187.4 um at worst to a spare NOR3, as before.
+
+Clean-clone sign-off
+--------------------
+
+``make signoff`` from a clean clone with an empty home at commit ``786e12d`` (82 minutes) rebuilt
+both final DEFs identical to the recorded runs' (SHA-256 ``4fb49bd9f2af4a6b...`` for ``xc``,
+``69b940213f5bcd74...`` for ``xc_compact``). With ``--release`` both gave ``SIGNOFF PASS``, 31
+checks each with the record. The project checks of both layouts, the ECO pass's leaf bad case,
+the sky130 reference (6 bench runs), the cell-table check and the proofs of the synthesized and
+placed netlists then passed, each with its bad case. CI (``.ci/run``) passed on a clean clone
+with an empty home at ``61d6097`` in 13.3 minutes while other runs shared the machine.
+
+Kit decks beyond sign-off
+-------------------------
+
+In the working build, the stricter antenna deck gave 0 markers on both GDS files, and the kit's
+extra DRC rules, through the sign-off command's deck check, passed on both GDS files (28 and 17
+minutes; the deck check notes that density was not checked).

@@ -111,3 +111,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 037,2026-12-24,cts,0.665,0.000,0.002,,,,xc: a buf_4 per RAM: port registers +0.086 ns; 118 hold cells at the tree stage (run 036: 353); kept
 037,2026-12-24,signoff,0.487,0.000,0.022,0,0,771989,xc recorded run from d04914c: every check passes but goals (the void pending row on cell area); 26.98 mW; row removed
 037,2026-12-24,signoff,0.268,0.000,0.065,0,0,762349,xc_compact recorded run from d04914c: SIGNOFF PASS; 25.57 mW; views check passes every item
+037,2026-12-24,signoff,0.487,0.000,0.022,0,0,771989,clean-clone make signoff at 786e12d: both DEFs identical to the recorded runs; --release: SIGNOFF PASS for xc and xc_compact; every project check, reference and proof passed

@@ -10,29 +10,30 @@ synthesized reference at 77.76 MHz from the same RTL.
 
 ![Routed layout](doc/layout_routed.png)
 
-**Status.** Not signed off as a whole, and no release is named on this commit. The RTL mends
-review row N7: a writing pass stopped by an early `sys_frame`, or a walk that ran on past a cut at
-t = 1 of group 272, left its write-backs in the standby page for the next walk to judge, and a
-`sys_frame` at t = 0 of ingress group 271 or 272 of the NDF frame lost the H1 or H2 insertion.
-The standby entries that software writes now sit in map words that no walk writes, a taken
-writing pass writes the page to be swapped in, and the insertion follows the egress group
-(specification, sections Pointer interpreter and Generator and commit). All 16 cases of the frame
-cut bench pass in `make check` and in both sign-off configurations. Both layouts are new, from
-the mended RTL and the flow of commit `7354c0c` (run 036), and their figures below come from
-their recorded sign-off runs at commit `8d76928`. `xc_compact` gave `SIGNOFF PASS`. `xc` gave
-`SIGNOFF OPEN`: every check passed except its cell-area goal, 779,109 um2 against 775,000, which
-`signoff/pending` lists (run 036). The project checks passed on both layouts with their bad
-cases, except one item of the compact layout's views check, also listed there. `make signoff`
-from a clean clone with an empty home at commit `8d76928` rebuilt both final DEFs identical to
-the recorded runs' (SHA-256 `745a9295f06b28a5...` for `xc`, `c0225df801aca632...` for
-`xc_compact`); with `--release`, which allows no open row, `xc_compact` gave `SIGNOFF PASS` (31
-checks, the record included) and `xc` gave `SIGNOFF FAIL` on its goal alone (30 passed, the
-record included), so `make signoff` stopped before its project checks. Run in that clone
-afterwards, the project checks, the sky130 reference, the cell-table check and both proofs passed
-with their bad cases, except the compact views item and the equivalence bad case, whose file was
-mended at commit `1c44632` (run 036). The stricter antenna deck gave 0 markers on both GDS files in
-the working build; the kit's extra DRC rules were not run on these layouts. The metal-only trial in `trial/` stays outside `make signoff`
-and CI; `make signoff` last ran it at commit `dea4277`.
+**Status.** Both layouts are signed off: `SIGNOFF PASS` on each from a clean clone, with every
+project check passing (run 037). No release is named on this commit. The RTL mends review
+row N7 (commit `3e2202d`): the standby entries that software writes sit in map words that no walk
+writes, a taken writing pass writes the page to be swapped in, and the H1/H2 insertion follows
+the egress group (specification, sections Pointer interpreter and Generator and commit). All 16
+cases of the frame cut bench pass in `make check` and in both sign-off configurations. Both
+layouts are from the flow of commit `d04914c`, which clocks each RAM about 0.3 ns ahead of the
+registers' mean at the fast corner from a buffer of its own, so that the RAM inputs, whose
+Liberty asks for 0.36 to 0.41 ns of hold, need few delay cells (specification, section Clock
+tree). The `xc` layout's cell area is 771,989 um2 against the 775,000 goal (779,109 with the flow
+before), its hold cells 6,120 um2 against 13,158. `xc_compact` gave `SIGNOFF PASS` in its
+recorded run. The `xc` recorded run passed every check but `goals`, which failed only on the
+pending row of its cell area that the met goal had made void; the row was then removed (run
+037). Every project check passed on both layouts with its bad cases, the compact layout's views
+check included (flat run within 0.140 ns of sign-off at every register, against 0.147 ns), after
+the `xc` layout's recorded pin loads were written again from its views. `make signoff` from a clean clone with an empty home at commit `786e12d` rebuilt both
+final DEFs identical to the recorded runs' (SHA-256 `4fb49bd9f2af4a6b...` for `xc`,
+`69b940213f5bcd74...` for `xc_compact`), gave `SIGNOFF PASS` on both with `--release`, which
+allows no open row (31 checks each, the record included), and passed every project check of both
+layouts, the sky130 reference, the cell-table check and both proofs with their bad cases (82
+minutes; commits after it change documents and one flow comment only). The stricter
+antenna deck gave 0 markers on both GDS files in the working build (run 037); the kit's extra DRC rules, through the sign-off command's deck check, passed on both (it notes that density was not checked). The metal-only
+trial in `trial/` stays outside `make signoff` and CI; `make signoff` last ran it at commit
+`dea4277`.
 
 `xc` is the layout at the requirements' outline. `xc_compact` is a derivative for a smaller chip
 whose floorplan gives the block at most 1,750,000 um2: a 1570.56 x 1047.06 um core (1.5:1, 60.6%
@@ -53,8 +54,8 @@ outlines. Neither release 1.5 nor this commit changes a register, and the `ID` s
 
 | Layout | Die area (um2) | Utilization, start / routed | Power (mW) | Cell area (um2) | Spare area (um2) | Setup / hold (ns) | Clock tree | Hold cells |
 |---|---|---|---|---|---|---|---|---|
-| `xc` | 2,255,418 | 46.2% / 54.8% | 26.9 | 779,109 (goal 775,000, open) | 15,148 (1.94%) | +0.193 / +0.069 | 1,250 cells, 1.769 ns at slow, 5.6 mW | 1,223 |
-| `xc_compact` | 1,733,749 | 60.6% / 70.9% | 25.1 | 764,204 | 12,374 (1.62%) | +0.308 / +0.070 | 1,111 cells, 1.664 ns at slow, 4.7 mW | 1,115 |
+| `xc` | 2,255,418 | 46.2% / 54.5% | 27.0 | 771,989 | 15,148 (1.96%) | +0.487 / +0.022 | 1,251 cells, 1.778 ns at slow, 5.8 mW | 727 |
+| `xc_compact` | 1,733,749 | 60.6% / 70.8% | 25.6 | 762,349 | 12,374 (1.62%) | +0.268 / +0.065 | 1,111 cells, 1.692 ns at slow, 4.8 mW | 762 |
 
 A trial showed that release 1.3's spare plan carries a real change: release 1.2's change was made
 again, in metal only, on a base of release 1.1's function with the same spare plan, flow and
@@ -108,9 +109,9 @@ spans balanced with the kit's wire resistance. Hold is repaired one corner at a 
 scan chains are ordered by clock leaf after the tree.
 
 Setup is limited by the crossbar's select paths, from the map controller's select registers
-through the 144:1 selectors (runs 026, 029, 031, 035 and 036); hold, in this commit's `xc`
-layout, by the input port budget of `sys_valid` into `u_timing.i1_valid` at the fast corner
-(+0.069 ns). The
+through the 144:1 selectors (runs 026, 029, 031, 035, 036 and 037); hold, in this commit's `xc`
+layout, by the input port budgets of the scan inputs and the line data at the fast corner
+(`scan_in[9]` into a fill register, +0.022 ns, run 037). The
 block is one flat level, so no flat timing across levels applies.
 
 The RTL was frozen at commit `d6d79cf`. One change followed, at commit `89ae4aa`: the equivalence
@@ -132,54 +133,54 @@ N7.
 
 ## Targets and results
 
-Figures are those of the `xc` layout of commit `8d76928` and come from its recorded sign-off run
-(`runs/signoff.csv`, run 036), and, where sign-off does not measure them, from `make
-project-checks` on the same layout in the working build (run 036). Rows that name an earlier run
+Figures are those of the `xc` layout of commit `d04914c` and come from its recorded sign-off run
+(`runs/signoff.csv` as committed at `3305c8a`, run 037), and, where sign-off does not measure
+them, from `make project-checks` on the same layout in the working build (run 037). Rows that name an earlier run
 were not run again on this layout. Release 1.3's figures are in run 031, release 1.2's in run 028 and
 release 1.1's in run 026.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.193 ns (func), +3.366 ns (shift) | sign-off `slack` |
-| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.069 ns (fast), +0.265 ns (slow) | sign-off `slack` |
+| Core clock, IHP slow corner 1.08 V 125 C, 5% OCV, 0.22 ns setup uncertainty | 136.08 MHz (7.3486 ns), slack >= 0 | setup slack +0.487 ns (func), +3.476 ns (shift) | sign-off `slack` |
+| Hold, 0.05 ns uncertainty, slow and fast corners, both modes | slack >= 0 | +0.022 ns (fast), +0.165 ns (slow) | sign-off `slack` |
 | APB clock, asynchronous, 0.40 ns setup uncertainty | 50 MHz | met; 66 crossing paths with a listed scheme | sign-off `slack`, `crossings` |
 | Scan shift | 25 MHz | 40 ns in `shift`, 12 chains flushed through the routed netlist (515 or 516 flops in `clk`, 70 in `pclk`, spare flops included) | sign-off `slack`, `make scan-sim` |
-| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.094 ns of it | sign-off `sdc`, `clocks` |
+| Line lanes in/out, add/drop in/out, frame and cadence, APB | 3.3, 4.8, 3.7, 8 ns | budgets as specified, from the mean clock arrival; port registers within 0.122 ns of it | sign-off `sdc`, `clocks` |
 | Outline (specification's die-area goal) | rectangle, 1.5:1; at most 2,256,000 um2 | 1847.28 x 1220.94 um die = 2,255,418 um2 (1.513:1), core 1797.12 x 1198.26 um (1.500:1), frozen | sign-off `goals`, `make check-targets` |
-| Starting utilization | 46% | 46.2% at the floorplan; 54.8% placed and routed | `make check-targets`, sign-off `placement` |
+| Starting utilization | 46% | 46.2% at the floorplan; 54.5% placed and routed | `make check-targets`, sign-off `placement` |
 | Pin edges | line north, add/drop south, APB and timing west | 310 of 310 pins on their edge | `make check-targets`, `make check-views` |
 | Signal layers; grid; TopMetal2 | Metal1 to Metal5; Metal5 and TopMetal1; unused | as specified; 0 um of wire above Metal5 | sign-off `routing`, `make check-targets` |
-| Static IR drop per rail | 3% | 0.06% (0.73 mV) at 26.9 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
-| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 26.9 mW at the typical corner (26.87; release 1.5: 26.36) | sign-off `power`, `goals` |
-| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 779,109 um2, 15,148 of it spare cells (release 1.5: 770,489): goal not met, listed in `signoff/pending` (run 036) | sign-off `placement`, `goals` |
-| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.94% in 64 clusters; 187.4 um at worst to a `clk` spare flop and to each kind, 183.5 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
+| Static IR drop per rail | 3% | 0.10% (1.22 mV) at 27.0 mW, fed at the TopMetal1 pins | sign-off `ir`, `power` |
+| Power at the workload (release 1.1 goal) | at most 38.0 mW (release 1.0: 44.0) | 27.0 mW at the typical corner (26.98; release 1.5: 26.36) | sign-off `power`, `goals` |
+| Standard-cell area (release 1.3 goal) | at most 775,000 um2 (release 1.0's 764,768 plus the spares) | 771,989 um2, 15,148 of it spare cells (release 1.5: 770,489; run 036's layout: 779,109) | sign-off `placement`, `goals` |
+| Spare cells | 1 to 2% of the cell area; a spare flop and every gate kind within about 200 um of every cell | 1.96% in 64 clusters; 187.4 um at worst to a `clk` spare flop and to each kind, 183.5 um from a `pclk` flop to a `pclk` spare flop | `make check-spares` |
 | Throughput | 12 bytes per valid cycle | 12 | bench `FIGURE bytes_per_valid_cycle` |
 | Sessions committed at once | 16 | 16, no errored byte on a moved path | bench `FIGURE sessions_per_commit` |
 | Latency beyond one group | at most 6 clocks | 5 on every egress slot | bench `FIGURE latency_extra_cycles` |
 | Full scan, clock gating | every flop | 5,721 of 5,721 flops in 12 chains (53 of them spare); 200 gates with the test enable on `scan_en` | `make check-targets`, `make scan-sim` |
-| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the stricter antenna deck 0 markers (run 036); the kit's extra rules (862) not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
-| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of this commit's RTL, in the clean clone of run 036 | `make reference` |
+| DRC and LVS | no marker, no waiver | 0 DRC markers with the main rules; LVS clean; the stricter antenna deck 0 markers (run 037); the kit's extra rules (862) passed (run 037) | sign-off `drc`, `lvs`, `make extra-drc strict-antenna` |
+| sky130 reference | synthesized at 77.76 MHz, passes the testbench | 6 of 6 bench runs pass on the netlist of this commit's RTL, in the clean clone of run 037 | `make reference` |
 | Memory and clock-gate table | both netlists | 6 + 2 IHP RAMs, 14 sky130 RAMs, 200 gates each | `make check-cell-table` |
 | Size | about 32,000 cells (plan corrected to about 35,000); the size check's ceiling is the specification's 64,000 | 34,764 logic cells, 38,468 with buffers and ties in the synthesized netlist, at SESSIONS = 16 | sign-off `size` |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (run 036); 99.8% lines, 98.8% branches | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 100% of the drawn mutants and of the control mutants, 95% of the control mutants by the main bench alone (run 037); 99.8% lines, 98.8% branches | sign-off `mutants`, `coverage` |
 | Planted faults | every one caught | 20 of 20: 17 design faults (R1 to R5, S1 to S6, E1, M2, M4), the crossing fault, the floorplan fault and the spare-cell fault | sign-off `faults` |
 | Equivalence | synthesized and layout netlists | the synthesis and the placed netlist proved against the RTL with unknown reference values free | `make equiv-synth`, `make equiv-place` |
 | Four-state run | no control output unknown after reset | 0 unknown outputs in the RTL and in the routed netlist, whose outputs equal the RTL's | `make xstate-sim xstate-sim-netlist` |
 
 The compact derivative's figures where they differ, from its recorded sign-off run and the
-project checks on its layout (run 036):
+project checks on its layout (run 037):
 
 | Target | Limit | Measured `xc_compact` | Source |
 |---|---|---|---|
-| Setup and hold, both modes | slack >= 0 | setup +0.308 ns (func, slow), +3.732 ns (shift); hold +0.070 ns (fast), +0.256 ns (slow) | sign-off `slack` |
+| Setup and hold, both modes | slack >= 0 | setup +0.268 ns (func, slow), +3.600 ns (shift); hold +0.065 ns (fast), +0.261 ns (slow) | sign-off `slack` |
 | Outline (locked die-area goal) | core 1.5:1 within 0.5%; at most 1,750,000 um2 | die 1620.72 x 1069.74 um = 1,733,749 um2, core 1570.56 x 1047.06 um (1.49997:1), frozen | sign-off `goals`, `make compact-check-targets compact-check-floorplan` |
-| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.9% placed and routed | `make compact-check-targets`, sign-off `placement` |
-| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.1 mW; 764,204 um2, 12,374 of it spare cells | sign-off `power`, `goals` |
-| Static IR drop per rail | 3% | 0.11% (1.28 mV) | sign-off `ir` |
+| Starting utilization | 60% within 1 point | 60.6% at the floorplan; 70.8% placed and routed | `make compact-check-targets`, sign-off `placement` |
+| Power and cell area (release 1.3's goals) | at most 38.0 mW; at most 775,000 um2 | 25.6 mW; 762,349 um2, 12,374 of it spare cells | sign-off `power`, `goals` |
+| Static IR drop per rail | 3% | 0.11% (1.36 mV) | sign-off `ir` |
 | Spare cells | as release 1.3 | 1.62% in 53 clusters to 180 um; every cell within 200 um of each kind (187.4 um at worst) and of a `clk` spare flop | `make compact-check-spares` |
-| Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0123 pF (`apb_enable`) | `make compact-check-views` |
+| Input pin loads | 0.015 pF, 0.030 pF at the clocks | at most 0.0130 pF (`apb_enable`) | `make compact-check-views` |
 | Scan | every flop | 5,736 flops in 12 chains flushed through the routed netlist | `make compact-scan-sim` |
-| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the stricter antenna deck 0 markers (run 036); the kit's extra rules not run on this layout (0 markers on release 1.5's, run 035) | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
+| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean; the stricter antenna deck 0 markers (run 037); the kit's extra rules passed (run 037) | sign-off `drc`, `lvs`, `make compact-extra-drc compact-strict-antenna` |
 
 SESSIONS is 16, the lowest value that the exit criterion allows. Its first synthesis already
 gave about 34,800 logic cells, above the plan's 32,000, so the planned size is corrected to
@@ -229,16 +230,6 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 
 ## Open items
 
-- The `xc` layout misses its cell-area goal: 779,109 um2 against 775,000 (release 1.5: 770,489).
-  The mended netlist is smaller than release 1.5's, but five layouts of it read 777,153 to
-  779,520 um2, with about 4,900 um2 more hold cells (the map RAMs' write data now come from 96
-  entry register bits) and 3,900 um2 more data buffers (run 036). `signoff/pending` lists it,
-  and the `xc` sign-off reads `SIGNOFF OPEN`.
-- The compact layout's views check fails one item: the flat run of its netlist with the views'
-  parasitics reads `u_session[6].u_unit.u_copy_b.j1[3]` 0.151 ns below sign-off's slack at the
-  slow corner, against the check's 0.147 ns, with its worst setup at +0.238 ns against sign-off's
-  +0.308 ns (run 036). `signoff/pending` lists it; every other item and every other project check
-  of both layouts passed with its bad cases.
 - A writing pass drops a commit that an earlier walk took for the same boundary, so a walk that
   ran on past a cut at t = 1 of group 272 and a cut in the next frame's writing pass leave the
   request pending (interface note, section Commit). No bench case makes these two cuts, so that
@@ -249,22 +240,34 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
 - The compact layout's array, outside the RAM channels, is about 94% filled with cells (run 034).
   It routed with no violation, but the plan's review (row D2) asked for a density bound with a
   check, and none was added. No equivalence proof of the compact layout's placed netlist runs in
-  CI (row D4); sign-off proves its final netlist. The compact layout's cell area is 764,204 um2
+  CI (row D4); sign-off proves its final netlist. The compact layout's cell area is 762,349 um2
   against the goal of 775,000.
 - The last ECO pass splits a `sg13g2_buf_16` leaf over the clock-slew aim. It ran on a layout of
   the first form of the N5 mend (run 035) and on the first `xc` layout of the N7 mend, whose
-  two leaves it split (run 036); the layouts of this commit had no such leaf, and `make
-  eco-limits-leaf-bad` tries its stop with the split turned off. The pass upsizes other
+  two leaves it split (run 036), and on this commit's `xc` layout, where it split one leaf into
+  two groups of sinks 767 um apart (run 037); `make eco-limits-leaf-bad` tries its stop with the
+  split turned off. The pass upsizes other
   leaves by one size only, and in the compact layout two leaves in the full port-register strip
   keep their size (0.138 and 0.137 ns at slow in the flow).
 - The layout outcome moves a long way with small netlist changes: the first form of the N5 mend
   gave the xc layout 784,250 um2 of cells and a tree of 1,354 buffers, the second 770,489 um2 and
   1,330 (run 035), and five layouts of the N7 mend's netlist, from small flow changes, read 777,153
   to 779,520 um2 (run 036). Each layout is judged by its own sign-off run.
+- The RAMs are clocked ahead of the registers by taps that the clock tree stage adds after the
+  tree is built (run 037). The five RAM buffers on one upper net of the `xc` tree moved the
+  registers below it: the port registers stood up to +0.086 ns from the mean at the slow corner
+  after the tree (run 036's tree: -0.060 ns), and sign-off reads them within 0.122 ns. The tap
+  takes the nearest arrival on the branch, so the pointer engine's capture and state RAMs lead by
+  0.17 to 0.24 ns at the fast corner where 0.30 was asked, and a few hold cells remain on RAM
+  inputs (40 on `xc`, 15 on `xc_compact`, by `scripts/cell_classes.py`).
+- The `xc` layout's hold slack is +0.022 ns at the fast corner (run 036's layout: +0.069 ns), on
+  input port paths (`scan_in[9]`, `scan_in[10]`, line data into I1). The flow's own figure after
+  its last ECO pass was +0.062 ns, so on these paths it reads some 0.04 ns above sign-off, and its
+  0.05 ns hold margin did not cover them fully; the difference was not traced further (run 037).
 - On the xc layout, input pins other than `scan_en` keep their port buffers where the placer put
-  them, so some pins carry a long wire: `sys_frame` 0.158 pF, `pclk` 0.114 pF and the scan inputs
-  up to 0.053 pF in the views. The views check holds each to its figure, and the integration notes
-  list them for the chip (run 035). The compact layout has a cell at every input pin.
+  them, so some pins carry a long wire: `sys_frame` 0.122 pF, `pclk` 0.059 pF and the scan inputs
+  up to 0.067 pF in the slow views. The views check holds each to its figure, and the integration
+  notes list them for the chip (run 037). The compact layout has a cell at every input pin.
 - The spare plan was tried with one change, release 1.2's. After it the register block has no
   A21O left and the session clusters no A21O, A22OI, MUX2, NOR3 or NOR4, so a second change of
   that size would reach the grid clusters around them (runs 030 and 031). The plan has no XOR, OR2
