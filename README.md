@@ -262,8 +262,8 @@ A layout built in another folder under `build/` (`make BUILD_DIR=build/NAME gds`
   inputs (40 on `xc`, 15 on `xc_compact`, by `scripts/cell_classes.py`).
 - The `xc` layout's hold slack is +0.022 ns at the fast corner (run 036's layout: +0.069 ns), on
   input port paths (`scan_in[9]`, `scan_in[10]`, line data into I1). The flow's own figure after
-  its last ECO pass was +0.062 ns, so on these paths it reads some 0.04 ns above sign-off, and its
-  0.05 ns hold margin did not cover them fully; the difference was not traced further (run 037).
+  its last ECO pass was +0.062 ns, so on these paths it reads some 0.04 ns above sign-off, and of its
+  0.05 ns hold margin 0.022 ns is left there; the difference was not traced further (run 037).
 - On the xc layout, input pins other than `scan_en` keep their port buffers where the placer put
   them, so some pins carry a long wire: `sys_frame` 0.122 pF, `pclk` 0.059 pF and the scan inputs
   up to 0.067 pF in the slow views. The views check holds each to its figure, and the integration
